@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began, by reviewers who had no part in the
+plan. They worked concrete cases through it and reported only faults that they could show. A second review of the
+plan and the requirements added cases S1 to S5. Each finding was fixed in the plan or the specification as stated,
+and each is covered by the test or run named in the last column. A run of the cluster testbench is named by its
+plusargs (for example ``test=seed_orders``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - In scan shift, with ``test_mode`` held at 1, OpenSTA passes no edge through a clock gate, so the control clock
+       domain and every gated flop would be untimed in the flow and shift hold repair would miss them.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free and repair both modes at once. Only the sign-off
+       modes hold them by case analysis.
+     - ``shift`` sign-off timing with no unclocked register and hold met at FF; the scan shift simulation through
+       every chain.
+   * - R2
+     - high
+     - Every reset choice for the control-clock enable flop failed. Held in reset, ``clk_ctl`` stops and the register
+       file is never reset, so a stale ``bvalid`` survives. Held on, ``axil_clk`` runs at 1 GHz. With no reset, a
+       four-state simulation shows ``axil_clk`` unknown.
+     - The enable flop toggles through reset and takes a fixed value when the synchronized reset is released. The
+       register file stays in reset for at least two ``clk_ctl`` edges after the core logic, driven from the core
+       domain. The minimum ``rst_n`` width is 16 core cycles.
+     - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); the four-state Icarus run.
+   * - R3
+     - high
+     - On crossings between the top and a far tile both clock paths are about 350 ps long and share only the root,
+       so 5% OCV costs about 35 ps. Budgets of 0.65 ns and 0.32 ns left nothing for it.
+     - Top side 0.60 ns, tile side 0.27 ns (tile port budgets 0.70 ns), clock term 0.10 ns.
+     - Flat timing at SS and FF across both levels.
+   * - R4
+     - medium
+     - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
+       the reported variance 1.7 to 1.9 times too high, and +0.07 to +0.11 on coarse levels made it 7 to 11% too low.
+     - The payoff unit accumulates the mean of each partner pair and reports the pair count.
+     - Model test of the reported variance against pair statistics; ``test=workload`` and ``test=level0`` check the
+       record against the model.
+   * - R5
+     - medium
+     - One exponential cannot price the fine and coarse log-prices of one path per cycle, so intake would fall to half
+       a path per cycle on every coarse level.
+     - Two exponential pipelines.
+     - ``test=level1_burst`` (level 1, 2,048 paths, 4 fine steps).
+   * - R6
+     - medium
+     - Jobs could run on an unseeded or half-seeded generator: a job sent before any seed, one sent during seeding, a
+       seed written mid-job, or a soft reset mid-job or mid-seed.
+     - Each tile has a seeded flag that every reset clears and seeding sets. The job stream is not ready while a flag
+       is clear. A seed command waits for the running job.
+     - ``test=seed_orders``; ``test=resets`` (soft reset mid-traffic, then a job in the first cycle after it).
+   * - R7
+     - medium
+     - Odd path counts, counts above 2,048 and fine step counts that are not a multiple of four on a coarse level gave
+       undefined or silently biased results.
+     - Accepted jobs are defined. Others are refused with an error flag and an error record.
+     - ``test=refused`` (each refused form, and the edges of 2 and 2,048 paths).
+   * - R8
+     - medium
+     - A tile share of 1.0% of the IR drop could not hold, because the macros alone put 1.15 W/mm2 into a tile, so its
+       M1 to M6 grid drops about 2%.
+     - Tile 2.0%, top 1.0%.
+     - IR run on the placed tile with the macro powers; the shared-drop script at sign-off.
+   * - R9
+     - medium
+     - The throughput figure, counted from job accept to the last result beat, cannot reach 3,200 per 1,000 cycles,
+       because the final burst of 96 paths drains at one per cycle.
+     - The goal holds the figure to at least 95% of 6,400 / ``STEP_II`` at the interval built. The expected value is
+       derived in the specification.
+     - ``test=workload`` (its FIGURE lines) against the goals.
+   * - R10
+     - medium
+     - Choosing the issue interval by cell count alone can pick 3 and give 2.13 billion fine steps per second, against
+       3.2 at plan.
+     - No change. The cell count is the size target, and an interval of 2 to 3 is allowed. The chosen interval and its
+       throughput are reported.
+     - Cell counts at both intervals in the first synthesis record.
+   * - S1
+     - high
+     - After a first seed and a job, a second seed command left every seeded flag at 1, so a job sent 100 cycles later
+       ran on half-seeded generators.
+     - A seed command clears every seeded flag when it is written, and the job stream stays not ready until seeding
+       has finished, also while the command waits for a running job.
+     - ``test=seed_orders`` (second seed command, then a job 100 cycles later).
+   * - S2
+     - medium
+     - A job with zero fine steps was accepted by the refusal rules and never finished.
+     - Level 0 needs at least one fine step and the other levels at least four. Anything else is refused.
+     - ``test=refused`` (level 0 and level 1 with zero steps).
+   * - S3
+     - medium
+     - A parameter write during a job could change that job's payoff, because the payoff unit had no copy of the
+       strike.
+     - The payoff unit captures the strike and option words at job start, and writes to the running level are held
+       while its set is copied.
+     - ``test=registers`` (parameter writes during a job).
+   * - S4
+     - medium
+     - If the tile seed were the cluster seed plus the tile index, consecutive cluster seeds would give identical
+       streams in different tiles.
+     - The tile seed is {SEED[28:0], tile index[2:0]}, and every cluster needs its own seed.
+     - Model test of distinct tile seeds over 16 clusters.
+   * - S5
+     - medium
+     - A soft reset could withdraw a result beat that was already offered, against AXI4-Stream, or leave a partial
+       record.
+     - The result output is not reset by the soft reset, holds the complete record before it asserts valid, and
+       holds each beat until it is accepted.
+     - ``test=resets`` (soft reset while a record is offered with ``res_tready`` low).
