@@ -132,8 +132,11 @@ Clocks
 Job descriptor
 ==============
 
-A descriptor is one beat of ``job_tdata``. ``job_tready`` is 1 only while every tile is seeded, no seed command is
-pending or running, no job is running and the result output has room for a record.
+A descriptor is one beat of ``job_tdata``. ``job_tready`` is 1 only when, in the cycle before, every tile was
+seeded, no seed command was pending or running, no job was running or queued and the result output had room for a
+record. Because ``job_tready`` comes from a flop, a second descriptor can be taken in the cycle after a transfer. It
+is queued and processed after the first. Descriptors are processed in the order they are taken. A soft reset drops
+a queued descriptor without a record, and it is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +220,12 @@ descriptors.
 Registers
 =========
 
-The register file is reached over AXI4-Lite with 12-bit byte addresses and 32-bit data. Every write must have
-``axil_wstrb`` = 4'hF. A write with any other strobe is ignored and answered SLVERR. An access to an unmapped address
-reads 0, is ignored when written, and is answered SLVERR. Every other access is answered OKAY.
+The register file is reached over AXI4-Lite with 12-bit byte addresses and 32-bit data. Address bits 1:0 are
+ignored. Every write must have ``axil_wstrb`` = 4'hF. A write with any other strobe is ignored and answered SLVERR.
+An access to an unmapped address reads 0, is ignored when written, and is answered SLVERR. A write to a read-only
+register is ignored and answered OKAY. Every other access is answered OKAY. A read of a parameter word answers one
+``axil_clk`` cycle later than a read of the other registers. JOBS, REFUSED and STATUS bit 3 are cleared only by
+``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +345,16 @@ Where requests meet on one register or resource, the outcome is as follows.
 
 - A read and a write of the same address in the same ``axil_clk`` cycle: the read returns the old value.
 - Reads and writes proceed independently. Writes complete in order, and so do reads.
-- A parameter write to the level of a job that is being accepted: a write accepted before or in the cycle in which
-  the descriptor is accepted applies to that job. During the copy of the set to the tiles, writes to that level are
-  held (``axil_awready`` and ``axil_wready`` stay low for them). Later writes apply only to later jobs.
-- A seed command while a job runs waits until the job's record has been handed to the result output. The job's
-  result is unchanged. No descriptor is accepted from the write of the command until seeding has finished.
+- A parameter write to the level of a descriptor: a write whose handshake is at or before the clock edge at which
+  the descriptor is taken applies to that job. From then until the set has been copied to the tiles, writes to that
+  level are held (``axil_awready`` and ``axil_wready`` stay low for them, and a write whose ready was already high
+  has its response delayed until the copy ends). A queued descriptor holds its level until its own copy ends. Later
+  writes apply only to later jobs.
+- A seed command runs after every descriptor taken before its write, once their records have been handed to the
+  result output. Their results are unchanged. ``job_tready`` is low from the cycle after the write of the command
+  until seeding has finished. After a reset or a seed command the tiles' seeded flags are ignored for 15 cycles of
+  ``clk``, so that no stale flag is taken.
+- A CTRL write is held (``axil_awready`` and ``axil_wready`` stay low) while the core logic is in reset.
 - A second seed command while seeding runs restarts seeding.
 - A soft reset while seeding runs or a job runs ends them. The generators are then unseeded.
 - A CTRL write with bit 1 set performs only the soft reset, and its bits 0 and 2 are ignored. A write with bits 0

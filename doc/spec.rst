@@ -228,9 +228,11 @@ captures the strike and option words at the same time. Writes to the running lev
 set is copied, so a job always uses one consistent set. A write accepted before or in the cycle in which the job is
 accepted applies to that job, and a later one applies only to later jobs.
 
-The payoff unit keeps a four-entry buffer for each tile and returns a credit for each entry that it takes. It
-computes the payoff of the fine and the coarse log-price of each path with two exponential pipelines, so it takes one
-path every cycle. Sums are fixed point, so the result does not depend on the order in which tiles finish.
+The payoff unit keeps a four-entry buffer for each tile and returns a credit for each entry that it takes. A
+round-robin arbiter grants a tile for two consecutive cycles once both paths of a pair are in its buffer, so the two
+partners enter the pipeline one after the other and no half pair has to be held. A tile that holds one half still
+has three credits, so the wait cannot deadlock. The unit computes the payoff of the fine and the coarse log-price of
+each path with two exponential pipelines, so it takes one path every cycle. Sums are fixed point, so the result does not depend on the order in which tiles finish.
 Completions come in bursts: in the last round of a job all paths of a tile finish within one round, and on level 0
 the tiles together finish up to four paths per cycle. The tiles stall issue when out of credit.
 
@@ -258,7 +260,7 @@ Fixed point
 -----------
 
 The payoff difference d is converted to signed Q15.16 (32 bits), rounded to nearest even and saturated to
-[-2^15, 2^15 - 2^-16]. The pair mean m is also Q15.16. For each level the payoff unit keeps:
+[-2^15, 2^15 - 2^-16]. A NaN converts to the largest value, 2^15 - 2^-16. It can only arise from a NaN parameter. The pair mean m is also Q15.16. For each level the payoff unit keeps:
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +284,14 @@ The payoff difference d is converted to signed Q15.16 (32 bits), rounded to near
 
 Totals wrap modulo their width. A job has at most 1,024 pairs, so one job never wraps a total, and the host clears
 the totals (CTRL bit 2) before a run whose sums could reach the bounds above.
+
+Gaussian converter and exponential
+----------------------------------
+
+The inverse-CDF converter and the FP32 exponential are fixed-point designs whose exact algorithms and measured
+accuracy are given in ``doc/arithmetic_icdf.rst`` and ``doc/arithmetic_exp.rst``. The converter stays within 8.1e-5
+of the exact inverse normal CDF over all 2^32 inputs, and its largest output is 6.3379517. The exponential is within
+0.68 ulp of e^x for abs(x) < 20 and within 0.74 ulp over every input, overflows to +inf and flushes to +0.
 
 Loop and pipeline budget
 ========================
@@ -316,11 +326,15 @@ budgets count from that pin.
 
 ``rst_n`` is asynchronous at the pin. A two-flop synchronizer gives a synchronous reset, which is registered once in
 the top and once more next to each tile. Every flop has a synchronous reset or none, because the ASAP7 scan flops
-have no asynchronous reset. The control-clock enable flop toggles through reset, so ``clk_ctl`` and ``axil_clk`` run
-at 500 MHz during reset. The enable flop takes a fixed value in the cycle in which the synchronized reset is
-released, which fixes the phase of ``clk_ctl`` from then on, also in a four-state simulation that starts with every
-flop unknown. The register file is held in reset by a signal from the core domain until at least two ``clk_ctl``
-edges after the core logic leaves reset, so it is reset by a known clock. The minimum ``rst_n`` width is given in
+have no asynchronous reset. The control-clock enable flop has no reset and toggles every core cycle, through every reset,
+so ``clk_ctl`` and ``axil_clk`` run at 500 MHz during reset and never skip or double a cycle. The synchronized reset
+is released only in a cycle in which the enable is low, so the core logic always starts on a ``clk_ctl`` edge and
+the phase of ``clk_ctl`` relative to the release is fixed. Loading the enable at the release instead would break the
+2:1 rhythm of ``axil_clk`` on a reset in mid-run. The tiles leave reset two cycles after the top's core logic. The
+register file is held in reset by a signal from the core domain for 8 core cycles after the core logic leaves reset,
+so it sees four ``clk_ctl`` edges in reset with a known clock. The first AXI4-Lite transfer can complete 14 or 15
+core cycles after ``rst_n`` rises. ``rst_n`` needs 5 core cycles low at least, to let the path pulses from the far
+tiles drain while the payoff unit is held in reset; the interface requires 16 for margin. The minimum ``rst_n`` width is given in
 the interface document.
 
 The soft reset (CTRL bit 1) resets the core-clock logic of dispatch, payoff and the tiles, and so clears the seeded
