@@ -176,8 +176,9 @@ x0 and v0 from the parameter set in place of the stored state, for the fine and 
 
 The issue interval ``STEP_II`` (2 or 3) is the sizing parameter. The lanes of one step are served by
 ceil(6 / ``STEP_II``) lane units, each of which takes ``STEP_II`` lanes in consecutive cycles of an issue slot, so each
-FP unit of the step is shared by ``STEP_II`` operations. The chosen value and the cell counts at both values are
-given under Size.
+FP unit of the step is shared by ``STEP_II`` operations. A unit that never serves the x or v lane has a = b = +0 and
+drops its drift multiplier and adders, and a unit that serves only the sum lanes also drops its increment multiplier.
+The chosen value and the cell counts at both values are given under Size.
 
 Path state and scheduling
 -------------------------
@@ -313,6 +314,16 @@ parameter broadcast (about 20 cycles), the last write-back and the payoff drain 
 per cycle, about 100 cycles) come on top of the 7,680 cycles of stepping at II = 2, so the expected figure is about
 24,576 x 1,000 / 7,800, or about 3,150, rather than 3,200. The goal holds the figure to at least 95% of
 6,400 / ``STEP_II`` at the interval built, and to at least 2,027 in any case.
+
+Size
+====
+
+The plan estimated the tile at about 27,000 cells and the top at about 14,000. The first synthesis of the tile gave
+60,624 cells at ``STEP_II`` = 2 and 57,192 at ``STEP_II`` = 3 (run record ``runs/first_synthesis.rst``). The interval
+is set to the value nearest the estimate, 3, so a tile advances 0.8/3 fine steps per cycle and the cluster 2.13
+billion fine steps per second at 1.0 GHz. At an interval of 3 the step unit holds three FP32 multipliers, four adders
+and the square root, about 31,000 cells, and the random chain about 10,800. The size estimate is corrected to about
+57,000 cells per tile.
 
 Clocks, resets and test
 =======================

@@ -1,6 +1,6 @@
-module psc_cluster #(
-  parameter int STEP_II = 2
-) (
+module psc_cluster
+  import psc_step_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -135,7 +135,7 @@ module psc_cluster #(
 
   // register file
   axil_regs #(
-    .STEP_II (STEP_II)
+    .STEP_II (ISSUE_INTERVAL)
   ) u_axil_regs (
     .clk               (clk),
     .clk_ctl           (clk_ctl),
@@ -322,9 +322,7 @@ module psc_cluster #(
   end
 
   // tiles
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile0 (
+  psc_tile u_tile0 (
     .clk            (clk),
     .rst_n          (tile_rst_n[0]),
     .tile_id        (3'd0),
@@ -346,9 +344,7 @@ module psc_cluster #(
     .scan_out       (scan_out[3:0])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile1 (
+  psc_tile u_tile1 (
     .clk            (clk),
     .rst_n          (tile_rst_n[1]),
     .tile_id        (3'd1),
@@ -370,9 +366,7 @@ module psc_cluster #(
     .scan_out       (scan_out[7:4])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile2 (
+  psc_tile u_tile2 (
     .clk            (clk),
     .rst_n          (tile_rst_n[2]),
     .tile_id        (3'd2),
@@ -394,9 +388,7 @@ module psc_cluster #(
     .scan_out       (scan_out[11:8])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile3 (
+  psc_tile u_tile3 (
     .clk            (clk),
     .rst_n          (tile_rst_n[3]),
     .tile_id        (3'd3),
@@ -418,9 +410,7 @@ module psc_cluster #(
     .scan_out       (scan_out[15:12])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile4 (
+  psc_tile u_tile4 (
     .clk            (clk),
     .rst_n          (tile_rst_n[4]),
     .tile_id        (3'd4),
@@ -442,9 +432,7 @@ module psc_cluster #(
     .scan_out       (scan_out[19:16])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile5 (
+  psc_tile u_tile5 (
     .clk            (clk),
     .rst_n          (tile_rst_n[5]),
     .tile_id        (3'd5),
@@ -466,9 +454,7 @@ module psc_cluster #(
     .scan_out       (scan_out[23:20])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile6 (
+  psc_tile u_tile6 (
     .clk            (clk),
     .rst_n          (tile_rst_n[6]),
     .tile_id        (3'd6),
@@ -490,9 +476,7 @@ module psc_cluster #(
     .scan_out       (scan_out[27:24])
   );
 
-  psc_tile #(
-    .STEP_II (STEP_II)
-  ) u_tile7 (
+  psc_tile u_tile7 (
     .clk            (clk),
     .rst_n          (tile_rst_n[7]),
     .tile_id        (3'd7),

@@ -1,5 +1,8 @@
 package psc_step_pkg;
 
+  // issue interval of the hardened tile, chosen at the first synthesis by cell count
+  localparam int ISSUE_INTERVAL = 3;
+
   localparam int ADD_LATENCY = 3;
   localparam int MUL_LATENCY = 3;
 

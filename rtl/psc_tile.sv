@@ -1,5 +1,7 @@
-module psc_tile #(
-  parameter int STEP_II = 2
+module psc_tile
+  import psc_step_pkg::*;
+#(
+  parameter int STEP_II = ISSUE_INTERVAL
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -16,6 +16,7 @@ SIGN = 0x80000000
 PLUS_INF = 0x7F800000
 MINUS_INF = 0xFF800000
 OPS = 4000
+FIELDS = ["x", "v", "dws", "dwv", "sum_s", "sum_v", "ax", "bx", "av", "bv", "beta", "up", "down"]
 
 
 def lane(y, a, b, m, n, w):
@@ -37,9 +38,6 @@ def reference(ops):
     sum_v_next = lane(sum_v, zeros, zeros, ones, dwv, w)
     return (x_next, v_next, sum_s_next, sum_v_next, np.asarray(fp32.ge(x_next, threshold_up)),
             np.asarray(fp32.le(x_next, threshold_down)))
-
-
-FIELDS = ["x", "v", "dws", "dwv", "sum_s", "sum_v", "ax", "bx", "av", "bv", "beta", "up", "down"]
 
 
 def bits(values):
