@@ -97,7 +97,8 @@ A reset by ``rst_n`` clears every register to the values in the register table, 
 totals and any job, and drops any result record that has not been completely transferred.
 
 The soft reset (CTRL bit 1) resets the core logic behind the job stream and the tiles for a fixed time of at most 16
-cycles of ``clk``. It clears the seeded flags and the level totals and ends any running job without a record. It does
+cycles of ``clk``. It starts acting no later than 4 cycles of ``clk`` after the write response of the CTRL write is
+given. It clears the seeded flags and the level totals and ends any running job without a record. It does
 not change the register file, its counters or the AXI4-Lite port, and it does not touch the result stream: a record
 that is being offered completes unchanged, beat by beat. The job stream is not ready while the soft reset acts, and
 then stays not ready until the next seed command has completed.

@@ -254,8 +254,10 @@ module fp32_sqrt (
   always_ff @(posedge clk) begin
     s1_c0 <= coefficient_word[58:32];
     s1_c1 <= coefficient_word[31:11];
-    s1_c2_digits <= c2_digits;
-    s1_offset_digits <= offset_digits;
+    for (int i = 0; i < 6; i++)
+      s1_c2_digits[i] <= c2_digits[i];
+    for (int i = 0; i < 9; i++)
+      s1_offset_digits[i] <= offset_digits[i];
     s1_square <= square;
     s1_even <= even;
     s1_fraction <= a[4:0];
@@ -344,7 +346,8 @@ module fp32_sqrt (
   logic        s2_sign;
 
   always_ff @(posedge clk) begin
-    s2_estimate <= estimate_level3;
+    for (int i = 0; i < 2; i++)
+      s2_estimate[i] <= estimate_level3[i];
     s2_even <= s1_even;
     s2_fraction <= s1_fraction;
     s2_exponent <= s1_exponent;
@@ -451,7 +454,8 @@ module fp32_sqrt (
   logic [31:0] s4_special_result;
 
   always_ff @(posedge clk) begin
-    s4_test <= test_level2;
+    for (int i = 0; i < 4; i++)
+      s4_test[i] <= test_level2[i];
     s4_lower <= {s3_exponent, s3_candidate[22:0]};
     s4_upper <= {s3_exponent, 23'(s3_candidate[22:0] + 23'd1)};
     s4_special <= s3_nan || s3_inf || s3_zero;

@@ -41,3 +41,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after placement"
+
+# coverage
+[[coverage.exclude]]
+module = "gauss_icdf_rom"
+reason = "constant table of 256 segments, each reached only by inputs of its own octave, so a short run reaches few; tests/test_icdf.py holds the file to its generator and compares the RTL with the model on 40,000 words, half of them at the ends of segment offset ranges"
+
+[[coverage.exclude]]
+module = "fp32_exp_rom"
+reason = "constant tables indexed by the reduced argument; tests/test_payoff.py holds the file to its generator and compares the exponential RTL with the model on 72,000 arguments"

@@ -8,7 +8,7 @@ import pytest
 from model.mt19937 import MT19937, init_state
 
 ROOT = Path(__file__).resolve().parent.parent
-SOURCES = ["tests/unit/mt19937_tb.sv", "tests/unit/fakeram7_256x32.sv", "rtl/mt19937.sv", "rtl/sram_256x32.sv",
+SOURCES = ["tests/unit/mt19937_tb.sv", "tb/cells/fakeram7_256x32.sv", "rtl/mt19937.sv", "rtl/sram_256x32.sv",
            "rtl/word_fifo.sv"]
 SEEDING_CYCLES = 1871
 

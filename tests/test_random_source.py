@@ -7,7 +7,7 @@ import pytest
 from model.correlator import RandomSource
 
 ROOT = Path(__file__).resolve().parent.parent
-SOURCES = ["tests/unit/random_source_tb.sv", "tests/unit/fakeram7_256x32.sv", "rtl/random_source.sv",
+SOURCES = ["tests/unit/random_source_tb.sv", "tb/cells/fakeram7_256x32.sv", "rtl/random_source.sv",
            "rtl/mt19937.sv", "rtl/sram_256x32.sv", "rtl/word_fifo.sv", "rtl/gauss_icdf.sv", "rtl/gauss_icdf_rom.sv",
            "rtl/correlator.sv", "rtl/fp32_mul.sv", "rtl/fp32_add.sv"]
 
