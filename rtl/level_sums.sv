@@ -1,6 +1,7 @@
 module level_sums (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        start,
   input  logic [2:0]  start_level,
@@ -14,58 +15,16 @@ module level_sums (
 
   localparam int LEVELS = 8;
 
+  // Rows below SPLIT and the sign term are reduced in the first cycle and the rest in the second. Each tree is as
+  // wide as the exact total of its rows (below 2^45, then at most 2^46 after the shift by 16), so no carry is lost.
+  localparam int SPLIT = 12;
+  localparam int FIRST_WIDTH = 45;
+  localparam int SECOND_ROWS = 31 - SPLIT + 2;
+  localparam int SECOND_WIDTH = 47;
+
   logic wipe;
 
   assign wipe = !rst_n || clear;
-
-  // m*m as x*x + s*(2x + 1), where x is the ones' complement of a negative m
-  logic [30:0]      folded;
-  logic             negative;
-  logic [32*63-1:0] square_rows;
-  logic [62:0]      square_sum_next;
-  logic [62:0]      square_carry_next;
-  logic [62:0]      square_sum;
-  logic [62:0]      square_carry;
-  logic [62:0]      square_total;
-  logic [46:0]      scaled_square;
-  logic             square_valid;
-  logic             scaled_valid;
-
-  assign negative = mean[31];
-  assign folded = mean[30:0] ^ {31{negative}};
-
-  always_comb begin
-    for (int i = 0; i < 31; i++)
-      square_rows[i*63 +: 63] = folded[i] ? (63'({folded >> (i + 1), 2'b01}) << (2 * i)) : '0;
-    square_rows[31*63 +: 63] = negative ? 63'({folded, 1'b1}) : '0;
-  end
-
-  carry_save_tree #(
-    .ROWS  (32),
-    .WIDTH (63)
-  ) u_square_tree (
-    .rows  (square_rows),
-    .sum   (square_sum_next),
-    .carry (square_carry_next)
-  );
-
-  assign square_total = square_sum + square_carry;
-
-  always_ff @(posedge clk) begin
-    square_sum <= square_sum_next;
-    square_carry <= square_carry_next;
-    scaled_square <= square_total[62:16];
-  end
-
-  always_ff @(posedge clk) begin
-    if (wipe) begin
-      square_valid <= 1'b0;
-      scaled_valid <= 1'b0;
-    end else begin
-      square_valid <= mean_valid;
-      scaled_valid <= square_valid;
-    end
-  end
 
   // completion count for the job
   // A clear drops the pairs in flight from the totals, but they still count as done so that the job ends.
@@ -80,13 +39,112 @@ module level_sums (
 
   assign accumulated = finish_delay[2];
 
+  // The square takes two cycles and reads mean in both, so pairs must come at least two cycles apart and mean must
+  // hold in the cycle after mean_valid.
+  always_ff @(posedge clk) begin
+    if (rst_n && finish_delay[0]) begin
+      assert (!mean_valid);
+      assert (mean == $past(mean));
+    end
+  end
+
+  // m*m as x*x + s*(2x + 1), where x is the ones' complement of a negative m
+  logic [30:0] folded;
+  logic        negative;
+
+  assign negative = mean[31];
+  assign folded = mean[30:0] ^ {31{negative}};
+
+  function automatic logic [62:0] square_row(input logic [30:0] operand, input int row);
+    return operand[row] ? (63'({operand >> (row + 1), 2'b01}) << (2 * row)) : '0;
+  endfunction
+
+  // first cycle, rows below SPLIT and the sign term
+  logic [(SPLIT+1)*FIRST_WIDTH-1:0] first_rows;
+  logic [FIRST_WIDTH-1:0]           first_sum_next;
+  logic [FIRST_WIDTH-1:0]           first_carry_next;
+  logic [FIRST_WIDTH-1:0]           first_sum;
+  logic [FIRST_WIDTH-1:0]           first_carry;
+
+  always_comb begin
+    for (int row = 0; row < SPLIT; row++)
+      first_rows[row*FIRST_WIDTH +: FIRST_WIDTH] = FIRST_WIDTH'(square_row(folded, row));
+    first_rows[SPLIT*FIRST_WIDTH +: FIRST_WIDTH] = negative ? FIRST_WIDTH'({folded, 1'b1}) : '0;
+  end
+
+  carry_save_tree #(
+    .ROWS  (SPLIT + 1),
+    .WIDTH (FIRST_WIDTH)
+  ) u_first_tree (
+    .rows  (first_rows),
+    .sum   (first_sum_next),
+    .carry (first_carry_next)
+  );
+
+  always_ff @(posedge clk) begin
+    first_sum <= first_sum_next;
+    first_carry <= first_carry_next;
+  end
+
+  // second cycle, the remaining rows from bit 16 up
+  // Sum plus carry of the first cycle is exact, so its low 16 bits contribute only their carry.
+  logic [SECOND_ROWS*SECOND_WIDTH-1:0] second_rows;
+  logic [SECOND_WIDTH-1:0]             second_sum_next;
+  logic [SECOND_WIDTH-1:0]             second_carry_next;
+  logic [SECOND_WIDTH-1:0]             second_sum;
+  logic [SECOND_WIDTH-1:0]             second_carry;
+  logic [16:0]                         low_total;
+  logic                                low_carry;
+
+  always_comb begin
+    second_rows[0 +: SECOND_WIDTH] = SECOND_WIDTH'(first_sum >> 16);
+    second_rows[SECOND_WIDTH +: SECOND_WIDTH] = SECOND_WIDTH'(first_carry >> 16);
+    for (int row = SPLIT; row < 31; row++)
+      second_rows[(row-SPLIT+2)*SECOND_WIDTH +: SECOND_WIDTH] = SECOND_WIDTH'(square_row(folded, row) >> 16);
+  end
+
+  carry_save_tree #(
+    .ROWS  (SECOND_ROWS),
+    .WIDTH (SECOND_WIDTH)
+  ) u_second_tree (
+    .rows  (second_rows),
+    .sum   (second_sum_next),
+    .carry (second_carry_next)
+  );
+
+  assign low_total = {1'b0, first_sum[15:0]} + {1'b0, first_carry[15:0]};
+
+  always_ff @(posedge clk) begin
+    second_sum <= second_sum_next;
+    second_carry <= second_carry_next;
+    low_carry <= low_total[16];
+  end
+
+  logic square_valid;
+  logic scaled_valid;
+
+  always_ff @(posedge clk) begin
+    if (wipe) begin
+      square_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+    end else begin
+      square_valid <= mean_valid;
+      scaled_valid <= square_valid;
+    end
+  end
+
+  // third cycle, one 3:2 level ahead of the accumulator, with the low carry in the free carry bit
+  logic [63:0] square_merged;
+  logic [63:0] square_shifted;
+
+  assign square_merged = level_sumsq ^ 64'(second_sum) ^ 64'(second_carry);
+  assign square_shifted = {(level_sumsq[62:0] & 63'(second_sum)) | (level_sumsq[62:0] & 63'(second_carry))
+                           | (63'(second_sum) & 63'(second_carry)), low_carry};
+
   // totals of the running level
   // The level's totals are loaded at the start of a job, and every update is written back to the level's store in
   // the next cycle, so the accumulating loop holds no level selection.
-  logic [63:0] stored_sum [LEVELS];
-  logic [63:0] stored_sumsq [LEVELS];
-  logic [31:0] stored_pairs [LEVELS];
-  logic [2:0]  level;
+  logic [2:0] level;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -94,6 +152,10 @@ module level_sums (
     else if (start)
       level <= start_level;
   end
+
+  logic [63:0] stored_sum [LEVELS];
+  logic [63:0] stored_sumsq [LEVELS];
+  logic [31:0] stored_pairs [LEVELS];
 
   always_ff @(posedge clk) begin
     if (wipe) begin
@@ -110,22 +172,43 @@ module level_sums (
         level_pairs <= level_pairs + 32'd1;
       end
       if (scaled_valid)
-        level_sumsq <= level_sumsq + 64'(scaled_square);
+        level_sumsq <= square_merged + square_shifted;
     end
   end
 
+  // level store
+  // Each level is clocked only while it is the running level or during a wipe. The zeroed data is shared by every
+  // level, so the store flops need neither a hold nor a reset multiplexer.
+  logic [63:0] store_sum;
+  logic [63:0] store_sumsq;
+  logic [31:0] store_pairs;
+
+  assign store_sum = wipe ? '0 : level_sum;
+  assign store_sumsq = wipe ? '0 : level_sumsq;
+  assign store_pairs = wipe ? '0 : level_pairs;
+
   for (genvar i = 0; i < LEVELS; i++) begin : gen_level
-    always_ff @(posedge clk) begin
-      if (wipe) begin
-        stored_sum[i] <= '0;
-        stored_sumsq[i] <= '0;
-        stored_pairs[i] <= '0;
-      end else if (level == 3'(i)) begin
-        stored_sum[i] <= level_sum;
-        stored_sumsq[i] <= level_sumsq;
-        stored_pairs[i] <= level_pairs;
-      end
+    logic        store_clk;
+    logic [63:0] sum;
+    logic [63:0] sumsq;
+    logic [31:0] pairs;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wipe || (level == 3'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      sum <= store_sum;
+      sumsq <= store_sumsq;
+      pairs <= store_pairs;
     end
+
+    assign stored_sum[i] = sum;
+    assign stored_sumsq[i] = sumsq;
+    assign stored_pairs[i] = pairs;
   end
 
 endmodule

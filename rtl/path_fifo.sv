@@ -4,6 +4,7 @@ module path_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -12,36 +13,45 @@ module path_fifo #(
 );
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
 
-  // entry 0 is the head, so a pop moves every entry down by one
+  // the pointers wrap by overflow, so DEPTH must be a power of two
   logic [WIDTH-1:0]       entries [DEPTH];
-  logic [COUNT_WIDTH-1:0] write_index;
-
-  assign head = entries[0];
-  assign write_index = count - COUNT_WIDTH'(pop);
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
+      write_index <= '0;
+      read_index <= '0;
+    end else begin
       count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      if (push)
+        write_index <= write_index + INDEX_WIDTH'(1);
+      if (pop)
+        read_index <= read_index + INDEX_WIDTH'(1);
+    end
   end
 
+  // entries are written only on a push to them
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic [WIDTH-1:0] next_entry;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
 
-    if (i < DEPTH - 1) begin : gen_shift
-      assign next_entry = entries[i+1];
-    end else begin : gen_last
-      assign next_entry = entries[i];
-    end
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_index == INDEX_WIDTH'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (push && (write_index == COUNT_WIDTH'(i)))
-        entries[i] <= push_data;
-      else if (pop)
-        entries[i] <= next_entry;
-    end
+    always_ff @(posedge entry_clk)
+      entry <= push_data;
+
+    assign entries[i] = entry;
   end
+
+  assign head = entries[read_index];
 
 endmodule

@@ -1,6 +1,7 @@
 module payoff (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [7:0]   tile_valid,
   input  logic [255:0] tile_x_fine,
@@ -43,10 +44,17 @@ module payoff (
   logic        job_active;
   logic        accumulated;
 
-  always_ff @(posedge clk) begin
-    if (job_start)
-      strike <= job_strike;
-  end
+  logic        strike_clk;
+
+  clock_gate u_strike_gate (
+    .clk         (clk),
+    .enable      (job_start),
+    .test_enable (test_mode),
+    .gated_clk   (strike_clk)
+  );
+
+  always_ff @(posedge strike_clk)
+    strike <= job_strike;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,6 +95,7 @@ module payoff (
     ) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_mode (test_mode),
       .push      (tile_valid[tile]),
       .push_data ({tile_ko_coarse[tile], tile_ko_fine[tile], tile_x_coarse[32*tile +: 32],
                    tile_x_fine[32*tile +: 32]}),
@@ -253,26 +262,40 @@ module payoff (
   );
 
   // pair mean, the first half is one cycle ahead of its partner
+  // The mean is loaded only for a complete pair and then holds, because the squarer reads it for two cycles.
   logic [31:0] fixed_first;
   logic [32:0] pair_total;
+  logic        pair_done;
+  logic        mean_clk;
   logic        mean_valid;
   logic [31:0] mean;
 
   assign pair_total = {fixed_first[31], fixed_first} + {fixed[31], fixed};
+  assign pair_done = valid_delay[FIXED_DELAY] && second_delay[FIXED_DELAY];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       mean_valid <= 1'b0;
     else
-      mean_valid <= valid_delay[FIXED_DELAY] && second_delay[FIXED_DELAY];
+      mean_valid <= pair_done;
     fixed_first <= fixed;
-    mean <= pair_total[32:1];
   end
+
+  clock_gate u_mean_gate (
+    .clk         (clk),
+    .enable      (pair_done),
+    .test_enable (test_mode),
+    .gated_clk   (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk)
+    mean <= pair_total[32:1];
 
   // level accumulators
   level_sums u_sums (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .clear       (clear_sums),
     .start       (job_start),
     .start_level (job_level),

@@ -244,6 +244,7 @@ module psc_cluster
   payoff u_payoff (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .tile_valid     (path_valid),
     .tile_x_fine    (path_x_fine),
     .tile_x_coarse  (path_x_coarse),

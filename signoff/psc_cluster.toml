@@ -3,9 +3,9 @@ design = "designs/psc_cluster.json"
 patience = 4
 
 [files]
-synth = "build/psc_cluster/signoff/synth.v"
-odb = "build/psc_cluster/signoff/final.odb"
-gds = "build/psc_cluster/signoff/final.gds"
+synth = "build/psc_cluster/results/asap7/psc_cluster/base/1_2_yosys.v"
+odb = "build/psc_cluster/results/asap7/psc_cluster/base/6_final.odb"
+gds = "build/psc_cluster/results/asap7/psc_cluster/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -20,7 +20,7 @@ sdc = ["constraints/psc_cluster_shift.sdc"]
 [[macro]]
 name = "psc_tile"
 lef = "build/psc_tile/views/psc_tile.lef"
-gds = "build/psc_tile/signoff/final.gds"
+gds = "build/psc_tile/results/asap7/psc_tile/base/6_final.gds"
 lib = { slow = "build/psc_tile/views/psc_tile_slow.lib", fast = "build/psc_tile/views/psc_tile_fast.lib", typical = "build/psc_tile/views/psc_tile_typical.lib" }
 
 [[macro]]
@@ -50,3 +50,23 @@ reason = "constant table of 256 segments, each reached only by inputs of its own
 [[coverage.exclude]]
 module = "fp32_exp_rom"
 reason = "constant tables indexed by the reduced argument; tests/test_payoff.py holds the file to its generator and compares the exponential RTL with the model on 72,000 arguments"
+
+[[coverage.exclude]]
+module = "fp32_add"
+text = ["rounded[2][24] ? s2_exponent_plus_two"]
+reason = "no input reaches it. The 28-bit total of two aligned 24-bit significands is at most 2^28 - 16, with the three low bits clear, so when bit 27 is set the rounding never carries out of 24 bits. The carry at the next alignment is reached by the corners run"
+
+[[coverage.exclude]]
+module = "heston_step"
+text = ["assign x_for_up =", "assign x_for_down ="]
+reason = "slot_of() is a constant of the lane placement, so each select is fixed at elaboration. At STEP_II of 2 or 3 the up threshold shares slot 0 with the x lane and the down threshold takes slot 1"
+
+[[coverage.exclude]]
+module = "job_dispatch"
+text = ["if (rec_ready) begin"]
+reason = "the else arm is unreachable. Dispatch takes a descriptor only with rec_ready high, and no other record can load res_out before its own, so rec_ready is high in every RECORD cycle"
+
+[[coverage.exclude]]
+module = "job_dispatch"
+text = ["default: begin"]
+reason = "state is a three-bit enum of six values, set to IDLE by reset and only to named values by every arm, so codes 6 and 7 never occur"

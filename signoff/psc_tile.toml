@@ -3,9 +3,9 @@ design = "designs/psc_tile.json"
 patience = 3
 
 [files]
-synth = "build/psc_tile/signoff/synth.v"
-odb = "build/psc_tile/signoff/final.odb"
-gds = "build/psc_tile/signoff/final.gds"
+synth = "build/psc_tile/results/asap7/psc_tile/base/1_2_yosys.v"
+odb = "build/psc_tile/results/asap7/psc_tile/base/6_final.odb"
+gds = "build/psc_tile/results/asap7/psc_tile/base/6_final.gds"
 
 # modes
 [[mode]]

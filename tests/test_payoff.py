@@ -17,7 +17,7 @@ EXP_SOURCES = ["tests/unit/fp32_exp_tb.sv", "rtl/fp32_exp.sv", "rtl/fp32_exp_rom
                "rtl/fp32_to_fixed.sv"]
 PAYOFF_SOURCES = ["tests/unit/payoff_tb.sv", "rtl/payoff.sv", "rtl/path_fifo.sv", "rtl/level_sums.sv",
                   "rtl/fp32_exp.sv", "rtl/fp32_exp_rom.sv", "rtl/carry_save_tree.sv", "rtl/fp32_to_fixed.sv",
-                  "rtl/fp32_add.sv"]
+                  "rtl/fp32_add.sv", "rtl/clock_gate.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"]
 
 # arguments where rounding, overflow and flush decisions sit close together
 SPECIAL_ARGUMENTS = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x7F800000, 0xFF800000, 0x7FC00000,

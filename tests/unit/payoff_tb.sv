@@ -8,6 +8,7 @@ module payoff_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [7:0]   tile_valid = '0;
   logic [255:0] tile_x_fine = '0;
   logic [255:0] tile_x_coarse = '0;
@@ -29,6 +30,7 @@ module payoff_tb;
   payoff dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .tile_valid     (tile_valid),
     .tile_x_fine    (tile_x_fine),
     .tile_x_coarse  (tile_x_coarse),
