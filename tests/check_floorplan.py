@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Usage: tests/check_floorplan.py psc_tile|psc_cluster ODB PLAN_JSON"""
-
 import bisect
 import json
 import os
@@ -187,6 +185,21 @@ def run(design, odb_path, plan_path):
                             f"supply metal of {net.getName()} lies in the notch")
         passed("keep-outs", "no cell, row or supply metal in the notch")
 
+        # channels between the northern tiles
+        boxes = [[int(round(v * dbu)) for v in box] for box in figure(plan, "blocked_channels")]
+        blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
+                     for b in block.getBlockages() if not b.isSoft()}
+        for box in boxes:
+            require(tuple(box) in blockages, f"no blockage over the channel {box}")
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_WELLTAP":
+                continue
+            cell = inst.getBBox()
+            for box in boxes:
+                require(not (cell.xMin() < box[2] and box[0] < cell.xMax() and cell.yMin() < box[3] and box[1] < cell.yMax()),
+                        f"{inst.getName()} lies in a blocked channel")
+        passed("channels", f"{len(boxes)} channels between the northern tiles blocked and empty")
+
     # taps
     rows = sorted(taps_by_row)
     for row in taps_by_row:
@@ -226,7 +239,7 @@ def run(design, odb_path, plan_path):
             last = None
             while True:
                 require(net is not None, f"chain {index} is broken after {length} flops")
-                loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+                loads, ports = downstream(net)
                 if not loads:
                     break
                 require(len(loads) == 1, f"chain {index} forks after {length} flops")
@@ -234,8 +247,8 @@ def run(design, odb_path, plan_path):
                 length += 1
                 require(length <= MAX_CHAIN, f"chain {index} is longer than {MAX_CHAIN}")
                 net = last.findITerm("QN").getNet()
-            require(length > 0 and net is not None and scan_out in net.getBTerms(),
-                    f"chain {index} does not reach scan_out[{index}] directly")
+            require(length > 0 and scan_out.getName() in [port.getName() for port in ports],
+                    f"chain {index} does not reach scan_out[{index}]")
             require(last.getName() not in first_stages, f"chain {index} ends on synchronizer stage {last.getName()}")
             covered += length
         require(covered == len(scan_flops), f"chains hold {covered} of {len(scan_flops)} scan flops")
@@ -243,6 +256,24 @@ def run(design, odb_path, plan_path):
 
     for line in results:
         print(line)
+
+
+def downstream(net):
+    # scan inputs and ports that a net reaches through buffers and inverters
+    loads, ports, nets = [], [], [net]
+    while nets:
+        net = nets.pop()
+        ports.extend(net.getBTerms())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                loads.append(iterm)
+            elif re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                nets.extend(output.getNet() for output in inst.getITerms()
+                            if output.isOutputSignal() and output.getNet() is not None)
+    return loads, ports
 
 
 def synchronizer_first_stages(block, async_ports):

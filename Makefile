@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PSC_CORES ?= 6
+
+include flow/flow.mk
+
+PSC_TILE_PLACED = $(call psc_results,psc_tile)/3_place.odb
+PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v
+
+.PHONY: ci ci-function ci-flow unit lock bench mutants coverage early-tile early-cluster
+.PHONY: signoff signoff-tile signoff-cluster clean
+
+# continuous integration: function and flow side by side, six cores each
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory lock
+	$(MAKE) --no-print-directory unit
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory mutants
+
+ci-flow:
+	$(MAKE) --no-print-directory tile-place
+	$(MAKE) --no-print-directory tile-check
+	$(MAKE) --no-print-directory early-tile
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory cluster-synth
+	$(MAKE) --no-print-directory early-cluster
+
+lock:
+	signoff lock
+
+unit:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/psc_cluster.toml --only lock,design,bench -j $(PSC_CORES) --out build/signoff/ci_bench
+
+mutants:
+	signoff run signoff/psc_cluster.toml --only mutants -j $(PSC_CORES) --out build/signoff/ci_mutants
+
+coverage:
+	signoff run signoff/psc_cluster.toml --only coverage -j $(PSC_CORES) --out build/signoff/coverage
+
+early-tile:
+	signoff run signoff/psc_tile.toml --early $(PSC_TILE_PLACED) -j $(PSC_CORES) --out build/signoff/ci_tile_early
+
+early-cluster:
+	signoff run signoff/psc_cluster.toml --early $(PSC_CLUSTER_SYNTH) -j $(PSC_CORES) --out build/signoff/ci_cluster_early
+
+# sign-off of both levels
+signoff: signoff-tile signoff-cluster
+
+signoff-tile:
+	signoff run signoff/psc_tile.toml -j $(PSC_CORES)
+
+signoff-cluster:
+	signoff run signoff/psc_cluster.toml -j $(PSC_CORES)
+
+clean:
+	rm -rf build/psc_tile build/psc_cluster build/signoff
+
+# own checks
+PSC_CHECKS ?= $(PSC_BUILD)/checks
+PSC_CHECK_THREADS ?= 4
+PSC_CLUSTER_MACRO_LIBS = $(PSC_TILE_VIEWS)/psc_tile_slow.lib $(PSC_TILE_MACRO_LIBS)
+psc_netlist = cd $(PSC_ROOT) && PSC_DESIGN=$(1) PSC_STAGE=3_place PSC_RESULTS=$(call psc_results,$(1)) \
+	PSC_MACRO_LIBS='$(2)' PSC_OUT=$(PSC_CHECKS)/flat FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -exit -threads $(PSC_CHECK_THREADS) flow/checks/level_netlist.tcl \
+	> $(PSC_CHECKS)/flat/$(1).log 2>&1 || { tail -n 3 $(PSC_CHECKS)/flat/$(1).log; exit 1; }
+
+.PHONY: tile-ir flat-netlists flat-timing
+
+tile-ir:
+	mkdir -p $(PSC_CHECKS)
+	set -o pipefail; cd $(PSC_ROOT) && PSC_RESULTS=$(call psc_results,psc_tile) PSC_STAGE=3_place \
+		PSC_OUT=$(PSC_CHECKS)/tile_ir PSC_MACRO_LIBS='$(PSC_TILE_MACRO_LIBS)' FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit -threads $(PSC_CHECK_THREADS) flow/checks/ir_tile.tcl 2>&1 \
+		| tee $(PSC_CHECKS)/tile_ir.log | grep -E '^(ir_|Error)|exceeds'
+
+flat-netlists:
+	mkdir -p $(PSC_CHECKS)/flat
+	$(call psc_netlist,psc_tile,$(PSC_TILE_MACRO_LIBS))
+	$(call psc_netlist,psc_cluster,$(PSC_CLUSTER_MACRO_LIBS))
+
+flat-timing: flat-netlists
+	cd $(PSC_ROOT) && status=0; for corner in slow fast; do \
+		PSC_CORNER=$$corner PSC_FLAT=$(PSC_CHECKS)/flat PSC_MACRO_LIBS='$(PSC_TILE_MACRO_LIBS)' FLOW_HOME=$(FLOW_HOME) \
+		sta -no_init -no_splash -exit -threads $(PSC_CHECK_THREADS) flow/checks/flat_timing.tcl \
+		> $(PSC_CHECKS)/flat/timing_$$corner.log 2>&1 || status=1; \
+		grep -E '^(flat_|Error)|negative' $(PSC_CHECKS)/flat/timing_$$corner.log; \
+	done; exit $$status
+
+# four-state simulation of the whole cluster in Icarus: every flop starts unknown, and the bench fails on an
+# unknown control output once reset has acted
+PSC_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/psc_cluster.json'))['files']))")
+
+.PHONY: four-state
+
+four-state:
+	mkdir -p $(PSC_CHECKS)
+	iverilog -g2012 -s psc_cluster_tb -o $(PSC_CHECKS)/four_state.vvp $(PSC_RTL_FILES) tb/psc_cluster_tb.sv \
+		tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/fakeram_256x64.sv tb/cells/fakeram7_256x32.sv \
+		2> $(PSC_CHECKS)/four_state_build.log || { grep -v sorry $(PSC_CHECKS)/four_state_build.log; exit 1; }
+	set -o pipefail; vvp -n $(PSC_CHECKS)/four_state.vvp +test=registers | tee $(PSC_CHECKS)/four_state.log | tail -n 1 \
+		| grep -qx 'BENCH PASS' || { tail -n 20 $(PSC_CHECKS)/four_state.log; exit 1; }
+	@echo "four-state run: BENCH PASS"

@@ -1,0 +1,96 @@
+set top [expr {[info exists ::env(PSC_TOP)] ? $::env(PSC_TOP) : "psc_cluster"}]
+set block psc_tile
+set corner_tag [dict get {slow SS fast FF} $::env(PSC_CORNER)]
+set kit $::env(FLOW_HOME)/platforms/asap7
+set netlists $::env(PSC_FLAT)
+
+# libraries
+# no view of the tile is read, so the tile can only link as its own netlist
+suppress_msg 1212
+foreach flavour {L R SL} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner_tag}_nldm_$release
+  }
+}
+foreach lib $::env(PSC_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# netlists
+read_verilog $netlists/$block.v
+if {$top != $block} {
+  read_verilog $netlists/$top.v
+}
+link_design -no_black_boxes $top
+if {![sta::network_is_linked]} {
+  error "$top does not link with $block as a netlist"
+}
+
+set tiles [get_cells -filter "ref_name == $block"]
+if {$top != $block && ![llength $tiles]} {
+  error "$top holds no instance of $block"
+}
+
+# parasitics
+# both levels carry the placement estimate, and each tile copy reads the tile's own file
+if {$top == $block} {
+  read_spef $netlists/$block.spef
+} else {
+  read_spef $netlists/$top.spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $netlists/$block.spef
+  }
+}
+report_parasitic_annotation
+
+# constraints
+# the clocks are ideal until the tree is built, so skew and the OCV on the clock paths are not yet seen
+read_sdc constraints/${top}_func.sdc
+# the tile's own SDC gives the fakeram macros 10% because they have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# crossings
+# a tile timed alone stands in for the cluster with its ports as the top's registers
+if {$top == $block} {
+  set inward [list -from [all_inputs -no_clocks]]
+  set outward [list -to [all_outputs]]
+} else {
+  set tile_names [lmap tile $tiles {get_full_name $tile}]
+  set top_registers {}
+  foreach register [all_registers -cells] {
+    set owner [lindex [split [get_full_name $register] /] 0]
+    if {$owner ni $tile_names} {
+      lappend top_registers $register
+    }
+  }
+  set inward [list -from $top_registers -through [get_pins -of_objects $tiles -filter "direction == input"]]
+  set outward [list -through [get_pins -of_objects $tiles -filter "direction == output"] -to $top_registers]
+}
+
+set failed 0
+foreach {check side} {setup max hold min} {
+  set worst {}
+  foreach {direction arguments} [list inward $inward outward $outward] {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$arguments]
+    if {![llength $ends]} {
+      error "no $check path $direction across $block"
+    }
+    set end [lindex $ends 0]
+    set slack [expr {[$end slack] * 1e9}]
+    puts [format "flat_%s_%s_ns %s %.3f" $check $direction $corner_tag $slack]
+    report_checks -path_delay $side -format full_clock -fields {cap slew fanout} -digits 1 {*}$arguments
+    if {$worst == "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "flat_%s_ns %s %.3f" $check $corner_tag $worst]
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+
+if {$failed} {
+  puts stderr "negative slack at $corner_tag on paths across the $block boundary"
+  exit 1
+}

@@ -1,0 +1,207 @@
+import json
+import os
+import re
+import sys
+
+import odb
+
+MARGIN = 2.16
+SLOT_CHANNEL = 10.8
+SPINE = 10.368
+GROWTH = 1.25
+NOTCH_PIN_LAYERS = ("M4", "M6")
+NORTH_PIN_LAYERS = ("M5", "M7")
+PIN_PITCHES = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+PIN_OFFSETS = {"M4": 0.012, "M5": 0.012, "M6": 0.016, "M7": 0.016}
+PIN_LENGTH = 0.192
+PIN_WIDTHS = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
+NORTH_PIN_STEP = 0.192
+TILE_MASTER = "psc_tile"
+WEST_SLOTS = {0: 0, 1: 1, 2: 3, 3: 4, 4: 5}
+EAST_SLOTS = {5: 3, 6: 4, 7: 5}
+TOP_SLOT = 2
+
+
+def snap(value, layer):
+    pitch = PIN_PITCHES[layer]
+    offset = PIN_OFFSETS[layer]
+    return round(round((value - offset) / pitch) * pitch + offset, 4)
+
+
+def notch_order(name):
+    groups = [r"^clk$", r"^rst_n$", r"^axil_", r"^job_", r"^scan_en$|^test_mode$", r"^scan_"]
+    for rank, pattern in enumerate(groups):
+        if re.search(pattern, name):
+            index = re.search(r"\[(\d+)\]$", name)
+            pair = int(index.group(1)) if index else -1
+            return (rank, pair, name)
+    return None
+
+
+def main():
+    synth_odb, plan_dir = sys.argv[1], sys.argv[2]
+    os.makedirs(plan_dir, exist_ok=True)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, synth_odb)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    # tiles
+    tiles = {}
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() == TILE_MASTER:
+            number = re.search(r"(\d+)$", inst.getName())
+            tiles[int(number.group(1))] = inst
+        elif not master.isBlock():
+            cell_area += master.getWidth() * master.getHeight() / dbu / dbu
+    if sorted(tiles) != list(range(8)):
+        sys.exit(f"expected u_tile0 to u_tile7, found {sorted(inst.getName() for inst in tiles.values())}")
+    tile_master = tiles[0].getMaster()
+    tile_width = tile_master.getWidth() / dbu
+    tile_height = tile_master.getHeight() / dbu
+
+    # outline
+    # two columns of six slots with the spine between them. the east column's southern half is cut away, so the
+    # die is an L, and every tile sits flush with a core edge.
+    slot_y = [round(MARGIN + k * (tile_height + SLOT_CHANNEL), 4) for k in range(6)]
+    west_x = MARGIN
+    east_x = round(MARGIN + tile_width + SPINE, 4)
+    width = round(east_x + tile_width + MARGIN, 4)
+    height = round(slot_y[5] + tile_height + MARGIN, 4)
+    notch_x = round(east_x + MARGIN, 4)
+    notch_y = round(slot_y[3] - MARGIN, 4)
+    die = [(0, 0), (notch_x, 0), (notch_x, notch_y), (width, notch_y), (width, height), (0, height)]
+    core = [(MARGIN, MARGIN), (notch_x - MARGIN, MARGIN), (notch_x - MARGIN, notch_y + MARGIN),
+            (width - MARGIN, notch_y + MARGIN), (width - MARGIN, height - MARGIN), (MARGIN, height - MARGIN)]
+    core = [(round(x, 4), round(y, 4)) for x, y in core]
+
+    # tiles
+    # the east copies are mirrored about their vertical axis, so that every tile's ports face the spine
+    placements = []
+    for number, slot in WEST_SLOTS.items():
+        placements.append({"name": tiles[number].getName(), "x": west_x, "y": slot_y[slot], "orientation": "R0",
+                           "slot": f"west {slot}"})
+    for number, slot in EAST_SLOTS.items():
+        placements.append({"name": tiles[number].getName(), "x": east_x, "y": slot_y[slot], "orientation": "MY",
+                           "slot": f"east {slot}"})
+    # channel blockages
+    # the channels between the northern tiles are kept free of cells. the result pins on the north edge otherwise
+    # draw the payoff sums into these strips, where their spread cost about 400 ps of buffered wire. the global
+    # placer mishandles a region in an L-shaped core, so a fence around the top slot cannot be used instead.
+    blocked = []
+    for slot in range(TOP_SLOT + 1, 5):
+        low = round(slot_y[slot] + tile_height, 4)
+        high = slot_y[slot + 1]
+        blocked.append([west_x, low, round(west_x + tile_width, 4), high])
+        blocked.append([east_x, low, round(east_x + tile_width, 4), high])
+
+    with open(os.path.join(plan_dir, "macros.tcl"), "w") as out:
+        for place in placements:
+            out.write(f"place_macro -macro_name {{{place['name']}}} -location {{{place['x']} {place['y']}}} "
+                      f"-orientation {place['orientation']}\n")
+        out.write("\n# channel blockages\n")
+        out.write("set block [ord::get_db_block]\n")
+        out.write("set dbu [$block getDbUnitsPerMicron]\n")
+        for box in blocked:
+            corners = " ".join(f"[expr {{round({value} * $dbu)}}]" for value in box)
+            out.write(f"odb::dbBlockage_create $block {corners}\n")
+
+    # pins
+    # clock, reset, AXI4-Lite, job stream and scan pins go on the notch's east-facing edge, the most local ones
+    # nearest the inner corner, and the result stream leaves on the north edge above the spine
+    ports = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    notch_ports = sorted((term for term in ports if notch_order(term.getName())), key=lambda t: notch_order(t.getName()))
+    north_ports = sorted((term for term in ports if term.getName().startswith("res_")), key=lambda t: t.getName())
+    others = [term.getName() for term in ports if term not in notch_ports and term not in north_ports]
+    if others:
+        sys.exit(f"ports without a side: {others}")
+
+    pins = []
+    with open(os.path.join(plan_dir, "pins.tcl"), "w") as out:
+        top = notch_y - 1.0
+        bottom = MARGIN + 1.0
+        step = (top - bottom) / max(len(notch_ports) - 1, 1)
+        for index, term in enumerate(notch_ports):
+            layer = NOTCH_PIN_LAYERS[index % 2]
+            y = snap(top - index * step, layer)
+            x = round(notch_x - PIN_LENGTH / 2, 4)
+            pins.append({"name": term.getName(), "side": "notch", "layer": layer, "x": x, "y": y})
+            out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {layer} -location {{{x} {y}}} "
+                      f"-pin_size {{{PIN_LENGTH} {PIN_WIDTHS[layer]}}}\n")
+        centre = MARGIN + tile_width + SPINE / 2
+        first = centre - (len(north_ports) - 1) * NORTH_PIN_STEP / 2
+        for index, term in enumerate(north_ports):
+            layer = NORTH_PIN_LAYERS[index % 2]
+            x = snap(first + index * NORTH_PIN_STEP, layer)
+            y = round(height - PIN_LENGTH / 2, 4)
+            pins.append({"name": term.getName(), "side": "north", "layer": layer, "x": x, "y": y})
+            out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {layer} -location {{{x} {y}}} "
+                      f"-pin_size {{{PIN_WIDTHS[layer]} {PIN_LENGTH}}}\n")
+
+    # taps in the blocked channels
+    # tapcell ignores placement blockages, and legalization then reports the end caps under them as off-row, so they
+    # are removed. the rows stay, because the global placer diverged once they were gone.
+    with open(os.path.join(plan_dir, "channels.tcl"), "w") as out:
+        out.write("set block [ord::get_db_block]\n")
+        out.write("set dbu [$block getDbUnitsPerMicron]\n")
+        out.write("set channels {\n")
+        for box in blocked:
+            out.write("  {" + " ".join(str(value) for value in box) + "}\n")
+        out.write("}\n")
+        out.write("""foreach channel $channels {
+  lassign [lmap value $channel {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] == "CORE_WELLTAP"
+        && [$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+""")
+
+    def points(polygon):
+        return " ".join(f"{x} {y}" for x, y in polygon)
+
+    with open(os.path.join(plan_dir, "floorplan.mk"), "w") as out:
+        out.write(f"export DIE_AREA = {points(die)}\n")
+        out.write(f"export CORE_AREA = {points(core)}\n")
+
+    # area
+    core_area = (core[1][0] - core[0][0]) * (core[2][1] - core[1][1]) + (core[3][0] - core[0][0]) * (core[4][1] - core[3][1])
+    tile_area = 8 * tile_width * tile_height
+    free_area = core_area - tile_area
+    top_slot_area = tile_width * tile_height
+    plan = {
+        "design": block.getName(),
+        "die": die,
+        "core": core,
+        "width": width,
+        "height": height,
+        "tile": [tile_width, tile_height],
+        "slot_channel": SLOT_CHANNEL,
+        "spine": SPINE,
+        "notch": [notch_x, 0, width, notch_y],
+        "top_slot": [west_x, slot_y[TOP_SLOT], west_x + tile_width, slot_y[TOP_SLOT] + tile_height],
+        "blocked_channels": blocked,
+        "synth_cell_area_um2": round(cell_area, 2),
+        "planned_cell_area_um2": round(cell_area * GROWTH, 2),
+        "free_core_area_um2": round(free_area, 2),
+        "top_slot_area_um2": round(top_slot_area, 2),
+        "planned_free_utilization": round(cell_area * GROWTH / free_area, 4),
+        "macros": placements,
+        "pins": pins,
+        "min_routing_layer": "M2",
+        "max_routing_layer": "M7",
+        "supply_pin_layer": "M9",
+    }
+    with open(os.path.join(plan_dir, "floorplan.json"), "w") as out:
+        json.dump(plan, out, indent=1)
+    print(f"die {width:.3f} x {height:.3f} um (L), notch from ({notch_x}, 0), tiles {tile_width} x {tile_height} um, "
+          f"top cells {cell_area * GROWTH:.0f} um2 planned in {free_area:.0f} um2 of free core")
+
+
+main()

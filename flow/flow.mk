@@ -1,0 +1,75 @@
+PSC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PSC_BUILD ?= $(PSC_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PSC_CORES ?= 6
+PSC_RTL ?= $(PSC_ROOT)/rtl
+PSC_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list is given on the command line
+PSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+psc_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSC_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(PSC_BUILD)/$(1) PSC_ROOT=$(PSC_ROOT) PSC_RTL=$(PSC_RTL) NUM_CORES=$(PSC_CORES) 'DONT_USE_CELLS=$(PSC_DONT_USE)'
+psc_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/base
+psc_report = cd $(PSC_ROOT) && PSC_DESIGN=$(1) PSC_STAGE=3_place PSC_RESULTS=$(call psc_results,$(1)) \
+	PSC_MACRO_LIBS='$(2)' FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(PSC_CORES) \
+	flow/report_timing.tcl > $(PSC_BUILD)/$(1)/place_timing.txt
+
+PSC_TILE_MACRO_LIBS = $(PSC_KIT_LIB)/fakeram7_256x32.lib $(PSC_KIT_LIB)/fakeram_256x64.lib
+PSC_TILE_VIEWS = $(PSC_BUILD)/psc_tile/views
+
+.PHONY: tile-synth tile-plan tile-floorplan tile-place tile-report tile-abstract tile-check
+.PHONY: cluster-synth cluster-plan cluster-floorplan cluster-place cluster-report cluster-check
+
+# tile
+tile-synth:
+	$(call psc_orfs,psc_tile) synth
+
+tile-plan: tile-synth
+	openroad -python -exit $(PSC_ROOT)/flow/floorplan_tile.py $(call psc_results,psc_tile)/1_synth.odb \
+		$(PSC_BUILD)/psc_tile/plan
+
+tile-floorplan: tile-plan
+	$(call psc_orfs,psc_tile) floorplan
+
+tile-place: tile-floorplan
+	$(call psc_orfs,psc_tile) place
+	$(call psc_report,psc_tile,$(PSC_TILE_MACRO_LIBS))
+
+tile-report:
+	$(call psc_report,psc_tile,$(PSC_TILE_MACRO_LIBS))
+
+# the views come from placement for now, each corner in a session of its own
+tile-abstract:
+	cd $(PSC_ROOT) && for corner in slow fast typical; do \
+		PSC_ABSTRACT=1 PSC_DESIGN=psc_tile PSC_STAGE=3_place PSC_CORNER=$$corner \
+		PSC_RESULTS=$(call psc_results,psc_tile) PSC_MACRO_LIBS='$(PSC_TILE_MACRO_LIBS)' PSC_OUT=$(PSC_TILE_VIEWS) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(PSC_CORES) flow/write_abstract.tcl \
+		> $(PSC_BUILD)/psc_tile/views_$$corner.log || exit 1; \
+	done
+
+tile-check:
+	python3 $(PSC_ROOT)/tests/check_floorplan.py psc_tile $(call psc_results,psc_tile)/3_place.odb \
+		$(PSC_BUILD)/psc_tile/plan/floorplan.json
+
+# cluster
+cluster-synth:
+	$(call psc_orfs,psc_cluster) synth
+
+cluster-plan: cluster-synth
+	openroad -python -exit $(PSC_ROOT)/flow/floorplan_cluster.py $(call psc_results,psc_cluster)/1_synth.odb \
+		$(PSC_BUILD)/psc_cluster/plan
+
+cluster-floorplan: cluster-plan
+	$(call psc_orfs,psc_cluster) floorplan
+
+cluster-place: cluster-floorplan
+	$(call psc_orfs,psc_cluster) place
+	$(call psc_report,psc_cluster,$(PSC_TILE_VIEWS)/psc_tile_slow.lib)
+
+cluster-report:
+	$(call psc_report,psc_cluster,$(PSC_TILE_VIEWS)/psc_tile_slow.lib)
+
+cluster-check:
+	python3 $(PSC_ROOT)/tests/check_floorplan.py psc_cluster $(call psc_results,psc_cluster)/3_place.odb \
+		$(PSC_BUILD)/psc_cluster/plan/floorplan.json

@@ -1,0 +1,69 @@
+PSC_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PSC_FLOW = $(PSC_ROOT)/flow
+PSC_RTL ?= $(PSC_ROOT)/rtl
+PSC_PLAN = $(WORK_HOME)/plan
+PSC_TILE_VIEWS ?= $(WORK_HOME)/../psc_tile/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = psc_cluster
+export DESIGN_NICKNAME = psc_cluster
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+# the tile comes from its own views, so its top module is left out. slang would otherwise hand the black box the
+# tile's local parameters, which Yosys rejects. the tile instances must not override a parameter either.
+export VERILOG_FILES = $(filter-out %/psc_tile.sv,$(sort $(wildcard $(PSC_RTL)/*.sv)))
+export SDC_FILE = $(PSC_ROOT)/constraints/psc_cluster_flow.sdc
+export CORNER = WC
+# with SLVT allowed, ABC made 36% of the top cells SLVT, over the 35% cap, so the top uses LVT and RVT only
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# tiles
+# psc_tile is a hardened block read from its own views. slang still elaborates the SRAM wrappers, so the SRAM
+# views are read as well.
+export ADDITIONAL_LEFS = $(PSC_TILE_VIEWS)/psc_tile.lef
+export ADDITIONAL_LIBS = $(PSC_TILE_VIEWS)/psc_tile_slow.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PSC_TILE_VIEWS)/psc_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSC_TILE_VIEWS)/psc_tile_fast.lib
+
+# floorplan
+-include $(PSC_PLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(PSC_PLAN)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export IO_CONSTRAINTS = $(PSC_PLAN)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PSC_FLOW)/scan_swap.tcl
+export POST_TAPCELL_TCL = $(PSC_PLAN)/channels.tcl
+export PDN_TCL = $(PSC_FLOW)/psc_cluster/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 32
+export SCAN_ASYNC_PORTS = rst_n
+export SCAN_PORT_SIDE = east
+# repair puts some wire buffers over the tiles, where the nearest free row can be more than the default 27 um away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 120}
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# repair waits for the hook, which reads the SDC again once the tree sets the port delays
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PSC_FLOW)/post_cts.tcl
+export PSC_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20

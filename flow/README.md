@@ -1,0 +1,191 @@
+# Physical implementation
+
+The cluster is built in two levels with OpenROAD-flow-scripts on the ASAP7 kit. `psc_tile` is hardened first, with its
+six SRAMs as fixed macros, and its placed database gives the abstract (LEF and one Liberty view per corner) from which
+`psc_cluster` places eight copies. Both levels run at 1.0 GHz at the slow corner, repaired at the slow and fast
+corners together (`CORNERS = slow fast`).
+
+## Running
+
+The targets live in `flow/flow.mk`, which the top Makefile includes. Each level writes to `build/<design>/`, and the
+ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
+
+| Target | Result |
+|---|---|
+| `tile-synth`, `cluster-synth` | `1_2_yosys.v` and `1_synth.odb` |
+| `tile-plan`, `cluster-plan` | `plan/floorplan.mk`, `macros.tcl`, `pins.tcl` and the record `floorplan.json` |
+| `tile-floorplan`, `cluster-floorplan` | `2_floorplan.odb`, with scan flops, taps and the supply grid |
+| `tile-place`, `cluster-place` | `3_place.odb` with stitched chains, and `place_timing.txt` |
+| `tile-report`, `cluster-report` | `place_timing.txt` again from the placed database |
+| `tile-abstract` | `build/psc_tile/views/psc_tile.lef` and `psc_tile_{slow,fast,typical}.lib` |
+| `tile-check`, `cluster-check` | `tests/check_floorplan.py` on the placed database |
+
+`PSC_CORES` (default 6) sets the thread count of every OpenROAD step. `PSC_RTL` points the flow at a frozen copy of
+`rtl/`, so that a long run is not restarted by edits. `cluster-synth` needs the tile views, so `tile-abstract` must
+run first.
+
+## Synthesis
+
+| Setting | Value | Reason |
+|---|---|---|
+| `CORNER` | `WC` | ABC maps against the slow corner |
+| `ADDER_MAP_FILE` | empty | the stock full-adder map gives slow carry chains |
+| `SYNTH_ARGS` | `-noabc` | the Yosys fine mapping is skipped, ABC maps once for delay |
+| `ASAP7_USE_VT` | `LVT RVT SLVT` (tile), `LVT RVT` (cluster) | SLVT must stay at or below 35% of the cells |
+| `DONT_USE_CELLS` | platform list plus `DFFHQx4_ASAP7*` | DFFHQx4 has no scan twin; the list is given on the make command line |
+| `SYNTH_HIERARCHICAL`, `SYNTH_MINIMUM_KEEP_SIZE` | 1, 0 | every module keeps its boundary and its instance names |
+| `SYNTH_MEMORY_MAX_BITS` | 16384 | pipeline arrays are inferred as memories and mapped to flops |
+
+The first Vt named gives the flops, tie cells and taps, so LVT is listed first. At the cluster the tile is a black
+box from its slow view and its RTL top is left out of the file list, so the tile instances must not override a
+parameter. The hardened tile is built with its default `STEP_II`.
+
+## Tile floorplan
+
+`flow/floorplan_tile.py` reads the synthesized database and finds the SRAMs by master name. The core is sized for
+53% utilization (standard cells, taps and macros over the core) on the final database:
+
+    A_core = (1.25 * A_logic + A_sram + A_tap) / 0.53
+
+`A_logic` is the synthesized standard-cell area without the buffers that ABC leaves, which the flow removes at the
+floorplan. The factor 1.25 covers scan flops, the clock tree, hold buffers and timing repair. The core is made about
+three times as wide as tall, and the width and height pair on the grid below that comes closest to 53% is taken.
+
+| Figure | Value |
+|---|---|
+| `A_logic` | 7,284 um2 (buffers left out: 380 um2) |
+| `A_sram` | 3 x 8.36 x 42 + 3 x 16.72 x 42 = 3,160 um2 |
+| `A_tap` | 297 um2 (estimate, 0.0729 um2 a tap, one per 25 um of row plus two end caps) |
+| Die | 271.296 x 92.880 um |
+| Core | 266.976 x 88.560 um = 23,643 um2, aspect 3.01 |
+| Planned utilization | 53.1% |
+
+The core margin is 2.16 um on every side. The die width is a multiple of 1.728 um (the least common multiple of the
+0.054 um site and the 0.048 and 0.064 um track pitches), so a mirrored copy keeps its pins on track at the cluster.
+The height is a multiple of 2.16 um (rows of 0.27 um and M4 tracks of 0.048 um), which also puts the SRAM origins on
+the M4 track grid, where the SRAM pins then fall.
+
+The six SRAMs stand unrotated in one row on the south core edge, so that no short rows are left below them. The three
+generator RAMs (`fakeram7_256x32`) are at the west end and the three state RAMs (`fakeram_256x64`) follow towards the
+port edge, near the step unit. All SRAM pins are on the west edge of the macro (M4), and every macro has a channel on
+that edge sized for five hold buffers an input at half density plus 3.0 um for pin access:
+
+    w = n_inputs * 5 * 0.0875 um2 / (42 um * 0.5) + 3.0 um, rounded up to 0.432 um
+
+This gives 3.888 um for `fakeram7_256x32` (42 inputs) and 4.752 um for `fakeram_256x64` (74 inputs). Each channel
+carries a soft placement blockage, so the global placer keeps the arithmetic out of it and leaves the room to the
+buffers that repair and legalization add later. The rows beside the macros are cut with a halo of 0.54 um.
+
+All 125 signal ports sit on the east edge, which faces the spine at the cluster, on M4 and evenly spread. `clk` is in
+the middle of the edge, and each chain's `scan_in` and `scan_out` pair is at the middle of its quarter. Signals are
+routed on M2 to M6. The supply grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um pitch, and the block's
+supply pins on the M6 straps. The SRAM supply bars on M4 are joined from the M5 straps by a macro grid.
+
+## Cluster floorplan
+
+`flow/floorplan_cluster.py` finds the tiles by master name and takes their number from the instance name. The die is
+an L inside a bounding box of two columns by six slots. The slots are one tile high, stacked 10.8 um apart, and the
+columns are separated by the 10.368 um spine. The east column's southern half is cut away, so the south-east quarter
+holds no cell, row, wire or supply metal.
+
+| Slot (from the south) | West column | East column |
+|---|---|---|
+| 5 | `u_tile4` | `u_tile7` (MY) |
+| 4 | `u_tile3` | `u_tile6` (MY) |
+| 3 | `u_tile2` | `u_tile5` (MY) |
+| 2 | top logic, against the inner corner | notch |
+| 1 | `u_tile1` | notch |
+| 0 | `u_tile0` | notch |
+
+The east tiles are mirrored about their vertical axis, so every tile's port edge faces the spine. Every tile sits
+flush with a core edge. The core margin is 2.16 um, as at the tile.
+
+    width  = 2 * 2.16 + 2 * W_tile + 10.368
+    height = 2 * 2.16 + 6 * H_tile + 5 * 10.8
+
+With the tile above this gives a bounding box of 557.280 x 615.600 um, and the notch spans x = 285.984 to
+557.280 um and y = 0 to 311.040 um.
+
+The four channels between the northern tiles (both columns, above slots 3 and 4) carry hard placement blockages
+and lose their end caps after tapcell (`plan/channels.tcl`), so the top logic stays in the top slot, the
+channels around it and the spine. Without them the result pins on the
+north edge drew the payoff sums into those 10.8 um strips, where the spread added about 400 ps of buffered wire to
+their worst path. A region around the top slot would be the usual fence, but the global placer counts the notch as
+fixed area in every region of an L-shaped core and then fails. Repair puts some wire buffers over the tiles, so
+legalization at the cluster may move a cell up to 120 um.
+
+Clock, reset, AXI4-Lite, job stream and scan pins (313) stand on the notch's east-facing edge, alternating between
+M4 and M6, with `clk`, `rst_n` and the AXI4-Lite pins nearest the inner corner. The 131 result stream pins leave on
+the north edge above the spine, alternating between M5 and M7 at a 0.192 um step. Signals are routed on M2 to M7.
+The grid has rails on M1 and M2, straps on M5 and M6 for the cells in the channels and the top slot, light M7 straps
+(0.544 um at 10.8 um) that also land on the tiles' M6 pins, and a mesh on M8 and M9 (1.6 um at 21.6 um) with the
+supply pins on M9. The M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones 0.114 um.
+
+## Scan
+
+The RTL has scan ports but no scan flops. `flow/scan_swap.tcl` runs after the floorplan and replaces each
+`DFFHQNx<n>` by `SDFHx<n>` of the same flavour, with `SE` on `scan_en`. The scan flops only have `QN`, so the chains
+invert. A flop of any other sequential type stops the flow.
+
+`flow/scan_stitch.tcl` runs after global placement. It cuts the scan flops into horizontal bands of equal count, one
+for each chain, and each chain runs away from the port edge along the upper half of its band and comes back along
+the lower half, so both ends lie near the pins. The lowest band takes the lowest `scan_in` pin. A flop whose `D`
+is reached from an asynchronous port through buffers (the first stage of the reset synchronizer at the cluster) is
+moved to the head of its chain, so no chain ends on it.
+
+| Level | Chains | Ports | Flops |
+|---|---|---|---|
+| `psc_tile` | 4 | `scan_in[3:0]`, `scan_out[3:0]` | 8,111 (2,027 to 2,028 a chain) |
+| `psc_cluster` (top logic) | 4 | `scan_in[35:32]`, `scan_out[35:32]` | see the placement results |
+
+## Constraints
+
+The SDC files are in ps and fF and are arranged by clock and interface. The two sign-off modes hold the test inputs
+by case analysis. The flow SDC leaves them free, so that shift paths get hold repair together with the functional
+ones, and gives them the whole cycle because they are static in every sign-off mode.
+
+| File | Clocks | Case analysis |
+|---|---|---|
+| `psc_tile_func.sdc` | `clk_core` 1.0 ns on `clk` | `scan_en` = 0, `test_mode` = 0 |
+| `psc_tile_shift.sdc` | `clk_scan` 10.0 ns on `clk` | `scan_en` = 1, `test_mode` = 1 |
+| `psc_tile_flow.sdc` | `clk_core` | none |
+| `psc_cluster_func.sdc` | `clk_core`, `clk_ctl` (edges 1 2 5 at the clock gate under `u_clk_rst`), `axil_clk` on its port | `scan_en` = 0, `test_mode` = 0 |
+| `psc_cluster_shift.sdc` | `clk_scan` 10.0 ns, `axil_clk` on its port | `scan_en` = 1, `test_mode` = 1 |
+| `psc_cluster_flow.sdc` | as `func` | none |
+
+Every clock has an uncertainty of 30 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early and
+late, and the SRAMs, which only have a typical view, by 10%. Every port is driven by `BUFx4_ASAP7_75t_R` and loaded
+with 5 fF. Port delays count from the mean clock arrival at the registers (`at_mean_arrival`), except for AXI4-Lite,
+which is timed against the forwarded `axil_clk` pin.
+
+| Ports | Input delay, max | Output delay, max |
+|---|---|---|
+| tile, every data port | 700 ps | 700 ps |
+| cluster `job_*` | 400 ps | 400 ps |
+| cluster `res_*` | 450 ps | 450 ps |
+| cluster `axil_*`, against `axil_clk` | 900 ps | 900 ps |
+| cluster `scan_in*`, `scan_out*` | 200 ps | 200 ps |
+| `scan_en`, `test_mode` (flow SDC only) | 0 ps | |
+
+Every minimum delay is 0. The cluster's `rst_n` is asynchronous and feeds the two-flop synchronizer in `clk_rst`, so
+it has a 1.0 ns `set_max_delay -ignore_clock_latency` and no hold check. The tile's views are written from the flow
+SDC with `PSC_ABSTRACT` set, which leaves the driver off `clk`, because `write_timing_model` would add it to every arc.
+
+## Results at placement
+
+Timing is the functional mode at the slow corner with derates and uncertainty, on estimated parasitics and ideal
+clocks (`flow/report_timing.tcl`, one corner loaded).
+
+| Figure | `psc_tile` | `psc_cluster` |
+|---|---|---|
+| Synthesized cells | 60,618 (4,694 of them ABC buffers) | |
+| SLVT share at synthesis | 32.0% | |
+| Flops | 8,111 | |
+| Placed instances | 61,683 | |
+| Utilization at placement | 47.9% | |
+| Worst setup slack | +81.6 ps | |
+| Run time, synthesis to placement | 19 min | |
+
+The tile's worst paths are its registered outputs (`cfg_busy`, `path_x_*`), which reach the pins with about 80 ps to
+spare. The worst internal paths are in the first stage of the increment multipliers of the step lanes, with about
+120 ps of slack.
