@@ -23,8 +23,8 @@ plusargs (for example ``test=seed_orders``).
        domain and every gated flop would be untimed in the flow and shift hold repair would miss them.
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free and repair both modes at once. Only the sign-off
        modes hold them by case analysis.
-     - ``shift`` sign-off timing with no unclocked register and hold met at FF; the scan shift simulation through
-       every chain.
+     - Not run yet: ``shift`` sign-off timing (no unclocked register, hold met at FF) and the scan shift simulation
+       through every chain need the routed databases.
    * - R2
      - high
      - Every reset choice for the control-clock enable flop failed. Held in reset, ``clk_ctl`` stops and the register
@@ -33,20 +33,22 @@ plusargs (for example ``test=seed_orders``).
      - The enable flop toggles through reset and takes a fixed value when the synchronized reset is released. The
        register file stays in reset for at least two ``clk_ctl`` edges after the core logic, driven from the core
        domain. The minimum ``rst_n`` width is 16 core cycles.
-     - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); the four-state Icarus run.
+     - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); ``make four-state``
+       (``test=registers`` in Icarus with every flop unknown at start); ``tests/test_top_units.py``.
    * - R3
      - high
      - On crossings between the top and a far tile both clock paths are about 350 ps long and share only the root,
        so 5% OCV costs about 35 ps. Budgets of 0.65 ns and 0.32 ns left nothing for it.
      - Top side 0.60 ns, tile side 0.27 ns (tile port budgets 0.70 ns), clock term 0.10 ns.
-     - Flat timing at SS and FF across both levels.
+     - ``make flat-timing`` at SS and FF on the placed databases (``runs/r3_flat_timing.rst``). Ideal clocks so
+       far, so it must be run again after the trees.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
        the reported variance 1.7 to 1.9 times too high, and +0.07 to +0.11 on coarse levels made it 7 to 11% too low.
      - The payoff unit accumulates the mean of each partner pair and reports the pair count.
-     - Model test of the reported variance against pair statistics; ``test=workload`` and ``test=level0`` check the
-       record against the model.
+     - ``tests/test_model_levels.py`` (reported variance against pair statistics); ``test=workload`` and
+       ``test=level0`` check the record against the model.
    * - R5
      - medium
      - One exponential cannot price the fine and coarse log-prices of one path per cycle, so intake would fall to half
@@ -71,7 +73,8 @@ plusargs (for example ``test=seed_orders``).
      - A tile share of 1.0% of the IR drop could not hold, because the macros alone put 1.15 W/mm2 into a tile, so its
        M1 to M6 grid drops about 2%.
      - Tile 2.0%, top 1.0%.
-     - IR run on the placed tile with the macro powers; the shared-drop script at sign-off.
+     - ``make tile-ir`` on the placed tile with the macro powers (``runs/r8_tile_ir.rst``: 0.49% at SS, so the
+       tile's share is ample). The shared-drop script at sign-off is not written yet.
    * - R9
      - medium
      - The throughput figure, counted from job accept to the last result beat, cannot reach 3,200 per 1,000 cycles,
@@ -85,7 +88,7 @@ plusargs (for example ``test=seed_orders``).
        3.2 at plan.
      - No change. The cell count is the size target, and an interval of 2 to 3 is allowed. The chosen interval and its
        throughput are reported.
-     - Cell counts at both intervals in the first synthesis record.
+     - Cell counts at both intervals in ``runs/first_synthesis.rst``.
    * - S1
      - high
      - After a first seed and a job, a second seed command left every seeded flag at 1, so a job sent 100 cycles later
@@ -110,7 +113,7 @@ plusargs (for example ``test=seed_orders``).
      - If the tile seed were the cluster seed plus the tile index, consecutive cluster seeds would give identical
        streams in different tiles.
      - The tile seed is {SEED[28:0], tile index[2:0]}, and every cluster needs its own seed.
-     - Model test of distinct tile seeds over 16 clusters.
+     - ``tests/test_tile_seeds.py`` and ``tests/test_model_tile.py`` (distinct streams over 16 cluster seeds).
    * - S5
      - medium
      - A soft reset could withdraw a result beat that was already offered, against AXI4-Stream, or leave a partial

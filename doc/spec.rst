@@ -300,20 +300,48 @@ Loop and pipeline budget
 The path loop runs from the state SRAM read to the state write-back and is held to 22 cycles. With N paths in a
 tile and interval II, a round lasts N II cycles, so 11 paths fill the loop at II = 2 and fewer paths leave bubbles.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the loop
+     - Cycles at II = 2
+     - Cycles at II = 3
+   * - SRAM read
+     - 1
+     - 1
+   * - step unit (operand capture, truncation and square root beside the drift, multiply, three adds, one cycle
+       for each further lane slot, output register)
+     - 15
+     - 16
+   * - write data register and SRAM write
+     - 2
+     - 2
+   * - write moved off an issue cycle, when needed
+     - 1
+     - 1
+   * - a path can be read again after
+     - 18 or 19
+     - 19 or 20
+
+The FP32 adder and multiplier take three cycles each and the square root five. A lane takes 12 cycles from its
+operands: the product b w, the difference a - b w, the sum with y, and the sum with m n, whose product m n is formed
+beside the first two steps.
+
 Throughput
 ==========
 
 A tile issues one operation every ``STEP_II`` cycles. On levels with a coarse partner, four of every five operations
 are fine steps, so a tile advances 0.8 / ``STEP_II`` fine steps per cycle, and the cluster 6.4 / ``STEP_II``. At II =
-2 and 1.0 GHz that is 3.2 billion fine steps per second.
+2 and 1.0 GHz that is 3.2 billion fine steps per second, and at the built interval of 3 it is 2.13 billion.
 
 The workload figure ``fine_steps_per_kcycle`` counts fine steps completed per 1,000 core cycles from the acceptance
 of the job descriptor to the acceptance of the last result beat, on the finest-level workload (12 paths per tile,
-256 fine steps, generators seeded). The tiles alone would give exactly 800 / ``STEP_II`` x 8 per 1,000 cycles. The
-parameter broadcast (about 20 cycles), the last write-back and the payoff drain of the final burst (96 paths at one
-per cycle, about 100 cycles) come on top of the 7,680 cycles of stepping at II = 2, so the expected figure is about
-24,576 x 1,000 / 7,800, or about 3,150, rather than 3,200. The goal holds the figure to at least 95% of
-6,400 / ``STEP_II`` at the interval built, and to at least 2,027 in any case.
+256 fine steps, generators seeded). The tiles alone would give exactly 800 / ``STEP_II`` x 8 per 1,000 cycles, 2,133
+at the interval of 3. Stepping takes 12 x 320 x 3 = 11,520 cycles. The parameter broadcast (about 20 cycles), the
+last write-back and the payoff drain of the final burst (96 paths at one per cycle, about 100 cycles) come on top,
+so the expected figure is about 24,576 x 1,000 / 11,700, or about 2,100. The goal holds the figure to at least 95% of
+6,400 / ``STEP_II`` at the interval built, and to at least 2,027 in any case. The workload run of the testbench
+measures 2,104 (``test=workload``).
 
 Size
 ====

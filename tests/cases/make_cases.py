@@ -86,6 +86,13 @@ CORNERS = (
      corner_words(dict(v0=1.0, theta=1.0, eta=1.0, kappa=1.0), dict(fine_steps=4, strike=100.0))),
     ("log-prices spread over the range of the exponential", 0, 2048, 1,
      corner_words(dict(v0=400.0), dict(fine_steps=1, strike=100.0), dict(fine_ax=200.0))),
+    # x0 is the largest float below 4 and fine_ax half of its ulp, so with no variance the first step rounds up to
+    # exactly 4.0 and the adder carries into the next binade
+    ("drift alone, rounded into the next binade", 0, 16, 2,
+     corner_words(dict(v0=0.0, theta=0.0), dict(fine_steps=2, strike=50.0), dict(x0=0x407FFFFF, fine_ax=0x34000000))),
+    # full tiles of 256 paths, so knock-outs reach every bank of 16 flags while most coarse paths stay live
+    ("up-and-out put over full tiles", 1, 2048, 4,
+     corner_words({}, dict(fine_steps=4, strike=100.0, put=True, barrier_up=125.0))),
 )
 
 
