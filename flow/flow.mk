@@ -8,7 +8,7 @@ PSC_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list is given on the command line
 PSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-psc_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSC_ROOT)/flow/$(1)/config.mk \
+psc_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSC_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(PSC_BUILD)/$(1) PSC_ROOT=$(PSC_ROOT) PSC_RTL=$(PSC_RTL) NUM_CORES=$(PSC_CORES) 'DONT_USE_CELLS=$(PSC_DONT_USE)'
 psc_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/base
 psc_report = cd $(PSC_ROOT) && PSC_DESIGN=$(1) PSC_STAGE=3_place PSC_RESULTS=$(call psc_results,$(1)) \

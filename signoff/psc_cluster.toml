@@ -29,6 +29,32 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# port budgets the specification leaves to the project
+# scan ports carry 0.2 ns outside in both modes, as the constraints give them
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.20]
+
+# in shift the functional ports keep their functional budgets
+[[timing.port]]
+name = "job_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.90]
+output_ns = [0.0, 0.90]
+
 # resets
 [[crossing]]
 scheme = "reset"
