@@ -106,3 +106,9 @@ four-state:
 	set -o pipefail; vvp -n $(PSC_CHECKS)/four_state.vvp +test=registers | tee $(PSC_CHECKS)/four_state.log | tail -n 1 \
 		| grep -qx 'BENCH PASS' || { tail -n 20 $(PSC_CHECKS)/four_state.log; exit 1; }
 	@echo "four-state run: BENCH PASS"
+
+# layout pictures for runs/
+.PHONY: pictures
+
+pictures:
+	openroad -python -exit flow/place_map.py $(PSC_TILE_PLACED) runs/psc_tile_place.png 900

@@ -45,6 +45,13 @@ The report's first lines of the second run::
     worst slack max 81.63
     tns max 0.00
 
+.. image:: psc_tile_place.png
+
+The picture is drawn by ``make pictures`` from the placed database of the second run: SRAMs in dark grey, the step
+unit in red, the random chain in blue, the path state in green, other logic in purple and taps in light grey. The
+path state sits along the north edge, away from the state SRAMs that it reads, which is worth moving toward them
+before routing.
+
 The worst paths end at the tile's output ports, whose budget is 0.70 ns of the 1.0 ns period, and inside the step
 unit's increment multiplier and adder. Both leave about 80 to 130 ps. Utilization will rise toward 53% with the clock
 tree, hold buffers and repair.
