@@ -9,7 +9,7 @@ PSC_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PSC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 psc_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PSC_ROOT)/flow/$(1)/config.mk \
-	WORK_HOME=$(PSC_BUILD)/$(1) PSC_ROOT=$(PSC_ROOT) PSC_RTL=$(PSC_RTL) NUM_CORES=$(PSC_CORES) 'DONT_USE_CELLS=$(PSC_DONT_USE)'
+	WORK_HOME=$(PSC_BUILD)/$(1) PSC_ROOT=$(PSC_ROOT) PSC_RTL=$(PSC_RTL) PSC_TILE_VIEWS=$(PSC_TILE_VIEWS) NUM_CORES=$(PSC_CORES) 'DONT_USE_CELLS=$(PSC_DONT_USE)'
 psc_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/base
 psc_report = cd $(PSC_ROOT) && PSC_DESIGN=$(1) PSC_STAGE=3_place PSC_RESULTS=$(call psc_results,$(1)) \
 	PSC_MACRO_LIBS='$(2)' FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(PSC_CORES) \
