@@ -21,7 +21,7 @@ interval) and is judged against the locked limits by sign-off.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +81.6 ps worst setup slack after placement, wires estimated | `runs/tile_place.rst` |
-| Core clock, cluster top | as above | -429 ps after the first placement, through the one-stage squarer since split in two; not yet placed again | `runs/top_size.rst` |
+| Core clock, cluster top | as above | -341 ps after placement (exponential range reduction and squarer) | `runs/cluster_place.rst` |
 | Tile utilization | 53% on the final database | 48% after placement (planned 53.1% with tree and repair) | `runs/tile_place.rst` |
 | Tile outline | rectangle, about 3:1 | 271.3 x 92.9 um | `runs/tile_place.rst` |
 | Cluster outline | L around the empty southeast quarter, channels at most 12 um | 557.3 x 615.6 um bounding box, channels 10.8 um, spine 10.4 um | `flow/floorplan_cluster.py` |
