@@ -87,10 +87,11 @@ def main():
     for number, slot in EAST_SLOTS.items():
         placements.append({"name": tiles[number].getName(), "x": east_x, "y": slot_y[slot], "orientation": "MY",
                            "slot": f"east {slot}"})
+
     # channel blockages
-    # the channels between the northern tiles are kept free of cells. the result pins on the north edge otherwise
-    # draw the payoff sums into these strips, where their spread cost about 400 ps of buffered wire. the global
-    # placer mishandles a region in an L-shaped core, so a fence around the top slot cannot be used instead.
+    # soft blockages keep the global placer's logic out of the channels between the northern tiles. the result pins
+    # on the north edge otherwise draw the payoff sums into these strips, where their spread cost about 400 ps of
+    # buffered wire. the global placer mishandles a region in an L-shaped core, so a fence cannot be used instead.
     blocked = []
     for slot in range(TOP_SLOT + 1, 5):
         low = round(slot_y[slot] + tile_height, 4)
@@ -107,7 +108,8 @@ def main():
         out.write("set dbu [$block getDbUnitsPerMicron]\n")
         for box in blocked:
             corners = " ".join(f"[expr {{round({value} * $dbu)}}]" for value in box)
-            out.write(f"odb::dbBlockage_create $block {corners}\n")
+            out.write(f"set blockage [odb::dbBlockage_create $block {corners}]\n")
+            out.write("$blockage setSoft\n")
 
     # pins
     # clock, reset, AXI4-Lite, job stream and scan pins go on the notch's east-facing edge, the most local ones
@@ -140,28 +142,6 @@ def main():
             pins.append({"name": term.getName(), "side": "north", "layer": layer, "x": x, "y": y})
             out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {layer} -location {{{x} {y}}} "
                       f"-pin_size {{{PIN_WIDTHS[layer]} {PIN_LENGTH}}}\n")
-
-    # taps in the blocked channels
-    # tapcell ignores placement blockages, and legalization then reports the end caps under them as off-row, so they
-    # are removed. the rows stay, because the global placer diverged once they were gone.
-    with open(os.path.join(plan_dir, "channels.tcl"), "w") as out:
-        out.write("set block [ord::get_db_block]\n")
-        out.write("set dbu [$block getDbUnitsPerMicron]\n")
-        out.write("set channels {\n")
-        for box in blocked:
-            out.write("  {" + " ".join(str(value) for value in box) + "}\n")
-        out.write("}\n")
-        out.write("""foreach channel $channels {
-  lassign [lmap value $channel {expr {round($value * $dbu)}}] x1 y1 x2 y2
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getType] == "CORE_WELLTAP"
-        && [$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-""")
 
     def points(polygon):
         return " ".join(f"{x} {y}" for x, y in polygon)

@@ -186,19 +186,23 @@ def run(design, odb_path, plan_path):
         passed("keep-outs", "no cell, row or supply metal in the notch")
 
         # channels between the northern tiles
+        # soft blockages leave room for repair buffers, so only other cells count
         boxes = [[int(round(v * dbu)) for v in box] for box in figure(plan, "blocked_channels")]
         blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
-                     for b in block.getBlockages() if not b.isSoft()}
+                     for b in block.getBlockages() if b.isSoft()}
         for box in boxes:
-            require(tuple(box) in blockages, f"no blockage over the channel {box}")
+            require(tuple(box) in blockages, f"no soft blockage over the channel {box}")
+        intruders = 0
         for inst in block.getInsts():
-            if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_WELLTAP":
+            master = inst.getMaster()
+            if master.isBlock() or master.getType() == "CORE_WELLTAP" or re.match(r"^(BUF|INV|HB)", master.getName()):
                 continue
             cell = inst.getBBox()
             for box in boxes:
-                require(not (cell.xMin() < box[2] and box[0] < cell.xMax() and cell.yMin() < box[3] and box[1] < cell.yMax()),
-                        f"{inst.getName()} lies in a blocked channel")
-        passed("channels", f"{len(boxes)} channels between the northern tiles blocked and empty")
+                if cell.xMin() < box[2] and box[0] < cell.xMax() and cell.yMin() < box[3] and box[1] < cell.yMax():
+                    intruders += 1
+        require(intruders == 0, f"{intruders} logic cells lie in the channels between the northern tiles")
+        passed("north channels", f"{len(boxes)} channels between the northern tiles hold no logic")
 
     # taps
     rows = sorted(taps_by_row)

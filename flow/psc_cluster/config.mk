@@ -43,7 +43,6 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export IO_CONSTRAINTS = $(PSC_PLAN)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PSC_FLOW)/scan_swap.tcl
-export POST_TAPCELL_TCL = $(PSC_PLAN)/channels.tcl
 export PDN_TCL = $(PSC_FLOW)/psc_cluster/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

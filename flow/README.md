@@ -53,12 +53,12 @@ three times as wide as tall, and the width and height pair on the grid below tha
 
 | Figure | Value |
 |---|---|
-| `A_logic` | 7,284 um2 (buffers left out: 380 um2) |
+| `A_logic` | 6,832 um2 (buffers left out: 369 um2) |
 | `A_sram` | 3 x 8.36 x 42 + 3 x 16.72 x 42 = 3,160 um2 |
-| `A_tap` | 297 um2 (estimate, 0.0729 um2 a tap, one per 25 um of row plus two end caps) |
-| Die | 271.296 x 92.880 um |
-| Core | 266.976 x 88.560 um = 23,643 um2, aspect 3.01 |
-| Planned utilization | 53.1% |
+| `A_tap` | 285 um2 (estimate, 0.0729 um2 a tap, one per 25 um of row plus two end caps) |
+| Die | 266.112 x 90.720 um |
+| Core | 261.792 x 86.400 um = 22,619 um2, aspect 3.03 |
+| Planned utilization | 53.0% |
 
 The core margin is 2.16 um on every side. The die width is a multiple of 1.728 um (the least common multiple of the
 0.054 um site and the 0.048 and 0.064 um track pitches), so a mirrored copy keeps its pins on track at the cluster.
@@ -103,12 +103,13 @@ flush with a core edge. The core margin is 2.16 um, as at the tile.
     width  = 2 * 2.16 + 2 * W_tile + 10.368
     height = 2 * 2.16 + 6 * H_tile + 5 * 10.8
 
-With the tile above this gives a bounding box of 557.280 x 615.600 um, and the notch spans x = 285.984 to
-557.280 um and y = 0 to 311.040 um.
+With the tile above this gives a bounding box of 546.912 x 602.640 um, and the notch spans x = 280.800 to
+546.912 um and y = 0 to 304.560 um. The top slot is 266.112 x 90.720 um (24,142 um2), against about 10,500 um2 of
+top logic once it has grown by the same 25% as the tile's.
 
-The four channels between the northern tiles (both columns, above slots 3 and 4) carry hard placement blockages
-and lose their end caps after tapcell (`plan/channels.tcl`), so the top logic stays in the top slot, the
-channels around it and the spine. Without them the result pins on the
+The four channels between the northern tiles (both columns, above slots 3 and 4) carry soft placement blockages,
+so the global placer keeps the top logic in the top slot, the channels around it and the spine, while repair
+buffers may still use them. Without them the result pins on the
 north edge drew the payoff sums into those 10.8 um strips, where the spread added about 400 ps of buffered wire to
 their worst path. A region around the top slot would be the usual fence, but the global placer counts the notch as
 fixed area in every region of an L-shaped core and then fails. Repair puts some wire buffers over the tiles, so
@@ -135,7 +136,7 @@ moved to the head of its chain, so no chain ends on it.
 
 | Level | Chains | Ports | Flops |
 |---|---|---|---|
-| `psc_tile` | 4 | `scan_in[3:0]`, `scan_out[3:0]` | 8,111 (2,027 to 2,028 a chain) |
+| `psc_tile` | 4 | `scan_in[3:0]`, `scan_out[3:0]` | 7,294 (1,822 to 1,824 a chain) |
 | `psc_cluster` (top logic) | 4 | `scan_in[35:32]`, `scan_out[35:32]` | see the placement results |
 
 ## Constraints
@@ -174,18 +175,32 @@ SDC with `PSC_ABSTRACT` set, which leaves the driver off `clk`, because `write_t
 ## Results at placement
 
 Timing is the functional mode at the slow corner with derates and uncertainty, on estimated parasitics and ideal
-clocks (`flow/report_timing.tcl`, one corner loaded).
+clocks (`flow/report_timing.tcl`, one corner loaded). The cluster reads the tile's placement views, so paths inside
+the tiles are not part of its figures.
 
-| Figure | `psc_tile` | `psc_cluster` |
+| Figure | `psc_tile` | `psc_cluster` (top logic) |
 |---|---|---|
-| Synthesized cells | 60,618 (4,694 of them ABC buffers) | |
-| SLVT share at synthesis | 32.0% | |
-| Flops | 8,111 | |
-| Placed instances | 61,683 | |
-| Utilization at placement | 47.9% | |
-| Worst setup slack | +81.6 ps | |
-| Run time, synthesis to placement | 19 min | |
+| Synthesized cells (ABC buffers among them) | 57,446 (4,561) | 56,583 (3,261) |
+| SLVT share, synthesized and placed | 30.8%, 25.1% | none used |
+| Flops | 7,294 | 11,879 |
+| Placed standard cells, taps aside | 54,644 | 66,087 |
+| Utilization at placement | 47.7% | 63% of the L, tiles included |
+| Worst setup slack | +63 ps | -341 ps |
+| Total negative slack, failing endpoints | 0, 0 | -47.9 ns, 234 |
+| Synthesis, then floorplan to placement | 5 min, 15 min | 4 min, 21 min |
 
-The tile's worst paths are its registered outputs (`cfg_busy`, `path_x_*`), which reach the pins with about 80 ps to
-spare. The worst internal paths are in the first stage of the increment multipliers of the step lanes, with about
-120 ps of slack.
+The tile's worst paths are its registered outputs (`path_ko_coarse`, `path_ko_fine`, `cfg_busy`), which reach the
+pins with 63 to 71 ps to spare. The worst internal paths are in the first stage of the drift subtractor and the
+drift multiplier of the step lanes, with 118 to 125 ps of slack.
+
+Every failing path of the cluster lies in `u_payoff`:
+
+| Start | End | Worst slack |
+|---|---|---|
+| `u_coarse_exp/range_value` | `u_coarse_exp/segment_u` | -341 ps |
+| `mean` | `u_sums/first_sum`, `first_carry`, `second_sum`, `second_carry` | -301 ps |
+| `u_fine_exp/range_value` | `u_fine_exp/segment_u` | -287 ps |
+| `mean` | `u_sums/level_sum` | -272 ps |
+
+The exponent paths run from the range register through the segment table in one cycle, and the `mean` register
+drives every partial product of the squarer and the level sum, so both need another pipeline stage in the RTL.
