@@ -2,11 +2,11 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before design work began, by reviewers who had no part in the
-plan. They worked concrete cases through it and reported only faults that they could show. A second review of the
-plan and the requirements added cases S1 to S5. Each finding was fixed in the plan or the specification as stated,
-and each is covered by the test or run named in the last column. A run of the cluster testbench is named by its
-plusargs (for example ``test=seed_orders``).
+The plan was reviewed against the statement of work before design work began. Each finding is a failing case
+worked through the plan, and cases S1 to S5 come from a second review of the plan and the requirements. Each was
+fixed in the plan or the specification as stated, and each is covered by the test or run named in the last column,
+or marked as not run yet. A run of the cluster testbench is named by its plusargs (for example
+``test=seed_orders``).
 
 .. list-table::
    :header-rows: 1
