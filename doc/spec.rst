@@ -398,7 +398,8 @@ Tile
 Each tile is a rectangle at 53% utilization, where utilization is standard cells, taps and macros over the core area
 on the final database. The first estimate was 27,000 cells of 0.13 um2 on average (3,510 um2), plus 25% for scan,
 tree and repair (4,390 um2 in all), and 3,160 um2 of SRAM (three 8.36 x 42 um and three 16.72 x 42 um macros), which
-gives a core of about 14,300 um2. The tile is about three times as wide as it is tall (first estimate 215 x 67 um).
+gives a core of about 14,300 um2. The tile is about three times as wide as it is tall (first estimate 215 x 67 um). Sized from the first synthesis,
+the die is 266.112 x 90.720 um with a 2.16 um margin round the core.
 The six SRAMs stand in a row along one long edge, unrotated. The kit's memories have every pin on their left edge, so
 each macro leaves a channel on its left for the pins' hold buffers. The state SRAMs sit nearest the step unit, and
 the multiplier arrays sit away from the SRAM pin columns. The tile routes on M1 to M6 and has its supply pins on M6.

@@ -24,7 +24,7 @@ interval) and is judged against the locked limits by sign-off.
 | Core clock, cluster top | as above | -341 ps after placement (exponential range reduction and squarer) | `runs/cluster_place.rst` |
 | Tile utilization | 53% on the final database | 48% after placement (planned 53.1% with tree and repair) | `runs/tile_place.rst` |
 | Tile outline | rectangle, about 3:1 | 271.3 x 92.9 um | `runs/tile_place.rst` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 557.3 x 615.6 um bounding box, channels 10.8 um, spine 10.4 um | `flow/floorplan_cluster.py` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 546.9 x 602.6 um bounding box, channels 10.8 um, spine 10.4 um, notch empty | `runs/cluster_place.rst`, `make cluster-check` |
 | Tile cells | about 27,000 (estimate) | 57,192 at `STEP_II` = 3, 60,624 at 2 | `runs/first_synthesis.rst` |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
@@ -33,7 +33,7 @@ interval) and is judged against the locked limits by sign-off.
 | Flat timing across levels | met at SS and FF | +119 ps setup (SS), +36 ps hold (FF), ideal clocks | `runs/r3_flat_timing.rst` |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| SLVT share | at most 35% of cells | not measured yet | |
+| SLVT share | at most 35% of cells | tile 30.8% synthesized, 25.1% placed; top uses LVT and RVT only | `flow/README.md` |
 | Top cells | 28,000 planned, at most 42,000 in synthesis | 53,305 (hierarchical), 43,588 (flat) | `runs/top_size.rst` |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained, not yet timed with a tree | `constraints/` |
 

@@ -32,7 +32,7 @@ run first.
 | `ADDER_MAP_FILE` | empty | the stock full-adder map gives slow carry chains |
 | `SYNTH_ARGS` | `-noabc` | the Yosys fine mapping is skipped, ABC maps once for delay |
 | `ASAP7_USE_VT` | `LVT RVT SLVT` (tile), `LVT RVT` (cluster) | SLVT must stay at or below 35% of the cells |
-| `DONT_USE_CELLS` | platform list plus `DFFHQx4_ASAP7*` | DFFHQx4 has no scan twin; the list is given on the make command line |
+| `DONT_USE_CELLS` | platform list plus `DFFHQx4_ASAP7*` | DFFHQx4 has no scan twin (the list is given on the make command line) |
 | `SYNTH_HIERARCHICAL`, `SYNTH_MINIMUM_KEEP_SIZE` | 1, 0 | every module keeps its boundary and its instance names |
 | `SYNTH_MEMORY_MAX_BITS` | 16384 | pipeline arrays are inferred as memories and mapped to flops |
 
@@ -204,3 +204,11 @@ Every failing path of the cluster lies in `u_payoff`:
 
 The exponent paths run from the range register through the segment table in one cycle, and the `mean` register
 drives every partial product of the squarer and the level sum, so both need another pipeline stage in the RTL.
+
+## Open points
+
+The flow has been run through placement only. The clock tree hook (`flow/post_cts.tcl`, which reads the SDC again
+and repairs setup and hold once the tree sets the port delays) has not been run. The tile views come from the placed
+database, so the tile's `clk` pin carries the 2.9 pF of all its clock pins and no insertion delay. The cluster must
+be placed again from views of a routed tile before its tree and hold repair mean anything. Hold has not been judged
+at either level, and the forwarded `axil_clk` still has to be balanced against the AXI4-Lite registers by hand.
