@@ -7,7 +7,9 @@ import odb
 
 MARGIN = 2.16
 SLOT_CHANNEL = 10.8
-SPINE = 10.368
+# the spine carries every northern tile's bus and the result stream, so it takes the full 12 um that a channel may
+# have (222 placement sites); at 10.368 um global routing overflowed there in cluster_grt_1
+SPINE = 11.988
 GROWTH = 1.25
 NOTCH_PIN_LAYERS = ("M4", "M6")
 NORTH_PIN_LAYERS = ("M5", "M7")
@@ -98,6 +100,14 @@ def main():
         high = slot_y[slot + 1]
         blocked.append([west_x, low, round(west_x + tile_width, 4), high])
         blocked.append([east_x, low, round(east_x + tile_width, 4), high])
+    # the spine above the top slot is kept for the buses as well. without this, 4,780 payoff cells (37% of its area)
+    # were drawn into it towards the tiles' pins, and global routing overflowed along it (cluster_grt_1).
+    blocked.append([round(west_x + tile_width, 4), slot_y[TOP_SLOT + 1], east_x, round(height - MARGIN, 4)])
+    # the same holds south of the top slot, beside the southern tiles, and in the channels between them
+    blocked.append([round(west_x + tile_width, 4), MARGIN, round(notch_x - MARGIN, 4), slot_y[TOP_SLOT]])
+    for slot in range(TOP_SLOT):
+        low = round(slot_y[slot] + tile_height, 4)
+        blocked.append([west_x, low, round(west_x + tile_width, 4), slot_y[slot + 1]])
 
     with open(os.path.join(plan_dir, "macros.tcl"), "w") as out:
         for place in placements:
@@ -123,8 +133,10 @@ def main():
 
     pins = []
     with open(os.path.join(plan_dir, "pins.tcl"), "w") as out:
+        # only the part of the edge beside the top slot carries pins. spread over the whole edge, the pins' nets ran
+        # north through the spine beside the southern tiles and overflowed it at global route (cluster_grt_2).
         top = notch_y - 1.0
-        bottom = MARGIN + 1.0
+        bottom = slot_y[TOP_SLOT] + 1.0
         step = (top - bottom) / max(len(notch_ports) - 1, 1)
         for index, term in enumerate(notch_ports):
             layer = NOTCH_PIN_LAYERS[index % 2]

@@ -1,7 +1,8 @@
 # After the clock tree.
 # 1. Each macro clock pin that pre_cts.tcl took off goes on the leaf net of the nearest register whose clock comes
 #    from the same root net without a clock gate, so the SRAM is clocked with the registers around it.
-# 2. Port delays count from the mean arrival of the built tree, so the SDC is read again before repair.
+# 2. Port delays count from the mean arrival of the built tree, so the SDC is read again before repair. A level's
+#    own balancing step (PSC_CLOCK_BALANCE) runs in between.
 # 3. Hold repair may use the HB delay cells, which the platform's list bars with every *xp* cell. A level can limit
 #    this repair to setup (PSC_TREE_REPAIR = setup).
 set block [ord::get_db_block]
@@ -72,6 +73,14 @@ if {[info exists ::psc_macro_clocks]} {
 set ::clock_tree_built 1
 read_sdc $::env(PSC_FLOW_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(PSC_CLOCK_BALANCE)]} {
+  # a level may balance its tree further (flow/psc_cluster/clock_balance.tcl); its buffers are legalized here, and
+  # the SDC is read again, since the port delays count from the mean arrival that the balancing moved
+  source $::env(PSC_CLOCK_BALANCE)
+  detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+  read_sdc $::env(PSC_FLOW_SDC)
+  estimate_parasitics -placement
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[info exists ::env(PSC_TREE_REPAIR)] && $::env(PSC_TREE_REPAIR) == "setup"} {
   repair_timing_helper -setup

@@ -73,6 +73,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # repair waits for the hook, which reads the SDC again once the tree sets the port delays
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PSC_FLOW)/post_cts.tcl
+# the tree is then balanced across its clock gates and to the tiles' registers by moving the gates' and tiles' clock
+# pins to earlier tree nets (flow/psc_cluster/clock_balance.tcl), with the tile's insertion read from its view
+export PSC_CLOCK_BALANCE = $(PSC_FLOW)/psc_cluster/clock_balance.tcl
+export PSC_TILE_SLOW_LIB = $(PSC_TILE_VIEWS)/psc_tile_slow.lib
 export PSC_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 # hold repair after the tree met 18,139 endpoints, the worst at -300 ps, on scan and functional paths between gated
@@ -83,6 +87,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export TNS_END_PERCENT = 100
 
 # routing and GDS
+export FASTROUTE_TCL = $(PSC_FLOW)/psc_cluster/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 # the tile's layout is merged from its own final GDS, whose fakeram macros stay empty cells
 PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(PSC_TILE_GDS)
