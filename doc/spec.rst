@@ -469,13 +469,20 @@ each tile, about 1.15 W/mm2 of its core, so most of the drop lies in the tile's 
 tiles' M6 supply pins with M7 straps to an M8 and M9 mesh that is fed from bumps, which are given to sign-off as the
 supply sources.
 
-The bumps stand in a square array at a 43.2 um pitch, with VDD and VSS alternating like a checkerboard, so each rail
-has a bump every 61 um along the diagonals. The pitch is two periods of the M9 mesh (21.6 um), so every bump lies
-over an M9 strap of its own rail, and it is within the usual range of micro-bump pitches (40 to 50 um). Sites over
-the notch and those whose 16 um pad would reach past the die edge are left empty, which gives 57 bumps for each
-rail. Sign-off is fed at three points on the strap under each pad, 6 um apart, and never over the whole strap set,
-because feeding every strap would hide the drop between bumps. ``flow/bumps.py`` writes these points from the
-floorplan database into ``signoff/psc_cluster.power.toml``.
+M8 and M9 carry no signal, so both are meshes of 2.0 um straps, the widest the rules allow, at 1.0 um spacing and a
+6.0 um pitch for each rail. Each rail then covers a third of either layer. M7 keeps straps of 0.544 um at a 10.8 um
+pitch for each rail, which take 13.5% of the M7 tracks over a tile and leave the rest to the tiles' buses. These
+straps land on the tiles' M6 pins.
+
+The bumps stand in a square array at a 43.2 um pitch, centred on the die, with VDD and VSS alternating like a
+checkerboard, so each rail has a bump every 61 um along the diagonals. The pitch is within the usual range of
+micro-bump pitches (40 to 50 um). It is kept from the first grid, because with the dense mesh the whole path from
+the bumps to the tiles' pins drops less than a quarter of the top's share, so a finer pitch would gain little. A 16 um
+pad covers two or three M9 straps of its own rail, and each of those is
+fed at points 2 um apart over the pad's height. Sites over the notch and those whose pad would reach past the die edge
+are left empty, which gives 70 bumps for each rail. Sign-off is never fed over the whole strap set, because that would
+hide the drop between bumps. ``flow/bumps.py`` writes these points from the floorplan database into
+``signoff/psc_cluster.power.toml``.
 
 RTL freeze
 ==========
