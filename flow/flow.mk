@@ -26,7 +26,7 @@ PSC_TILE_VIEWS = $(PSC_BUILD)/psc_tile/views
 
 .PHONY: tile-synth tile-plan tile-floorplan tile-place tile-report tile-abstract tile-check
 .PHONY: tile-cts tile-route tile-final tile-views
-.PHONY: cluster-synth cluster-plan cluster-floorplan cluster-place cluster-report cluster-check
+.PHONY: cluster-synth cluster-plan cluster-floorplan cluster-bumps cluster-place cluster-report cluster-check
 .PHONY: cluster-cts cluster-route cluster-final
 
 # tile
@@ -101,6 +101,11 @@ cluster-plan: cluster-synth
 
 cluster-floorplan: cluster-plan
 	$(call psc_orfs,psc_cluster) floorplan
+
+# sign-off's supply sources, from the cluster's grid; the file is committed, so a change shows in the diff
+cluster-bumps: cluster-floorplan
+	openroad -python -exit flow/bumps.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/2_floorplan.odb \
+		signoff/psc_cluster.power.toml
 
 cluster-place: cluster-floorplan
 	$(call psc_orfs,psc_cluster) place

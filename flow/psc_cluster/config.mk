@@ -87,7 +87,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export TNS_END_PERCENT = 100
 
 # routing and GDS
-export FASTROUTE_TCL = $(PSC_FLOW)/psc_cluster/fastroute.tcl
+# layer adjustments are set just before global routing, so that the placer keeps the stock ones
+export PRE_GLOBAL_ROUTE_TCL = $(PSC_FLOW)/psc_cluster/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 # the tile's layout is merged from its own final GDS, whose fakeram macros stay empty cells
 PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/base/6_final.gds
