@@ -419,14 +419,19 @@ north edge.
 .. code-block:: text
 
    +---------+---------+
-   | tile 4  | tile 5  |
+   | tile 4  | tile 7  |
    | tile 3  | tile 6  |      north edge: res_*
-   | tile 2  | tile 7  |
+   | tile 2  | tile 5  |
    +---------+---------+
    |  top    |#########|      top slot touches the inner corner
    | tile 1  | notch   |      east-facing notch edge: clk, rst_n,
    | tile 0  |#########|      axil_*, job_*, scan
    +---------+---------+
+
+The spine between the columns is 12 um wide, the most that a channel may have. Soft placement blockages keep logic out
+of it and out of every channel between tiles, so these carry the buses, the result stream and repair and tree buffers
+only. The notch pins stand on the part of the edge beside the top slot, so that their nets reach the top logic
+without running along the spine.
 
 Buses longer than about 350 um get one register stage in the channel. The buses to and from tiles 5, 6 and 7, which
 cross the inner corner, carry one extra stage in each direction. The credit loop absorbs the extra delay.

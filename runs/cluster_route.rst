@@ -84,3 +84,140 @@ It was stopped in its fourth round, 79 minutes after the start of global routing
 density of 0.75 (``cluster_place_9`` chose it for timing), which is the most likely cause, but the congestion map
 was not written, since the router had not finished. No routed database, GDS or full sign-off run of the cluster
 exists yet.
+
+Second pass: spine, notch pins and a balanced tree
+==================================================
+
+Spine
+-----
+
+The unconverged global route of the first pass (``cluster_grt_1``) left its overflow along the spine. A count on its
+tree database showed 6,855 standard cells in the spine above the top slot (37% of its area), 4,780 of them from the
+payoff, drawn there by the tiles' pins. The spine now takes the full 12 um that a channel may have (11.988 um, 222
+sites), and soft blockages keep the global placer out of it and out of every channel between tiles, so that only
+repair and tree buffers land there. The next placement (``cluster_place_11``) left 922 cells in the spine.
+
+Notch pins
+----------
+
+A global route of the tree database of ``cluster_place_11`` with two rounds of rip-up (``cluster_grt_2``, a probe
+outside the flow) still overflowed, now mostly at x 280 to 300 um and y 80 to 200 um, in the spine beside the
+southern tiles:
+
+.. code-block:: text
+
+   Total          9203980       1591818           17.29%            17 / 27 / 137728
+
+The clock, reset, AXI4-Lite, job stream and scan pins had been spread over the whole notch edge (y 3 to 303 um), so
+about 300 nets ran north through the spine beside ``u_tile0`` and ``u_tile1`` to reach the top slot. The pins now
+stand only on the part of the edge beside the top slot (y 206 to 303 um, 0.31 um apart on alternating M4 and M6). The
+same probe on the next placement (``cluster_place_12``) gave a quarter of the overflow, and moved it over ``u_tile2``,
+where the northern tiles' buses come down on M7 to the top slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Placement
+     - Rounds, layer adjustment
+     - Total overflow
+     - Where
+   * - ``cluster_grt_2``
+     - ``cluster_place_11``, tree
+     - 2, 0.25
+     - 137,728
+     - spine beside the southern tiles
+   * - ``cluster_grt_3a``
+     - ``cluster_place_12``
+     - 2, 0.25
+     - 35,573
+     - over ``u_tile2`` (x 190 to 280 um)
+   * - ``cluster_grt_3b``
+     - ``cluster_place_12``
+     - 10, 0.25 on M2 and M3, 0.10 above
+     - 22,503
+     - over ``u_tile2`` (x 190 to 280 um)
+
+``cluster_place_12`` placed at -143 ps worst setup slack at SS (83 endpoints, -3.8 ns in all), against -346 ps for
+``cluster_place_11``. The flow now sets the layer adjustments of ``cluster_grt_3b`` just before global routing
+(``flow/psc_cluster/pre_global_route.tcl``). They had first been put in the platform's ``FASTROUTE_TCL``, which the
+floorplan stores in the database, so the flow's own global route still ran with 0.25 on every layer.
+
+Clock tree balance
+------------------
+
+The tree builder balances clock gates and tile clock pins as plain sinks (``-no_insertion_delay``). After it, on
+``cluster_place_12`` at SS, the registers behind a clock gate came 225 ps after the ungated ones, and the tiles'
+registers (pin arrival plus the tile's insertion of 251 ps from its view) 220 to 380 ps after them.
+``flow/psc_cluster/clock_balance.tcl`` runs in the tree step's hook and corrects this at SS:
+
+- each clock gate and tile clock pin moves to the latest tree net from which a chain of buffers still brings it in
+  time for its registers to meet the ungated registers' mean, or else to the earliest;
+- the farthest tiles need more than the tree offers, so the root gets 11 buffers ahead of it (203 ps), which moves
+  every ungated register by as much;
+- sinks that come early get small buffers in front of their pins, and leaf nets whose registers come early on
+  average (such as the ungated control registers under the control clock gate) a buffer in front of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at SS (ps)
+     - Ungated registers (3,484)
+     - Gated registers (8,402)
+     - Tiles' registers (8 copies)
+   * - After the tree builder
+     - 429.9
+     - 654.4
+     - 651.1 to 811.1
+   * - After ``clock_balance.tcl``
+     - 659.7
+     - 659.3
+     - 645.8 to 657.3
+
+A first version hung the moved sinks directly on the tree nets with long wires, which slowed every net below them and
+left the ungated registers 280 ps later instead of 130. Its chains now start with a buffer at the tree net, and the
+port net drives the root alone. Inserting a buffer right after a connection is moved stops with ``EST-0104``
+(inconsistent parasitics state), so the moves come first, then one estimate, then the chains.
+
+The balance holds at SS only. At FF the control registers, whose branch carries mostly cells, come up to 100 ps before
+the clk_core registers of the H-tree, whose branch carries long wires, and hold at FF shows 5,161 violating endpoints
+(worst -104 ps, total -90.3 ns) on the tree database (``cluster_cts_3``, timed by a probe with placement parasitics).
+Setup after the tree's repair is -140 ps at SS on ``test_mode`` into the enable of a clock gate in
+``u_axil_regs``, with -149 ps in all: moving a clock gate earlier takes its enable path's time.
+
+Global routing
+--------------
+
+The flow's global route of the balanced tree database (``cluster_grt_4``, FastRoute, adjustments 0.25 on M2 and M3
+and 0.10 above) still had 28,455 units of overflow in its report after 20 rounds. Nine tenths of the entries were
+single wires in GCell columns with no vertical capacity over ``u_tile2`` and ``u_tile5``, where the 0.544 um M7
+straps fill the 0.57 um column:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+           srcs: net:net13833
+           comment: capacity:0 usage:1 overflow:1
+           bbox = (231.4200, 345.4200) - (231.9900, 345.9900)
+
+After its 30th round the router took the non-default rule off two clock nets and began 30 rounds again, and a probe
+without clock nets did the same, so that run was stopped after 40 minutes. CUGR (``global_route -use_cugr``) routed
+the same database in 16 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Router, layer adjustment
+     - Run time
+     - Overflow left
+   * - ``cluster_grt_5a``
+     - CUGR, 0.25 on M2 and M3, 0.10 above
+     - 16 s
+     - 415 (wire overflow), worst at the top slot's north-east corner
+   * - ``cluster_grt_5b``
+     - CUGR, 0.25 on every layer
+     - 27 s
+     - 1,452
+
+The flow now routes with CUGR and these adjustments, and hands what overflow is left to the detailed router.

@@ -13,3 +13,10 @@ cluster_place_9,psc_cluster,3_place,-0.042,-0.044,,,,201747,62,runs/cluster_plac
 cluster_place_10,psc_cluster,3_place,-0.168,-4.012,,,,201792,62,runs/cluster_place.rst
 tile_route,psc_tile,6_final,0.015,0.000,0.015,0,0,8476,52,runs/tile_route.rst
 cluster_cts,psc_cluster,4_cts,-0.249,-54.075,-0.301,,,,,runs/cluster_route.rst
+cluster_grt_1,psc_cluster,5_1_grt,,,,,,,,runs/cluster_route.rst
+cluster_place_11,psc_cluster,3_place,-0.346,-19.299,,,,201850,62,runs/cluster_route.rst
+cluster_grt_2,psc_cluster,5_1_grt,,,,137728,,,,runs/cluster_route.rst
+cluster_place_12,psc_cluster,3_place,-0.143,-3.807,,,,201721,62,runs/cluster_route.rst
+cluster_grt_3b,psc_cluster,5_1_grt,,,,22503,,,,runs/cluster_route.rst
+cluster_cts_3,psc_cluster,4_cts,-0.140,-0.149,-0.104,,,,,runs/cluster_route.rst
+cluster_grt_5a,psc_cluster,5_1_grt,,,,415,,,,runs/cluster_route.rst

@@ -89,7 +89,12 @@ export TNS_END_PERCENT = 100
 # routing and GDS
 # layer adjustments are set just before global routing, so that the placer keeps the stock ones
 export PRE_GLOBAL_ROUTE_TCL = $(PSC_FLOW)/psc_cluster/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+# FastRoute had not converged after 30 rounds of rip-up and began the rounds again (cluster_grt_4). CUGR routes the
+# tree database in 16 s and leaves 415 units of overflow at the top slot's north-east corner, which are handed to the
+# detailed router.
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+# the detailed router stops after 30 iterations, so that a run which does not converge still ends with a database
+export DETAILED_ROUTE_END_ITERATION = 30
 # the tile's layout is merged from its own final GDS, whose fakeram macros stay empty cells
 PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(PSC_TILE_GDS)
