@@ -221,3 +221,22 @@ the same database in 16 s:
      - 1,452
 
 The flow now routes with CUGR and these adjustments, and hands what overflow is left to the detailed router.
+
+Detailed routing
+----------------
+
+The first detailed route of the cluster (``cluster_route_1``, 8 threads) took 40 minutes for its first pass and left
+19,820 violations, spread over every layer from M2 to M7:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    781      0    657      0    111      0     70      0
+   Metal Spacing      312    123      0   1681      0   1079      0    486      0    354      0     39
+   Short                0    175     19    411     32    799     79    407     18    332      2     32
+   eolKeepOut           0   2346      0    557      0   2301      0    319      0    172      0     12
+
+Its second pass had reached 30% after 15 minutes, so the run was stopped. A density map of the tree database in
+10 um bins showed the cause in the top slot: its mean is 38%, but 26 bins of the register file and its neighbours
+(x 130 to 180 um, y 220 to 280 um) stood at 70 to 99%, since the placer had packed them to its target of 0.75 before
+the tree, repair and the balancing buffers were added. The top slot is now placed at a density of 0.60.

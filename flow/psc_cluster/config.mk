@@ -52,8 +52,10 @@ export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
-# a denser target keeps the level sums and their squarer together. at 0.60 the same netlist was 180 ps slower.
-export PLACE_DENSITY = 0.75
+# at 0.75 the register file's bins reached 85 to 99% after the tree, and detailed routing left 19,820 violations
+# after its first pass and took 50 minutes a pass (cluster_route_1). An earlier placement at 0.60 was 180 ps slower
+# than at 0.75, when the level sums set the worst paths.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 4
