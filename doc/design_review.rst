@@ -45,8 +45,10 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
      - Top side 0.60 ns, tile side 0.27 ns (tile port budgets 0.70 ns), clock term 0.10 ns.
      - ``make flat-timing`` at SS and FF, ``func`` and ``shift``, on the placed databases (``runs/r3_flat_timing.rst``,
        ``runs/own_checks.rst``), with ideal clocks at the top. ``make clock-tree`` on an unrepaired cluster tree put
-       the tiles' registers 100 to 290 ps after the top's mean, over the 100 ps clock term, so R3 is open until the
-       top's tree is balanced to the tiles' registers.
+       the tiles' registers 100 to 290 ps after the top's mean. With the tree balanced by
+       ``flow/psc_cluster/clock_balance.tcl``, the same check at ``4_cts`` puts them 49 to 82 ps after it at SS and
+       32 to 49 ps at FF, but the top's latency has grown to about 640 ps at SS, so the clock term of every crossing
+       is 145 to 181 ps at SS and 104 to 121 ps at FF, over the 100 ps budget (``runs/cluster_route.rst``). R3 is open.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
@@ -80,7 +82,9 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
      - Tile 2.0%, top 1.0%.
      - ``make tile-ir`` on the placed tile with the macro powers (``runs/r8_tile_ir.rst``: 0.49% at SS, so the
        tile's share is ample), and 0.41% in the tile's sign-off run. ``make top-ir`` with the bump feed points gave
-       11.1% on VDD for the placed top grid, against its 1.0% share (``runs/own_checks.rst``), so R8 is open.
+       11.1% on VDD for the placed top grid, against its 1.0% share (``runs/own_checks.rst``). The denser M8 and M9
+       mesh and the new bump feed points took it to 2.92% on VDD and 2.48% on VSS on the flow's placed top
+       (``runs/top_grid.rst``, ``runs/cluster_route.rst``), 3.37% and 2.96% with the tile's own drop, so R8 is open.
    * - R9
      - medium
      - The throughput figure, counted from job accept to the last result beat, cannot reach 3,200 per 1,000 cycles,

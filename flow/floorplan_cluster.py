@@ -100,14 +100,15 @@ def main():
         high = slot_y[slot + 1]
         blocked.append([west_x, low, round(west_x + tile_width, 4), high])
         blocked.append([east_x, low, round(east_x + tile_width, 4), high])
-    # the spine above the top slot is kept for the buses as well. without this, 4,780 payoff cells (37% of its area)
-    # were drawn into it towards the tiles' pins, and global routing overflowed along it (cluster_grt_1).
-    blocked.append([round(west_x + tile_width, 4), slot_y[TOP_SLOT + 1], east_x, round(height - MARGIN, 4)])
-    # the same holds south of the top slot, beside the southern tiles, and in the channels between them
-    blocked.append([round(west_x + tile_width, 4), MARGIN, round(notch_x - MARGIN, 4), slot_y[TOP_SLOT]])
+    # the spine above the top slot is kept for the buses and their register stages. without this, 4,780 payoff cells
+    # (37% of its area) were drawn into it towards the tiles' pins, and global routing overflowed along it
+    # (cluster_grt_1). the same holds south of the top slot, beside the southern tiles.
+    spine = [[round(west_x + tile_width, 4), slot_y[TOP_SLOT + 1], east_x, round(height - MARGIN, 4)],
+             [round(west_x + tile_width, 4), MARGIN, round(notch_x - MARGIN, 4), slot_y[TOP_SLOT]]]
+    south = []
     for slot in range(TOP_SLOT):
         low = round(slot_y[slot] + tile_height, 4)
-        blocked.append([west_x, low, round(west_x + tile_width, 4), slot_y[slot + 1]])
+        south.append([west_x, low, round(west_x + tile_width, 4), slot_y[slot + 1]])
 
     with open(os.path.join(plan_dir, "macros.tcl"), "w") as out:
         for place in placements:
@@ -116,7 +117,7 @@ def main():
         out.write("\n# channel blockages\n")
         out.write("set block [ord::get_db_block]\n")
         out.write("set dbu [$block getDbUnitsPerMicron]\n")
-        for box in blocked:
+        for box in blocked + spine + south:
             corners = " ".join(f"[expr {{round({value} * $dbu)}}]" for value in box)
             out.write(f"set blockage [odb::dbBlockage_create $block {corners}]\n")
             out.write("$blockage setSoft\n")
@@ -178,7 +179,8 @@ def main():
         "spine": SPINE,
         "notch": [notch_x, 0, width, notch_y],
         "top_slot": [west_x, slot_y[TOP_SLOT], west_x + tile_width, slot_y[TOP_SLOT] + tile_height],
-        "blocked_channels": blocked,
+        "blocked_channels": blocked + south,
+        "blocked_spine": spine,
         "synth_cell_area_um2": round(cell_area, 2),
         "planned_cell_area_um2": round(cell_area * GROWTH, 2),
         "free_core_area_um2": round(free_area, 2),

@@ -240,3 +240,58 @@ Its second pass had reached 30% after 15 minutes, so the run was stopped. A dens
 10 um bins showed the cause in the top slot: its mean is 38%, but 26 bins of the register file and its neighbours
 (x 130 to 180 um, y 220 to 280 um) stood at 70 to 99%, since the placer had packed them to its target of 0.75 before
 the tree, repair and the balancing buffers were added. The top slot is now placed at a density of 0.60.
+
+At 0.60 (``cluster_place_13``) the densest 10 um bin of the placed top slot stands at 65%, and the placement's worst
+setup slack is -182 ps at SS (95 endpoints, -7.1 ns in all), against -143 ps at 0.75. After the tree and its setup
+repair (``cluster_cts_4``) the balance is as before, ungated 667.9 ps, gated 669.0 ps and the tiles' registers 651.0
+to 682.9 ps at SS; the worst setup slack is -169 ps (``res_tready`` into the result data clock gate's enable) with
+-0.33 ns in all, and hold at FF shows 3,887 violating endpoints, the worst -71 ps and -59.7 ns in all (probe timing
+with placement parasitics). Global routing by CUGR left 331 units of overflow, again at the top slot's north-east
+corner.
+
+Own checks on the balanced tree
+-------------------------------
+
+``make clock-tree PSC_STAGE=4_cts`` on ``cluster_cts_4`` with the tile's ``4_cts`` database (both levels flat, wires
+estimated from placement, derates taken off):
+
+.. code-block:: text
+
+   clock_top_registers_ps SS min 611.7 max 699.4 skew 87.6 mean 640.2 over 11886
+   clock_top_tile_pins_ps SS min 424.2 max 457.5 skew 33.3 mean 437.8 over 8
+   clock_tile_registers_ps SS min 667.2 max 739.5 skew 72.3 mean 702.8 over 58352
+   clock_crossing_ps SS u_tile2 balance +82.4 term 180.5
+   clock_crossing_ps SS u_tile6 balance +48.9 term 145.3
+   clock_top_registers_ps FF min 365.6 max 460.1 skew 94.5 mean 397.5 over 11886
+   clock_crossing_ps FF u_tile2 balance +48.6 term 120.8
+   clock term of the crossings to u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7 exceeds 100 ps at FF
+
+The tiles' registers now come 49 to 82 ps after the top's mean at SS, against 100 to 290 ps before, but the check
+still fails. Part of the gap is the tile's stage: its registers' insertion is 265 ps at ``4_cts`` and 249 ps at
+``6_final``, whose view the balancing read. The larger part of each term is the 5% OCV on both branches, which the
+lift of the root (188 ps) made longer: with the top at 640 ps and the tiles at 700 ps, OCV alone takes about 67 ps of
+the 100 ps term at SS.
+
+``make top-ir PSC_STAGE=3_place PSC_TILE_STAGE=6_final`` on ``cluster_place_13`` with the grid of
+``runs/top_grid.rst``:
+
+.. code-block:: text
+
+   ir_top_drop_pct VDD 2.921 limit 1.0
+   ir_total_drop_pct VDD 3.365 limit 3.0
+   ir_top_drop_pct VSS 2.476 limit 1.0
+   ir_total_drop_pct VSS 2.960 limit 3.0
+
+The first grid gave 11.1% on VDD in the same check (``runs/own_checks.rst``).
+
+``make physical-check PSC_STAGE=4_cts PSC_LEVELS=psc_cluster`` on ``cluster_cts_4`` (with the floorplan record that
+now lists the spine apart from the channels, since the far links' register stages belong in the spine) stops on its
+channel rule:
+
+.. code-block:: text
+
+   FAIL  65 logic cells lie in the channels between tiles
+
+41 of them are result-stream registers of ``u_res_out``, 22 in the channel between ``u_tile1`` and the top slot and
+19 in the channel above ``u_tile2``, drawn towards the result pins on the north edge; the other 24 are gates beside
+them. The soft blockages keep most logic out but not these.

@@ -210,7 +210,7 @@ def run(design, odb_path, plan_path, stage):
             require(wired > 0, f"{stage} holds no routed wire")
         passed("keep-outs", f"no cell, row, supply metal or wire of {wired} routed nets in the notch")
 
-        # channels between the northern tiles
+        # channels between tiles
         # soft blockages leave room for repair buffers, so only other cells count
         boxes = [[int(round(v * dbu)) for v in box] for box in figure(plan, "blocked_channels")]
         blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
@@ -226,8 +226,8 @@ def run(design, odb_path, plan_path, stage):
             for box in boxes:
                 if cell.xMin() < box[2] and box[0] < cell.xMax() and cell.yMin() < box[3] and box[1] < cell.yMax():
                     intruders += 1
-        require(intruders == 0, f"{intruders} logic cells lie in the channels between the northern tiles")
-        passed("north channels", f"{len(boxes)} channels between the northern tiles hold no logic")
+        require(intruders == 0, f"{intruders} logic cells lie in the channels between tiles")
+        passed("channels", f"{len(boxes)} channels between tiles hold no logic")
 
     # taps
     rows = sorted(taps_by_row)

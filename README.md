@@ -10,9 +10,10 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 The design is **not signed off**. The tile (`psc_tile`) is routed, has its GDS and its hand-off views, and passes
 26 of its sign-off checks; `rtl` (register matching in two arrays) and `electrical` (one slew 1 ps over, four
-unbuffered scan outputs) fail. The cluster top (`psc_cluster`) has its clock tree, but its first global route did not
-converge, so it has no routed database, GDS or full sign-off run yet. Hold at the top was not repaired in this pass,
-and the top grid's static drop is far over its share in the own check.
+unbuffered scan outputs) fail. The cluster top (`psc_cluster`) is placed, has a clock tree balanced at SS across its
+clock gates and to the tiles' registers, and now routes globally (CUGR, 331 units of overflow left), but its
+detailed route did not finish within this pass, so it has no routed database, GDS or full sign-off run yet. Hold at
+the top is not repaired, and the top grid's static drop is still over its share in the own check.
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Open items are listed in
 `signoff/pending`.
 
@@ -25,17 +26,17 @@ interval) and is judged against the locked limits by sign-off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.1 ps setup (SS), +15.4 ps hold (FF), both modes, routed, sign-off extraction | `runs/tile_route.rst` (second sign-off run), tile RTL unchanged from `0fc7bbb` to `1a6071b` |
-| Core clock, cluster top | as above | -42 ps after placement (`cluster_place_9`); -249 ps after the tree, setup repair only, on the scan outputs; hold not repaired | `runs/cluster_place.rst`, `runs/cluster_route.rst`, `1a6071b` |
+| Core clock, cluster top | as above | -182 ps after placement at density 0.60 (`cluster_place_13`); -169 ps after the balanced tree, setup repair only; hold not repaired, 3,887 endpoints to -71 ps at FF | `runs/cluster_route.rst`, RTL `1a6071b` |
 | Tile utilization | 53% on the final database | 51.9% | `runs/tile_route.rst` (sign-off), `make physical-check` |
 | Tile outline | rectangle, about 3:1 | 266.1 x 90.7 um | `runs/tile_route.rst` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 546.9 x 602.6 um bounding box, channels 10.8 um, spine 10.4 um, notch empty; 1 to 3 logic cells in a northern channel | `runs/own_checks.rst` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 548.5 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty; the own floorplan check fails at `cluster_cts_4` on 65 logic cells (41 result registers) in the channels beside the top slot and above `u_tile2` | `runs/cluster_route.rst` |
 | Tile cells | about 27,000 (estimate) | 57,446 in synthesis at `STEP_II` = 3 (52,880 logic cells) | `runs/first_synthesis.rst`, tile sign-off run |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 2.0%, top 1.0% | tile 0.41% (sign-off); top grid 11.1% on VDD with the bump feed points (own check, placed top) | `runs/tile_route.rst`, `runs/own_checks.rst` |
+| Static IR drop | 3% per rail, tile 2.0%, top 1.0% | tile 0.41% (sign-off); top grid 2.92% on VDD and 2.48% on VSS with the bump feed points (own check, `cluster_place_13`) | `runs/tile_route.rst`, `runs/top_grid.rst`, `runs/cluster_route.rst` |
 | Flat timing across levels | met at SS and FF | +18.5 ps setup, +9.4 ps hold (FF), placed databases, ideal top clock | `runs/own_checks.rst` |
-| Clock balance across levels | 100 ps clock term | tiles' registers 100 to 290 ps after the top's mean on an unrepaired top tree | `runs/own_checks.rst` |
+| Clock balance across levels | 100 ps clock term | tiles' registers 49 to 82 ps after the top's mean at SS on the balanced tree; clock terms 145 to 181 ps (SS) and 104 to 121 ps (FF) | `runs/cluster_route.rst` (`cluster_cts_4`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
 | Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes | `runs/scan_shift.rst` |
