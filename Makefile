@@ -97,5 +97,7 @@ four-state:
 
 pictures:
 	openroad -python -exit flow/place_map.py $(PSC_TILE_PLACED) runs/psc_tile_place.png 900
+	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/4_cts.odb \
+		runs/psc_cluster_cts.png 600
 
 include flow/checks/scan.mk

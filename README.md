@@ -8,6 +8,8 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 ![psc_tile after routing](runs/psc_tile_final.png)
 
+![psc_cluster after the clock tree](runs/psc_cluster_cts.png)
+
 The design is **not signed off**. The tile (`psc_tile`) is routed, has its GDS and its hand-off views, and passes
 26 of its sign-off checks; `rtl` (register matching in two arrays) and `electrical` (one slew 1 ps over, four
 unbuffered scan outputs) fail. The cluster top (`psc_cluster`) is placed, has a clock tree balanced at SS across its
