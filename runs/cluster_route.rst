@@ -295,3 +295,34 @@ channel rule:
 41 of them are result-stream registers of ``u_res_out``, 22 in the channel between ``u_tile1`` and the top slot and
 19 in the channel above ``u_tile2``, drawn towards the result pins on the north edge; the other 24 are gates beside
 them. The soft blockages keep most logic out but not these.
+
+Detailed routing at density 0.60
+--------------------------------
+
+The second detailed route (``cluster_route_2``, 8 threads, from the CUGR guides of ``cluster_cts_4``) left 16,214
+violations after its first pass of 34 minutes, against 19,820 at 0.75, with the same spread over the layers:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    649      0    472      0    115      0     95      0
+   Metal Spacing      262    102      0   1228      0    791      0    325      0    269      0     58
+   Short                0    166      8    380     21    685     69    336     19    298      8     47
+   eolKeepOut           0   2367      0    410      0   1547      0    228      0    241      0      3
+
+Its second pass took 49 minutes and left 2,347, and the third pass was at 2,175 after 30% of it, so this run
+converges, if slowly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2347.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    162      0     56      0     30      0      8      0
+   Metal Spacing       76     12      0    428      0     92      0     36      0     20      0      7
+   Short                0    34      1    116      0    130      1     70      1     83      0      0
+   eolKeepOut           0    324      0     65      0    272      0     30      0     32      0      0
+
+The run was still in its third pass when this pass of work ended, so the cluster has no routed database, GDS or
+sign-off run yet. The flow writes violation locations only from the fifth pass on. A separate run meant to stop
+after the first pass with a located report (``-droute_end_iter 1``) went on into a second pass, since the passes
+are counted from 0, and was stopped without a report, so where the violations lie was not measured.

@@ -14,8 +14,9 @@ The design is **not signed off**. The tile (`psc_tile`) is routed, has its GDS a
 26 of its sign-off checks; `rtl` (register matching in two arrays) and `electrical` (one slew 1 ps over, four
 unbuffered scan outputs) fail. The cluster top (`psc_cluster`) is placed, has a clock tree balanced at SS across its
 clock gates and to the tiles' registers, and now routes globally (CUGR, 331 units of overflow left), but its
-detailed route did not finish within this pass, so it has no routed database, GDS or full sign-off run yet. Hold at
-the top is not repaired, and the top grid's static drop is still over its share in the own check.
+detailed route did not finish within this pass (2,347 violations left after the second of up to 30 passes), so it
+has no routed database, GDS or full sign-off run yet. Hold at the top is not repaired, and the top grid's static
+drop is still over its share in the own check.
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Open items are listed in
 `signoff/pending`.
 
