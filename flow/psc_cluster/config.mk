@@ -97,6 +97,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PSC_FLOW)/psc_cluster/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 # the detailed router stops after 30 iterations, so that a run which does not converge still ends with a database
 export DETAILED_ROUTE_END_ITERATION = 30
+# and writes its located violations after every pass, so that a pass that stalls shows where
+export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 -drc_report_iter_step 1
 # the tile's layout is merged from its own final GDS, whose fakeram macros stay empty cells
 PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(PSC_TILE_GDS)
