@@ -127,3 +127,11 @@ cluster-report:
 cluster-check:
 	python3 $(PSC_ROOT)/tests/check_floorplan.py psc_cluster $(call psc_results,psc_cluster)/3_place.odb \
 		$(PSC_BUILD)/psc_cluster/plan/floorplan.json
+
+# hold repair on a copy of the tree database (variant hold), which the routed flow does not read
+cluster-hold-trial:
+	mkdir -p $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/hold
+	for kind in odb sdc; do cp $(call psc_results,psc_cluster)/4_cts.$$kind \
+		$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/hold/4_cts.$$kind; done
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=hold RUN_LOG_NAME_STEM=4_hold \
+		RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/hold_trial.tcl run
