@@ -57,7 +57,8 @@ tile-final: tile-route
 	$(call psc_orfs,psc_tile) finish
 
 # ECO on the routed database: buffers for unbuffered output ports and one size up for drivers of pins near the slew
-# limit (sign-off's 320 ps), routed incrementally, then the flow's final report and GDS as the variant eco
+# limit (sign-off's 320 ps), routed incrementally, then the flow's final report and GDS as the variant eco; a start
+# that stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh
 PSC_ECO_SLEW_PS ?= 300
 PSC_ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 psc_eco_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/eco
@@ -65,8 +66,12 @@ psc_eco = mkdir -p $(call psc_eco_results,$(1)) && for kind in odb sdc spef; do 
 		cmp -s $(call psc_results,$(1))/6_final.$$kind $(call psc_eco_results,$(1))/6_0_source.$$kind || \
 		cp $(call psc_results,$(1))/6_final.$$kind $(call psc_eco_results,$(1))/6_0_source.$$kind; \
 	done && \
-	$(call psc_orfs,$(1)) FLOW_VARIANT=eco PSC_ECO_SLEW_PS=$(PSC_ECO_SLEW_PS) PSC_ECO_PORT_BUFFER=$(PSC_ECO_PORT_BUFFER) \
-		RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run && \
+	rm -f $(call psc_eco_results,$(1))/6_0_reroute.txt && \
+	for start in 1 2 3 4; do \
+		$(call psc_orfs,$(1)) FLOW_VARIANT=eco PSC_ECO_SLEW_PS=$(PSC_ECO_SLEW_PS) PSC_ECO_PORT_BUFFER=$(PSC_ECO_PORT_BUFFER) \
+			RUN_LOG_NAME_STEM=6_0_eco_$$start RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run && break; \
+		test $$start -lt 4 && test $$(cat $(call psc_eco_results,$(1))/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
+	done && \
 	$(call psc_orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 .PHONY: tile-eco
