@@ -79,9 +79,11 @@ tile-eco:
 	$(call psc_eco,psc_tile)
 
 # the views come from the placed database in CI (tile-abstract) and from the final one, with its extracted
-# parasitics, for the full build (tile-views); each corner is written in a session of its own
+# parasitics, for the full build (tile-views, PSC_VIEW_VARIANT=eco for the ECO stage's database); each corner is
+# written in a session of its own
 PSC_VIEW_STAGE ?= 3_place
-PSC_VIEW_RESULTS ?= $(call psc_results,psc_tile)
+PSC_VIEW_VARIANT ?= base
+PSC_VIEW_RESULTS ?= $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/$(PSC_VIEW_VARIANT)
 tile-views:
 	$(MAKE) -f $(PSC_ROOT)/Makefile tile-abstract PSC_VIEW_STAGE=6_final
 
