@@ -24,3 +24,4 @@ cluster_route_1,psc_cluster,5_2_route,,,,368,19820,,,runs/cluster_route.rst
 cluster_place_13,psc_cluster,3_place,-0.182,-7.061,,,,201700,62,runs/cluster_route.rst
 cluster_cts_4,psc_cluster,4_cts,-0.169,-0.330,-0.071,,,,,runs/cluster_route.rst
 cluster_route_2,psc_cluster,5_2_route,,,,331,2347,,,runs/cluster_route.rst
+tile_eco,psc_tile,6_final,0.015,0.000,0.015,0,0,8476,52,runs/tile_route.rst

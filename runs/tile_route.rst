@@ -93,37 +93,175 @@ synthesis or packing those arrays is the next step to try. The mutant survivors 
 ECO stage
 =========
 
-``make tile-eco`` (``flow/eco.tcl``) read the routed database with its extracted parasitics, removed the fill, put a
-``BUFx2`` ahead of each scan output and sized the driver of ``place4088/A`` up by one step, the only pin within 20 ps
-of the slew limit::
+``make tile-eco`` (``flow/eco.tcl``) reads the routed database with its extracted parasitics, removes the fill,
+puts a ``BUFx2`` ahead of each scan output and sizes the driver of ``place4088/A`` up by one step, the only pin
+within 20 ps of the slew limit::
 
    [INFO FLW-0941] buffer port_buffer_scan_out_0_ ahead of scan_out[0], driven by command_data\[13\]$_DFF_P_
    [INFO FLW-0944] _784_ from INVx3_ASAP7_75t_R to INVx4_ASAP7_75t_R for place4088/A
    [INFO FLW-0946] 5 cells added or resized, 10 nets to route again
 
-The detailed router then worked over the whole block rather than the ten nets. It stopped twice on pins without an
-access point on nets that the ECO had not touched (DRT-1231). After each stop the stage cleared that net's wires and
-started again, and each start ended its iterations with more violations than the last:
+The ten nets lose their wires, and the incremental global route gives them new guides. Every other net keeps its
+wires, and the detailed router's first passes route only the nets without wires. The router still visits the whole
+block in each pass, about 8 minutes on 4 threads, after 6 minutes of pin access.
+
+First attempt
+-------------
+
+The first version of the stage did not route clean. Its detailed route stopped twice on a pin without an access point
+(DRT-1231) on nets that the ECO had not touched. After each stop the stage destroyed that net's wires and started
+the router again in the same session, and each start ended its passes with more violations than the last:
 
 .. list-table::
    :header-rows: 1
 
    * - Start
      - Stopped on
-     - Violations after iterations 0, 1
+     - Violations after passes 0, 1
    * - 1
-     - ``u_params/g_word[9].word[13]/D``, iteration 2
+     - ``u_params/g_word[9].word[13]/D``, pass 2
      - 252, 235
    * - 2
-     - a pin of ``u_paths/u_flags/net4501``, iteration 2
+     - a pin of ``u_paths/u_flags/net4501``, pass 2
      - 502, 469
    * - 3
-     - stopped by hand in iteration 2
+     - stopped by hand in pass 2
      - 774, 703
 
-The stage was stopped after about 95 minutes. The database before it is the one that is signed off. The two
-electrical items stay open in ``signoff/pending``. Routing only the changed nets while every other net is held is
-the next step to try.
+Cause
+-----
+
+The edited database was routed again for one pass (``-droute_end_iter 0``) and its markers were read. Of the 252,
+233 lie on the roots of the clock tree (``clknet_0_*``, the ``word_clk`` and ``bank_clk`` nets), all over the block
+and none near the changed cells, and 201 of those are against the ``VDD`` and ``VSS`` rails on M1 and M2:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:u_params/g_word\[2\].word_clk net:VDD
+           bbox = (105.1020, 48.8430) - (105.1380, 48.8610) on Layer M1
+
+The tree gives its 73 root nets a non-default rule (``CTS_NDR_*``) of default width and double spacing. The flow's
+route left them clean, but in their wiring as read back from the database the router finds shapes closer than that to
+the rails (18 nm on M1, 27 nm on M2), and counts each as a marker. From the second pass on, the router rips up and
+reroutes the nets around every marker. Twice it then found no access point for a pin of a net whose wires it had read
+from the database (DRT-1231). The router also keeps its copy of the design across calls in one session, and a second
+start carried the first one's markers along, which accounts for the growth to 502 and 774. The other 19 markers were
+shorts of the changed nets, most of them of ``command_data[1]``, which the incremental global route guided across
+140 um without seeing the existing wires (its usage report reads 0.00% on every layer).
+
+Fix
+---
+
+``flow/eco.tcl`` now lifts the non-default rule from every net before the detailed route and puts it back before
+the database is written. The route gets the flow's own arguments (end iteration, via-in-pin layers, pdn via repair)
+and a DRC report after every pass. On DRT-1231 the stage writes the net to ``6_0_reroute.txt`` and stops, and
+``make tile-eco`` starts it again in a new session, which destroys the wires of the listed nets with those of the
+changed ones (at most four starts). The run on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Start
+     - Violations after passes 0, 1, 2, 3
+     - End
+   * - first attempt
+     - 1
+     - 252, 235
+     - DRT-1231 on ``net4123`` in pass 2
+   * - rule lifted
+     - 1
+     - 22, 2
+     - DRT-1231 on ``net4123`` in pass 2, 22 minutes
+   * - rule lifted
+     - 2, ``net4123`` routed afresh
+     - 38, 2, 1, 0
+     - routed, 22 minutes
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_params/g_word\[9\].word\[13\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0948] net4123 added to .../results/asap7/psc_tile/eco/6_0_reroute.txt
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage then placed the fill, and the flow wrote the final report, the parasitics and the GDS of the variant
+``eco``. A comparison of the wires before and after the stage found 12 signal nets changed: the ten of the ECO,
+``net4123``, and ``u_random/u_correlator/first_product[23]``, which the router moved to clear a short with
+``command_data[1]`` beside the resized inverter. The other 62,110 nets keep their geometry. The 73 clock roots keep
+their shapes and their rule, but the router wrote their wires without the rule's tag, which changes nothing while
+the rule's widths are the default ones.
+
+A second ``make tile-eco PSC_CORES=4`` repeated both starts pass for pass (22, 2, DRT-1231, then 38, 2, 1, 0) in 50
+minutes. Its database has the same placement and wiring as the first (0 of 147,261 instances and 0 nets differ).
+Sign-off ran on the first.
+
+Sign-off of the variant eco
+---------------------------
+
+``signoff run signoff/psc_tile.toml -D variant=eco -j 4 --out build/signoff/psc_tile_eco`` ran every check on the ECO
+database in about 25 minutes. The slew and port-buffer items now pass, and ``electrical`` fails only because its two
+rows in ``signoff/pending`` have nothing left to excuse. The register matching of ``rtl`` stays open as before:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed
+           fail pending/slew/*: nothing fails under the pending row psc_tile:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row psc_tile:electrical:port_buffers: remove the row
+   OPEN  rtl          5 of 6 items passed
+   SIGNOFF FAIL psc_tile (not signed off): 25 passed; failed: electrical; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``eco``
+   * - Worst data slew (SS)
+     - 0.321 ns at ``place4088/A``
+     - 0.2997 ns at ``place4147/A``
+   * - Ports without a buffer
+     - 4 (``scan_out[0]`` to ``scan_out[3]``)
+     - 0
+   * - Worst setup slack, ``func``, SS
+     - +15.1 ps
+     - +15.3 ps
+   * - Worst hold slack, ``func``, SS / FF
+     - +24.7 / +15.4 ps
+     - +24.7 / +15.4 ps
+   * - Router violations, DRC markers judged
+     - 0, 0
+     - 0, 0 (the deck ran on 54 of 270 windows)
+   * - Cell area, utilization
+     - 8,476 um2, 51.9%
+     - 8,476 um2, 51.9%
+   * - Power of the workload, static IR drop
+     - 59.0 mW, 0.41%
+     - 59.0 mW, 0.41%
+
+The ``base`` column comes from the first sign-off run above.
+
+The views written from the ECO database (``make tile-views PSC_VIEW_VARIANT=eco``) differ from those of ``base``
+mainly at the scan outputs, which are now driven by the buffers: clock to ``scan_out[0]`` at SS grew from 324-562 ps
+to 396-688 ps over the table, whose load axis doubled. The outputs ``path_x_coarse[21]`` and ``path_x_fine[21]``,
+whose flops also drove a scan output, moved by up to 3.3 ps, five other pins by up to 0.33 ps and the rest by less
+than 0.1 ps. The LEF is unchanged.
+
+Open points
+-----------
+
+- Why the router found no access point for ``net4123`` is not known. Its pin (``D`` of
+  ``u_params/g_word[9].word[13]``) lies 3 um from the resized inverter, and the net failed in the same pass in the
+  first attempt and after the fix. With its wires destroyed before the start, it routed.
+- The router's stand-alone check (``drt::check_drc``), run on the source database in 70 windows, reports 664
+  markers on 266 nets, most of them end-of-line keep-outs on M2 and M3. The router's own passes do not report them,
+  and sign-off's deck passed ``base`` and ``eco``. The difference was not looked into further.
+- The incremental global route in a new session knows nothing of the existing wires, so the new guides ignore
+  congestion. Here that cost 19 markers in the first pass.
+- The clock roots' wires lost the rule's tag. A later stage that reroutes them must see the rule on the net, which
+  is put back.
+- ``make layout`` does not yet run ``tile-eco``, and the cluster was built with the views of ``base``.
 
 Second sign-off run
 ===================
