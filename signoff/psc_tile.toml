@@ -2,9 +2,10 @@ include = "signoff/psc_tile.limits.toml"
 design = "designs/psc_tile.json"
 patience = 3
 
-# the routed tile; -D variant=eco judges the database of the ECO stage once that stage routes clean
+# the tile's hand-off is the ECO stage's database (scan output buffers, one driver sized up); -D variant=base
+# judges the routed database before it
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/psc_tile/results/asap7/psc_tile/base/1_2_yosys.v"
