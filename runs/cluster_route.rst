@@ -322,7 +322,71 @@ converges, if slowly:
    Short                0    34      1    116      0    130      1     70      1     83      0      0
    eolKeepOut           0    324      0     65      0    272      0     30      0     32      0      0
 
-The run was still in its third pass when this pass of work ended, so the cluster has no routed database, GDS or
-sign-off run yet. The flow writes violation locations only from the fifth pass on. A separate run meant to stop
-after the first pass with a located report (``-droute_end_iter 1``) went on into a second pass, since the passes
-are counted from 0, and was stopped without a report, so where the violations lie was not measured.
+That run was still in its third pass when it was stopped with the session, so it left no routed database.
+
+Third pass: routed database
+===========================
+
+Detailed routing
+----------------
+
+``cluster_route_3`` ran the same stage again from the same global route (``make cluster-route PSC_CORES=8``), now
+with ``-drc_report_iter_step 1`` so that each pass writes its located violations. At a fixed thread count the router
+repeated the earlier run exactly (16,214 after the first pass, 2,347 after the second). It then converged to 292
+after the fourth pass and slowed down, and stopped at its limit of 30 passes with 122 violations, after 3 hours 4
+minutes (18.3 CPU hours, 21.9 GB peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 10
+     - 20
+     - 30
+   * - Violations
+     - 16,214
+     - 2,347
+     - 1,599
+     - 292
+     - 233
+     - 164
+     - 122
+
+After the second pass 1,068 of the 1,599 violations lay in the top slot, most of them spacing and end-of-line rules
+on M2 to M4. From the fourth pass on they lay only beside the tiles' pins. Of the 122 left, 116 are shorts, and 102
+of those are wires of the top that enter a tile's obstruction on M4 to M6 within 0.3 um of its east edge, where the
+tile has its 125 signal pins on M4 at a pitch of 0.672 um. Most sit where the spine meets the top slot's north-east
+corner (x 260 to 290 um, y 300 to 350 um), at ``u_tile2`` (44), ``u_tile5`` (31) and ``u_tile3`` (13):
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     M5     M6
+   Short                4      7     41     27     37
+   eolKeepOut           0      0      6      0      0
+
+   violation type: Short
+        srcs: net:path_x_fine\[77\] inst:u_tile2
+        bbox = (268.0690, 311.1840) - (268.2720, 311.2080) on Layer M4
+
+The tile's abstract is written with ``-bloat_occupied_layers``, so M4 to M6 are blocked over the whole tile, right
+up to its pins. A via onto a pin at the edge then reaches into the blocked area. Access from outside the tile, a
+margin between the obstruction and the pins, or a wider pin pitch are the next pass's remedies; none was tried.
+
+Hold repair trial
+-----------------
+
+Hold at the top has not been repaired. ``make cluster-hold-trial`` (``flow/psc_cluster/hold_trial.tcl``, 2 threads,
+variant ``hold``) ran the flow's hold repair on a copy of ``cluster_cts_4`` with the tree step's clock wire model.
+With both corners loaded, as in the flow, it started from -263.7 ps and 5,636 violating endpoints at FF, against
+-71 ps and 3,887 in a session with the fast corner alone. The worst paths end on the control clock's registers in
+the register file (``u_axil_regs``), mostly at their scan inputs. The control clock is generated at the clock gate
+in ``clk_rst``, and with several corners loaded its latency at FF takes the slow corner's delay up to the gate, as
+``signoff help closing`` warns, so the flow's repair aims at misses that sign-off, one corner at a time, does not
+see. The trial cut the total from -219 to -81 ns in 32 minutes, but stayed at -153.6 ps on
+``u_axil_regs/gen_level[1].gen_word[1].word_value[27]`` from its 1,250th iteration to its 9,060th, with 431 cells
+resized and 0.4% more area, and was stopped. Hold at the top is therefore to be repaired from the fast corner alone,
+or with the control clock's latency set by hand, in the next pass.

@@ -25,3 +25,5 @@ cluster_place_13,psc_cluster,3_place,-0.182,-7.061,,,,201700,62,runs/cluster_rou
 cluster_cts_4,psc_cluster,4_cts,-0.169,-0.330,-0.071,,,,,runs/cluster_route.rst
 cluster_route_2,psc_cluster,5_2_route,,,,331,2347,,,runs/cluster_route.rst
 tile_eco,psc_tile,6_final,0.015,0.000,0.015,0,0,8476,52,runs/tile_route.rst
+cluster_route_3,psc_cluster,5_2_route,,,,331,122,,,runs/cluster_route.rst
+cluster_hold_1,psc_cluster,4_cts,,,-0.154,,,,,runs/cluster_route.rst
