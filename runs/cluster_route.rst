@@ -390,3 +390,73 @@ see. The trial cut the total from -219 to -81 ns in 32 minutes, but stayed at -1
 ``u_axil_regs/gen_level[1].gen_word[1].word_value[27]`` from its 1,250th iteration to its 9,060th, with 431 cells
 resized and 0.4% more area, and was stopped. Hold at the top is therefore to be repaired from the fast corner alone,
 or with the control clock's latency set by hand, in the next pass.
+
+Final stage
+-----------
+
+``make cluster-final PSC_CORES=8`` filled the rows, extracted the routed top (53,702 nets) and merged the tiles'
+GDS. Its final report first stopped on ``ODB-1111``: the L-shaped die leaves 30 obstructions on the threshold-voltage
+layers over the notch that the database marks as reserved, and the flow's report deletes every obstruction before
+it writes the DEF. ``flow/psc_cluster/final_rc.tcl`` now takes the mark off them first. The stage then took 5.5
+minutes. The cluster merges the tile's routed database (variant ``base``), since its views and tree were built from
+it; the tile's ECO stage changes only its scan outputs and one driver.
+
+Sign-off
+--------
+
+``signoff run signoff/psc_cluster.toml -j 8 --record`` ran every check on the final database in both modes, at SS,
+TT and FF. Its figures are in ``runs/signoff.csv``. The function checks pass (design, bench, coverage, mutants with
+the known survivors 14, 21 and 90 of ``runs/mutants_coverage.rst``, and gatesim, 20 of 20 on the final netlist), as
+do placement, macros, grid, power, corners, parasitics, crossings, constrained, exceptions and sdc. The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as it was read
+   * - slack
+     - setup -1.618 ns at SS (292 endpoints, -179.4 ns), hold -0.800 ns at SS and -0.740 ns at FF (3,864
+       endpoints at FF), pulse width -1.262 ns on three result registers
+     - the worst setup path runs between the far links' stages in the spine (``gen_link[7]`` to ``gen_link[5]``,
+       scan input), the worst hold path into them; hold is not repaired
+   * - electrical
+     - 1,094 pins over the slew limit at SS, worst 4.227 ns (0.32); 91 pins over their load, worst 216 fF (92)
+     - not read yet; the worst nets (``path_x_coarse[92]``, ``down_tile[121]``, ``net13796``) run between the
+       tiles' pins and the top slot, and none of them is among the shorted nets
+   * - clocks
+     - clock slew 1.709 ns on 16 pins (60 ps), port skew 0.524 ns on three result registers (50 ps)
+     - ``u_res_out.res_tdata[1]`` to ``[3]`` are clocked at 1.129 ns against a mean of 0.605 ns at SS
+   * - routing, lvs
+     - 128 rule violations (116 shorts, 6 end-of-line on M4), 14 shorts between nets; the layout trace finds 10
+     - the shorts at the tiles' east edges of the detailed route above
+   * - ir
+     - VDD 3.124% at ``u_tile7`` (3%), VSS within
+     - the bump feed and the M8/M9 mesh of ``runs/top_grid.rst``
+   * - structure, equiv, rtl (outputs, loops)
+     - a loop through the port buffers of ``axil_bresp[0]`` and ``axil_rresp[0]``, two drivers on each
+     - port buffering left the tied net under the port's name, see below
+   * - structure
+     - 76 unread inputs and two constant outputs
+     - the fields that the interface ignores; now listed under ``[[allow]]`` with their reasons
+   * - rtl (registers, macros)
+     - 207 of 12,095 registers differ, 87 of 432 tile inputs differ
+     - register arrays of the payoff's exponential pipelines (``special_delay``), renamed by synthesis as in the
+       tile (``runs/tile_names.rst``)
+   * - size
+     - 44,754 cells (42,000)
+     - unchanged, see ``runs/top_size.rst``
+
+The drc check passed. Its deck ran on 671 of the die's 3,355 windows, drawn by the check, and it leaves 585,019
+markers in 17 rules that stock blocks break too unjudged, so the shorts beside the tiles' pins fall to routing and
+lvs. The levels check reads the tile's whole run of the database that the cluster merges (variant ``base``), which
+failed rtl and electrical.
+
+Port net names
+--------------
+
+The final netlist joined the tie cell of each constant AXI4-Lite response bit to the port through the port's buffer.
+The flow buffered the ports while these outputs were tied low: the port moved to the buffer's output net, and the
+old net kept the port's name, so the written netlist treats both as one. ``final_rc.tcl`` now renames such a net
+(``axil_bresp_0_driver``). On a copy of the final database with that edit, ``--only structure`` (with the new
+``[[allow]]`` entries) and ``--only equiv`` pass (``struct_2``, ``equiv_1``).

@@ -55,6 +55,32 @@ modes = ["shift"]
 input_ns = [0.0, 0.90]
 output_ns = [0.0, 0.90]
 
+# inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the register file decodes word addresses, and address bits 1:0 are ignored (Hyssop-PSC interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "job_tdata[8]", "job_tdata[9]", "job_tdata[10]", "job_tdata[11]", "job_tdata[12]", "job_tdata[13]", "job_tdata[14]", "job_tdata[15]",
+  "job_tdata[48]", "job_tdata[49]", "job_tdata[50]", "job_tdata[51]", "job_tdata[52]", "job_tdata[53]", "job_tdata[54]", "job_tdata[55]",
+  "job_tdata[56]", "job_tdata[57]", "job_tdata[58]", "job_tdata[59]", "job_tdata[60]", "job_tdata[61]", "job_tdata[62]", "job_tdata[63]",
+  "job_tdata[80]", "job_tdata[81]", "job_tdata[82]", "job_tdata[83]", "job_tdata[84]", "job_tdata[85]", "job_tdata[86]", "job_tdata[87]",
+  "job_tdata[88]", "job_tdata[89]", "job_tdata[90]", "job_tdata[91]", "job_tdata[92]", "job_tdata[93]", "job_tdata[94]", "job_tdata[95]",
+  "job_tdata[96]", "job_tdata[97]", "job_tdata[98]", "job_tdata[99]", "job_tdata[100]", "job_tdata[101]", "job_tdata[102]", "job_tdata[103]",
+  "job_tdata[104]", "job_tdata[105]", "job_tdata[106]", "job_tdata[107]", "job_tdata[108]", "job_tdata[109]", "job_tdata[110]", "job_tdata[111]",
+  "job_tdata[112]", "job_tdata[113]", "job_tdata[114]", "job_tdata[115]", "job_tdata[116]", "job_tdata[117]", "job_tdata[118]", "job_tdata[119]",
+  "job_tdata[120]", "job_tdata[121]", "job_tdata[122]", "job_tdata[123]", "job_tdata[124]", "job_tdata[125]", "job_tdata[126]", "job_tdata[127]"
+]
+reason = "bits 15:8, 63:48 and 127:80 of a job descriptor are ignored (Hyssop-PSC interface, section Job descriptor)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register file answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of both responses is always 0 (Hyssop-PSC interface, section Registers)"
+
 # resets
 [[crossing]]
 scheme = "reset"

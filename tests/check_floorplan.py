@@ -211,7 +211,8 @@ def run(design, odb_path, plan_path, stage):
         passed("keep-outs", f"no cell, row, supply metal or wire of {wired} routed nets in the notch")
 
         # channels between tiles
-        # soft blockages leave room for repair buffers, so only other cells count
+        # soft blockages leave room for repair buffers, and fill and decap cells go wherever rows are free, so only
+        # other cells count
         boxes = [[int(round(v * dbu)) for v in box] for box in figure(plan, "blocked_channels")]
         blockages = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
                      for b in block.getBlockages() if b.isSoft()}
@@ -220,7 +221,8 @@ def run(design, odb_path, plan_path, stage):
         intruders = 0
         for inst in block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or master.getType() == "CORE_WELLTAP" or re.match(r"^(BUF|INV|HB)", master.getName()):
+            if master.isBlock() or master.isFiller() or master.getType() == "CORE_WELLTAP" \
+                    or re.match(r"^(BUF|INV|HB)", master.getName()):
                 continue
             cell = inst.getBBox()
             for box in boxes:

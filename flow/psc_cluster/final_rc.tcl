@@ -14,3 +14,17 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 utl::info FLW 975 "$notch_obstructions reserved obstructions released for the final DEF"
+
+# port net names
+# Port buffering leaves a tied output's old net with the port's name while the port moves to the buffer's output,
+# and the written netlist then joins the two (a loop through the buffer and two drivers on the port). Such a net is
+# renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net != "NULL" && $net != [$bterm getNet]} {
+    set new_name "[regsub -all {[][]} [$bterm getName] _]driver"
+    $net rename $new_name
+    utl::info FLW 976 "net [$bterm getName] renamed $new_name, since the port is on [[$bterm getNet] getName]"
+  }
+}
