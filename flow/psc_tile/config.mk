@@ -18,7 +18,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# pipeline and FIFO arrays are inferred as memories and mapped to flops, the largest (fp32_sqrt) at 7,552 bits
+# pipeline and FIFO arrays are mapped to flops by the hook, which leaves the ROMs as memories
+export SYNTH_CANONICALIZE_TCL = $(PSC_FLOW)/psc_tile/canonicalize.tcl
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # macros

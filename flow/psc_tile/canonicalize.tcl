@@ -1,0 +1,13 @@
+# register arrays to flops
+# Arrays with a write port are mapped here, before synthesis can drop their constant bits or renumber them, so that
+# every flop keeps the word and bit of the RTL in its name and sign-off's RTL check pairs it by name. ROMs are left
+# to the flow. The Tcl proc command hides the Yosys one here.
+yosys proc
+memory_collect
+memory_map t:\$mem_v2 r:WR_PORTS>0 %i
+
+# flops kept apart
+# Synthesis merges the unit-scale flags of the two units, and bit 0 of each adder's exponent plus one with that of
+# its exponent minus one. The RTL check pairs neither merge, so these flops are kept.
+setattr -set keep 1 heston_step*/w:slot_unit_scale* %ci1 t:\$dff %i
+setattr -set keep 1 fp32_add*/w:s2_exponent_plus_one fp32_add*/w:s2_exponent_minus_one %u %ci1 t:\$dff %i
