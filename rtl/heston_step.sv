@@ -185,15 +185,26 @@ module heston_step
           slot_a[unit][slot] <= lane_a[lane_at(unit, slot)];
           slot_b[unit][slot] <= lane_b[lane_at(unit, slot)];
           slot_n[unit][slot] <= lane_n[lane_at(unit, slot)];
-          slot_unit_scale[unit][slot] <= lane_unit_scale[lane_at(unit, slot)];
         end
         else if (slot + 1 < STEP_II) begin
           slot_y[unit][slot] <= slot_y[unit][slot+1];
           slot_a[unit][slot] <= slot_a[unit][slot+1];
           slot_b[unit][slot] <= slot_b[unit][slot+1];
           slot_n[unit][slot] <= slot_n[unit][slot+1];
-          slot_unit_scale[unit][slot] <= slot_unit_scale[unit][slot+1];
         end
+  end
+
+  // The unit-scale flags are cleared by reset. The last slot only ever loads a constant, and without a reset
+  // synthesis ties it to that constant, which the RTL check cannot pair with the RTL register.
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < UNITS; unit++)
+      for (int slot = 0; slot < STEP_II; slot++)
+        if (!rst_n)
+          slot_unit_scale[unit][slot] <= 1'b0;
+        else if (in_valid)
+          slot_unit_scale[unit][slot] <= lane_unit_scale[lane_at(unit, slot)];
+        else if (slot + 1 < STEP_II)
+          slot_unit_scale[unit][slot] <= slot_unit_scale[unit][slot+1];
   end
 
   // full truncation of the variance, held for the whole issue slot

@@ -24,3 +24,7 @@ cluster_route_1,psc_cluster,5_2_route,,,,368,19820,,,runs/cluster_route.rst
 cluster_place_13,psc_cluster,3_place,-0.182,-7.061,,,,201700,62,runs/cluster_route.rst
 cluster_cts_4,psc_cluster,4_cts,-0.169,-0.330,-0.071,,,,,runs/cluster_route.rst
 cluster_route_2,psc_cluster,5_2_route,,,,331,2347,,,runs/cluster_route.rst
+tile_names_base,psc_tile,1_synth,,,,,,10297,,runs/tile_names.rst
+tile_names_hook,psc_tile,1_synth,,,,,,10260,,runs/tile_names.rst
+tile_names_keep,psc_tile,1_synth,,,,,,10321,,runs/tile_names.rst
+tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst

@@ -7,7 +7,6 @@ memory_collect
 memory_map t:\$mem_v2 r:WR_PORTS>0 %i
 
 # flops kept apart
-# Synthesis merges the unit-scale flags of the two units, and bit 0 of each adder's exponent plus one with that of
-# its exponent minus one. The RTL check pairs neither merge, so these flops are kept.
-setattr -set keep 1 heston_step*/w:slot_unit_scale* %ci1 t:\$dff %i
+# Synthesis merges bit 0 of each adder's exponent plus one with that of its exponent minus one, and the RTL check
+# does not pair that merge in every adder, so both flops are kept.
 setattr -set keep 1 fp32_add*/w:s2_exponent_plus_one fp32_add*/w:s2_exponent_minus_one %u %ci1 t:\$dff %i
