@@ -496,6 +496,19 @@ The RTL is frozen at commit ``1a6071b``, the RTL of the first routed pass of bot
 needs a reason from a report, a review finding or a failing test, and each change is recorded in ``runs/`` with that
 reason. Testbench, model and case data are not frozen.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Record
+   * - ``heston_step``: the unit-scale flags are cleared by the synchronous reset
+     - sign-off's ``rtl`` check on the tile; synthesis tied the last slot's flag, which only loads a constant, to
+       that constant, and the check could not pair it
+     - ``runs/tile_names.rst``
+
 The late change
 ===============
 

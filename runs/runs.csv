@@ -27,3 +27,7 @@ cluster_route_2,psc_cluster,5_2_route,,,,331,2347,,,runs/cluster_route.rst
 tile_eco,psc_tile,6_final,0.015,0.000,0.015,0,0,8476,52,runs/tile_route.rst
 cluster_route_3,psc_cluster,5_2_route,,,,331,122,,,runs/cluster_route.rst
 cluster_hold_1,psc_cluster,4_cts,,,-0.154,,,,,runs/cluster_route.rst
+tile_names_base,psc_tile,1_synth,,,,,,10297,,runs/tile_names.rst
+tile_names_hook,psc_tile,1_synth,,,,,,10260,,runs/tile_names.rst
+tile_names_keep,psc_tile,1_synth,,,,,,10321,,runs/tile_names.rst
+tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst

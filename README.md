@@ -10,15 +10,21 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 ![psc_cluster after the clock tree](runs/psc_cluster_cts.png)
 
-The design is **not signed off**. The tile (`psc_tile`) is routed, has its GDS and its hand-off views, and passes
-26 of its sign-off checks; `rtl` (register matching in two arrays) and `electrical` (one slew 1 ps over, four
-unbuffered scan outputs) fail. The cluster top (`psc_cluster`) is placed, has a clock tree balanced at SS across its
-clock gates and to the tiles' registers, and now routes globally (CUGR, 331 units of overflow left), but its
-detailed route did not finish within this pass (2,347 violations left after the second of up to 30 passes), so it
-has no routed database, GDS or full sign-off run yet. Hold at the top is not repaired, and the top grid's static
-drop is still over its share in the own check.
-The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Open items are listed in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed and have their GDS and a full sign-off run.
+
+- The tile (`psc_tile`) is signed off on every check but `rtl` (SIGNOFF OPEN, 26 checks pass), on the database of
+  its ECO stage, which buffers the scan outputs and sizes one driver up. `rtl` fails on register matching in the
+  arrays that synthesis renames. A synthesis hook that keeps the RTL's names (`flow/psc_tile/canonicalize.tcl`)
+  passes that check on a floorplan netlist, and the next tile build takes it (`runs/tile_names.rst`).
+- The cluster top (`psc_cluster`) is routed with 122 detailed-route violations left, nearly all of them shorts into
+  the tiles' obstructions beside their pins. Its first full sign-off run passes the function checks, gatesim, power,
+  grid, placement, macros and the constraint checks. It fails on timing (setup -1.62 ns at SS, hold -0.80 ns, hold
+  not yet repaired), slew and load, clock slew and port skew on three result registers, the routing shorts, the
+  static drop (3.12% on VDD) and register matching (`runs/cluster_route.rst`, section Third pass).
+
+The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
+reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
+pair them. The routed databases above were built before it. Open items are listed in `signoff/pending`.
 
 The locked limits give 54,000 planned cells for the tile and 28,000 for the top, twice the estimates of the
 statement of work (27,000 and 14,000). The build follows the estimates where they choose a setting (the issue
@@ -28,22 +34,22 @@ interval) and is judged against the locked limits by sign-off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.1 ps setup (SS), +15.4 ps hold (FF), both modes, routed, sign-off extraction | `runs/tile_route.rst` (second sign-off run), tile RTL unchanged from `0fc7bbb` to `1a6071b` |
-| Core clock, cluster top | as above | -182 ps after placement at density 0.60 (`cluster_place_13`); -169 ps after the balanced tree, setup repair only; hold not repaired, 3,887 endpoints to -71 ps at FF | `runs/cluster_route.rst`, RTL `1a6071b` |
+| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed ECO database, sign-off extraction | `runs/tile_route.rst` (ECO stage), sign-off run of `7d0bb5b` |
+| Core clock, cluster top | as above | setup -1.618 ns at SS (292 endpoints), hold -0.800 ns at SS and -0.740 ns at FF (3,864 endpoints), hold not repaired; routed, sign-off extraction | `runs/cluster_route.rst` (third pass), sign-off run of `cb3d4b9` |
 | Tile utilization | 53% on the final database | 51.9% | `runs/tile_route.rst` (sign-off), `make physical-check` |
 | Tile outline | rectangle, about 3:1 | 266.1 x 90.7 um | `runs/tile_route.rst` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 548.5 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty; the own floorplan check fails at `cluster_cts_4` on 65 logic cells (41 result registers) in the channels beside the top slot and above `u_tile2` | `runs/cluster_route.rst` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 548.5 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty; the own floorplan check fails on the final database on 65 logic cells (41 result registers) in the channels beside the top slot and above `u_tile2` | `runs/cluster_route.rst`, `make physical-check PSC_STAGE=6_final` |
 | Tile cells | about 27,000 (estimate) | 57,446 in synthesis at `STEP_II` = 3 (52,880 logic cells) | `runs/first_synthesis.rst`, tile sign-off run |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 2.0%, top 1.0% | tile 0.41% (sign-off); top grid 2.92% on VDD and 2.48% on VSS with the bump feed points (own check, `cluster_place_13`) | `runs/tile_route.rst`, `runs/top_grid.rst`, `runs/cluster_route.rst` |
-| Flat timing across levels | met at SS and FF | +18.5 ps setup, +9.4 ps hold (FF), placed databases, ideal top clock | `runs/own_checks.rst` |
-| Clock balance across levels | 100 ps clock term | tiles' registers 49 to 82 ps after the top's mean at SS on the balanced tree; clock terms 145 to 181 ps (SS) and 104 to 121 ps (FF) | `runs/cluster_route.rst` (`cluster_cts_4`) |
+| Static IR drop | 3% per rail, tile 2.0%, top 1.0% | tile 0.41% (sign-off); cluster 3.12% on VDD with the tiles (sign-off, limit 3%); top grid 2.92% on VDD and 2.48% on VSS in the own check, which draws each tile at its pins | `runs/tile_route.rst`, `runs/top_grid.rst`, `runs/cluster_route.rst` |
+| Flat timing across levels | met at SS and FF | final databases: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
+| Clock balance across levels | 100 ps clock term | final databases: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes | `runs/scan_shift.rst` |
-| SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only) | `runs/own_checks.rst` |
+| Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes; routed cluster: SCAN_TBD | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
+| SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
 | Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 | `runs/top_size.rst` |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; not yet signed off on a routed top | `constraints/` |
 
