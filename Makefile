@@ -102,5 +102,7 @@ pictures:
 	openroad -python -exit flow/place_map.py $(PSC_TILE_PLACED) runs/psc_tile_place.png 900
 	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/4_cts.odb \
 		runs/psc_cluster_cts.png 600
+	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/6_final.odb \
+		runs/psc_cluster_route.png 600 $(PSC_BUILD)/psc_cluster/reports/asap7/psc_cluster/base/5_route_drc.rpt
 
 include flow/checks/scan.mk

@@ -25,7 +25,8 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        modes hold them by case analysis.
      - ``shift`` mode of the tile's sign-off run (hold +15.4 ps at FF, ``runs/tile_route.rst``); ``make scan-shift``
        through every chain of the tile (placed and routed) and of the placed cluster with the tile in all eight
-       copies (``runs/scan_shift.rst``). The cluster's routed database is not yet simulated.
+       copies (``runs/scan_shift.rst``). On the cluster's final database, with the port nets renamed as the final
+       report now does, all 36 chains shift (``runs/cluster_route.rst``, section Third pass).
    * - R2
      - high
      - Every reset choice for the control-clock enable flop failed. Held in reset, ``clk_ctl`` stops and the register
@@ -48,7 +49,10 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        the tiles' registers 100 to 290 ps after the top's mean. With the tree balanced by
        ``flow/psc_cluster/clock_balance.tcl``, the same check at ``4_cts`` puts them 49 to 82 ps after it at SS and
        32 to 49 ps at FF, but the top's latency has grown to about 640 ps at SS, so the clock term of every crossing
-       is 145 to 181 ps at SS and 104 to 121 ps at FF, over the 100 ps budget (``runs/cluster_route.rst``). R3 is open.
+       is 145 to 181 ps at SS and 104 to 121 ps at FF, over the 100 ps budget (``runs/cluster_route.rst``). On the
+       final databases the terms are 98 to 145 ps at SS and 82 to 104 ps at FF, and ``make flat-timing`` fails on
+       paths out of the tiles (setup -2.12 ns at SS, hold -0.74 ns) with hold not yet repaired at the top. R3 is
+       open.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
@@ -84,7 +88,9 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        tile's share is ample), and 0.41% in the tile's sign-off run. ``make top-ir`` with the bump feed points gave
        11.1% on VDD for the placed top grid, against its 1.0% share (``runs/own_checks.rst``). The denser M8 and M9
        mesh and the new bump feed points took it to 2.92% on VDD and 2.48% on VSS on the flow's placed top
-       (``runs/top_grid.rst``, ``runs/cluster_route.rst``), 3.37% and 2.96% with the tile's own drop, so R8 is open.
+       (``runs/top_grid.rst``, ``runs/cluster_route.rst``), 3.37% and 2.96% with the tile's own drop. Sign-off's
+       run on the routed cluster, with each tile's power from its own run, gives 3.12% on VDD against 3%, so R8 is
+       open.
    * - R9
      - medium
      - The throughput figure, counted from job accept to the last result beat, cannot reach 3,200 per 1,000 cycles,

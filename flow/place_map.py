@@ -6,6 +6,7 @@ import numpy as np
 from openroad import Design, Tech
 
 database, picture, width_pixels = sys.argv[1], sys.argv[2], int(sys.argv[3])
+markers = sys.argv[4] if len(sys.argv) > 4 else None
 
 tech = Tech()
 design = Design(tech)
@@ -37,12 +38,28 @@ for inst in block.getInsts():
     top = max(bottom + 1, int((box.yMax() - die.yMin()) * scale))
     if master.isBlock():
         color = macro
-    elif master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
+    elif master.getType() == "CORE_SPACER":
+        continue
+    elif master.getType() in ("CORE_WELLTAP", "ENDCAP"):
         color = physical
     else:
         unit = inst.getName().replace("\\", "").split("/")[0].split(".")[0]
         color = colors.get(unit, other)
     image[height - top:height - bottom, left:right] = color
+
+# detailed-route violations, as black squares of five pixels
+if markers:
+    found = 0
+    with open(markers) as report:
+        for line in report:
+            if "bbox = (" in line:
+                x0, y0 = (float(value) for value in line.split("(")[1].split(")")[0].split(","))
+                column = int((x0 * block.getDbUnitsPerMicron() - die.xMin()) * scale)
+                row = height - 1 - int((y0 * block.getDbUnitsPerMicron() - die.yMin()) * scale)
+                image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (0, 0, 0)
+                found += 1
+    if found == 0:
+        sys.exit(f"no violation read from {markers}")
 
 # plain png writer
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))

@@ -372,6 +372,10 @@ corner (x 260 to 290 um, y 300 to 350 um), at ``u_tile2`` (44), ``u_tile5`` (31)
         srcs: net:path_x_fine\[77\] inst:u_tile2
         bbox = (268.0690, 311.1840) - (268.2720, 311.2080) on Layer M4
 
+.. image:: psc_cluster_route.png
+
+The picture (``make pictures``) shows the routed top with its cells by unit and the 122 violations as black squares.
+
 The tile's abstract is written with ``-bloat_occupied_layers``, so M4 to M6 are blocked over the whole tile, right
 up to its pins. A via onto a pin at the edge then reaches into the blocked area. Access from outside the tile, a
 margin between the obstruction and the pins, or a wider pin pitch are the next pass's remedies; none was tried.
@@ -459,4 +463,51 @@ The final netlist joined the tie cell of each constant AXI4-Lite response bit to
 The flow buffered the ports while these outputs were tied low: the port moved to the buffer's output net, and the
 old net kept the port's name, so the written netlist treats both as one. ``final_rc.tcl`` now renames such a net
 (``axil_bresp_0_driver``). On a copy of the final database with that edit, ``--only structure`` (with the new
-``[[allow]]`` entries) and ``--only equiv`` pass (``struct_2``, ``equiv_1``).
+``[[allow]]`` entries) and ``--only equiv`` passed. ``make cluster-final`` then wrote the final database again with
+the edit (the same routing and GDS), and ``signoff run signoff/psc_cluster.toml --only structure,equiv,rtl -j 4``
+on it passed structure (7 of 7) and equiv (6 of 6). rtl kept only its register and tile-input items (207 registers,
+87 tile inputs). The other checks of the full run were not repeated on the renamed database.
+
+Own checks on the final databases
+---------------------------------
+
+Each ran with ``PSC_STAGE=6_final`` on the cluster's final database and the tile's routed database (variant
+``base``), with 4 threads:
+
+.. code-block:: text
+
+   slvt_share: PASS psc_tile 22.28% <= 35%
+   slvt_share: PASS psc_cluster 0.00% <= 35%
+   FAIL  utilization 0.519 at 6_final is outside 0.53 +- 0.01                      (psc_tile)
+   FAIL  65 logic cells lie in the channels between tiles                         (psc_cluster)
+   flat_setup_ns SS func -2.123
+   flat_hold_ns SS func -0.740
+   flat_setup_ns FF func -1.486
+   flat_hold_ns FF func -0.692
+   clock_top_registers_ps SS min 583.0 max 1470.4 skew 887.4 mean 619.5 over 11886
+   clock_tile_registers_ps SS min 600.7 max 685.4 skew 84.7 mean 642.4 over 58352
+   clock_crossing_ps SS u_tile2 balance +50.1 term 144.6
+   clock_crossing_ps FF u_tile2 balance +32.8 term 103.5
+   ir_top_drop_pct VDD 2.921 limit 1.0
+   ir_total_drop_pct VDD 3.365 limit 3.0
+
+The floorplan check first counted 50,306 cells in the channels at this stage: it took the fill and decap cells,
+which the final stage places in every free row, for logic. It now leaves them out, and the 65 cells of the tree
+database remain (41 result registers and 24 gates). The flat timing fails at both corners in both modes on paths
+across the tiles' boundary. The tiles' registers come 6 to 50 ps after the top's mean at SS, and the clock terms are
+98 to 145 ps at SS and 82 to 104 ps at FF, against 145 to 181 and 104 to 121 ps on the tree database. The top's
+latest register arrives at 1,470 ps at SS; the check does not name it, and sign-off's clock check names three result
+registers clocked 0.52 ns late. The own drop check
+gives the same figures as on the placed top, since it models the grid and the tiles' current alone, while sign-off
+gives 3.12% on VDD.
+
+``make scan-shift-cluster PSC_STAGE=6_final`` stopped in its chain tracer: the written netlist drove
+``port_net_axil_bresp_0_`` from both the tie cell and the port buffer, the same name clash as above. On the copy of
+the final database with the nets renamed, the tracer found all 36 chains (11,886 scan flops of the top, lengths 1,822
+to 2,972, no inversion), and the tile's four chains shifted at ``6_final``. The shift simulation of the whole
+cluster, with the tile's routed netlist in all eight copies, then passed in 43 minutes on one core::
+
+   SCAN PASS 36 chains of 1822 to 2972 flops, 3228 shifts, 46006 output bits compared
+
+It was run as ``make scan-shift-cluster PSC_STAGE=6_final PSC_CLUSTER_RESULTS=<copy>``, on that copy, whose netlist
+differs from the final database written since only in the two renamed nets.

@@ -8,7 +8,7 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 ![psc_tile after routing](runs/psc_tile_final.png)
 
-![psc_cluster after the clock tree](runs/psc_cluster_cts.png)
+![psc_cluster after routing, with the 122 detailed-route violations as black squares](runs/psc_cluster_route.png)
 
 The design is **not signed off**. Both levels are routed and have their GDS and a full sign-off run.
 
@@ -34,8 +34,8 @@ interval) and is judged against the locked limits by sign-off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed ECO database, sign-off extraction | `runs/tile_route.rst` (ECO stage), sign-off run of `7d0bb5b` |
-| Core clock, cluster top | as above | setup -1.618 ns at SS (292 endpoints), hold -0.800 ns at SS and -0.740 ns at FF (3,864 endpoints), hold not repaired; routed, sign-off extraction | `runs/cluster_route.rst` (third pass), sign-off run of `cb3d4b9` |
+| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed ECO database, sign-off extraction | `runs/tile_route.rst` (ECO stage), sign-off run at `755c4df` |
+| Core clock, cluster top | as above | setup -1.618 ns at SS (292 endpoints), hold -0.800 ns at SS and -0.740 ns at FF (3,864 endpoints), hold not repaired; routed, sign-off extraction | `runs/cluster_route.rst` (third pass), sign-off run at `d085ec6` |
 | Tile utilization | 53% on the final database | 51.9% | `runs/tile_route.rst` (sign-off), `make physical-check` |
 | Tile outline | rectangle, about 3:1 | 266.1 x 90.7 um | `runs/tile_route.rst` |
 | Cluster outline | L around the empty southeast quarter, channels at most 12 um | 548.5 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty; the own floorplan check fails on the final database on 65 logic cells (41 result registers) in the channels beside the top slot and above `u_tile2` | `runs/cluster_route.rst`, `make physical-check PSC_STAGE=6_final` |
@@ -48,7 +48,7 @@ interval) and is judged against the locked limits by sign-off.
 | Clock balance across levels | 100 ps clock term | final databases: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes; routed cluster: SCAN_TBD | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
+| Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes; routed cluster (final database with the renamed port nets): 36 chains pass | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
 | SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
 | Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 | `runs/top_size.rst` |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; not yet signed off on a routed top | `constraints/` |
