@@ -12,7 +12,7 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 The design is **not signed off**. Both levels are routed and have their GDS and a full sign-off run.
 
-- The tile (`psc_tile`) is signed off on every check but `rtl` (SIGNOFF OPEN, 26 checks pass), on the database of
+- The tile (`psc_tile`) passes every sign-off check but `rtl` (SIGNOFF OPEN, 26 checks pass) on the database of
   its ECO stage, which buffers the scan outputs and sizes one driver up. `rtl` fails on register matching in the
   arrays that synthesis renames. A synthesis hook that keeps the RTL's names (`flow/psc_tile/canonicalize.tcl`)
   passes that check on a floorplan netlist, and the next tile build takes it (`runs/tile_names.rst`).
@@ -50,8 +50,8 @@ interval) and is judged against the locked limits by sign-off.
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
 | Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes; routed cluster (final database with the renamed port nets): 36 chains pass | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
 | SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
-| Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 | `runs/top_size.rst` |
-| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; not yet signed off on a routed top | `constraints/` |
+| Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 in synthesis; 44,754 in sign-off's count on the final netlist | `runs/top_size.rst`, `runs/cluster_route.rst` |
+| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; the routed top misses its result outputs by up to 1.594 ns at SS (45 of 206 output endpoints) | `constraints/`, `runs/cluster_route.rst` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
