@@ -511,3 +511,14 @@ cluster, with the tile's routed netlist in all eight copies, then passed in 43 m
 
 It was run as ``make scan-shift-cluster PSC_STAGE=6_final PSC_CLUSTER_RESULTS=<copy>``, on that copy, whose netlist
 differs from the final database written since only in the two renamed nets.
+
+Second whole run
+----------------
+
+With the pending rows of the first run's failures, the renamed final database and the ``[[allow]]`` entries,
+``signoff run signoff/psc_cluster.toml -j 8 --out build/signoff/psc_cluster_open`` (RTL of commit ``ae10445``, before
+the change after the freeze) ended::
+
+   SIGNOFF OPEN psc_cluster (not signed off): 21 passed; open: size, rtl, routing, ir, lvs, slack, clocks, electrical, levels
+
+Every failure is on the pending list. Its record check matched all 18 figures of ``runs/signoff.csv``.

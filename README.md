@@ -20,7 +20,8 @@ The design is **not signed off**. Both levels are routed and have their GDS and 
   the tiles' obstructions beside their pins. Its first full sign-off run passes the function checks, gatesim, power,
   grid, placement, macros and the constraint checks. It fails on timing (setup -1.62 ns at SS, hold -0.80 ns, hold
   not yet repaired), slew and load, clock slew and port skew on three result registers, the routing shorts, the
-  static drop (3.12% on VDD) and register matching (`runs/cluster_route.rst`, section Third pass).
+  static drop (3.12% on VDD) and register matching (`runs/cluster_route.rst`, section Third pass). A second whole
+  run, with those items on the pending list, ends SIGNOFF OPEN with 21 checks passed.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
