@@ -1,7 +1,9 @@
 # Hyssop-PSC cluster top level (psc_cluster): limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 28000
+# planned size corrected at RTL freeze to the first synthesis of the frozen RTL (44,839 logic cells with the
+# larger modules kept); eight parameter sets, two exponentials and the level sums hold most of it
+cells = 46000
 
 [limits]
 ir_drop_pct = 3

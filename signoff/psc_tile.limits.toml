@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 53% utilization of the routed tile's 11,739 um2 of cells, taps and SRAMs, with a 2.16 um
+# margin round the core
+[[goal]]
+figure = "die_area_um2"
+max = 23900
