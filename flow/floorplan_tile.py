@@ -6,7 +6,8 @@ import sys
 import odb
 
 TARGET_UTILIZATION = 0.53
-GROWTH = 1.25
+# logic-cell area of the routed tile over that of its synthesis, 8,475.9 against 6,831.8 um2 (run tile_route)
+GROWTH = 1.24
 ASPECT = 3.0
 MARGIN = 2.16
 X_GRID = 1.728
@@ -14,6 +15,7 @@ Y_GRID = 2.16
 ROW_HEIGHT = 0.27
 TAP_AREA = 0.0729
 TAP_DISTANCE = 25.0
+TAPS_PER_SPAN = 0.5
 HOLD_BUFFERS_PER_PIN = 5
 BUFFER_AREA = 0.0875
 CHANNEL_DENSITY = 0.5
@@ -21,6 +23,13 @@ CHANNEL_ROUTING = 3.0
 PIN_LAYER = "M4"
 PIN_PITCH = 0.048
 PIN_OFFSET = 0.012
+# the pins reach past the pin-access margin, a strip along the pin edge that the tile leaves free on M3 to M5 and its
+# abstract leaves open, so that the top can drop vias onto the pins' outer part
+PIN_LENGTH = 1.2
+PIN_ACCESS_MARGIN = 0.96
+PIN_ACCESS_LAYERS = ("M3", "M4", "M5")
+PIN_WIDTH = 0.024
+PIN_CLEARANCE = 0.072
 GENERATOR_RAM = "fakeram7_256x32"
 STATE_RAM = "fakeram_256x64"
 
@@ -83,7 +92,8 @@ def main():
     planned_cells = cell_area * GROWTH
     guess = (planned_cells + macro_area) / TARGET_UTILIZATION
     guess_height = math.sqrt(guess / ASPECT)
-    taps = (guess_height / ROW_HEIGHT) * (ASPECT * guess_height / TAP_DISTANCE + 2) * TAP_AREA
+    # the tap rule alternates its columns from row to row, so a row holds a tap every second span
+    taps = (guess_height / ROW_HEIGHT) * (ASPECT * guess_height / TAP_DISTANCE * TAPS_PER_SPAN + 2) * TAP_AREA
     core_target = (planned_cells + macro_area + taps) / TARGET_UTILIZATION
     best = None
     for die_height in [Y_GRID * k for k in range(1, 200)]:
@@ -169,7 +179,27 @@ def main():
             y = snap_down(y - PIN_OFFSET, PIN_PITCH) + PIN_OFFSET
             pins.append({"name": term.getName(), "side": "east", "y": round(y, 4)})
             out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {PIN_LAYER} -location {{{die_width:.3f} {y:.3f}}} "
-                      f"-pin_size {{0.192 0.024}} -force_to_die_boundary\n")
+                      f"-pin_size {{{PIN_LENGTH} {PIN_WIDTH}}} -force_to_die_boundary\n")
+
+    # pin-access margin
+    # the strip is blocked on M3 and M5 and between the pins on M4, so that nothing of the tile's own but its pins
+    # lies where the abstract leaves the top room
+    strip = (die_width - PIN_ACCESS_MARGIN, die_width)
+    with open(os.path.join(plan_dir, "macros.tcl"), "a") as out:
+        out.write("\n# pin-access margin\n")
+        for layer in PIN_ACCESS_LAYERS:
+            out.write(f"set layer [[$block getTech] findLayer {layer}]\n")
+            if layer == PIN_LAYER:
+                edges = [0.0] + [edge for pin in pins for edge in (pin["y"] - PIN_WIDTH / 2 - PIN_CLEARANCE,
+                                                                   pin["y"] + PIN_WIDTH / 2 + PIN_CLEARANCE)]
+                edges.append(die_height)
+                spans = [(edges[k], edges[k + 1]) for k in range(0, len(edges), 2) if edges[k + 1] > edges[k]]
+            else:
+                spans = [(0.0, die_height)]
+            for low, high in spans:
+                out.write(f"odb::dbObstruction_create $block $layer [expr {{round({strip[0]:.4f} * $dbu)}}] "
+                          f"[expr {{round({low:.4f} * $dbu)}}] [expr {{round({strip[1]:.4f} * $dbu)}}] "
+                          f"[expr {{round({high:.4f} * $dbu)}}]\n")
 
     with open(os.path.join(plan_dir, "floorplan.mk"), "w") as out:
         out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
@@ -190,6 +220,7 @@ def main():
         "macros": placements,
         "pin_side": "east",
         "pin_layer": PIN_LAYER,
+        "pin_access": {"margin": PIN_ACCESS_MARGIN, "layers": list(PIN_ACCESS_LAYERS), "pin_length": PIN_LENGTH},
         "pins": pins,
         "min_routing_layer": "M2",
         "max_routing_layer": "M6",

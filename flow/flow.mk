@@ -114,13 +114,27 @@ cluster-bumps: cluster-floorplan
 	openroad -python -exit flow/bumps.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/2_floorplan.odb \
 		signoff/psc_cluster.power.toml
 
+# the global placement's hook reads the plan's moves and the stitching script, which the flow does not track
+psc_cluster_place_inputs = $(PSC_BUILD)/psc_cluster/plan/moves.tcl $(PSC_ROOT)/flow/psc_cluster/post_global_place.tcl \
+	$(PSC_ROOT)/flow/scan_stitch.tcl
 cluster-place: cluster-floorplan
+	for input in $(psc_cluster_place_inputs); do \
+		test $(call psc_results,psc_cluster)/3_3_place_gp.odb -nt $$input || rm -f $(call psc_results,psc_cluster)/3_3_place_gp.odb; \
+	done
 	$(call psc_orfs,psc_cluster) place
 	$(call psc_report,psc_cluster,$(PSC_TILE_VIEWS)/psc_tile_slow.lib)
 
-# the tree balances the tiles by the insertion delay in their views, so the routed tile's views must be in place
+# the tree balances the tiles by the insertion delay in their views, so the routed tile's views must be in place.
+# hold is then repaired with the fast corner alone, on the tree step's copy of its database: it runs whenever that
+# copy is fresh, and the flow's run target returns no status, so a repair that wrote nothing fails here
+psc_cluster_results = $(call psc_results,psc_cluster)
 cluster-cts: cluster-place
 	$(call psc_orfs,psc_cluster) cts
+	if cmp -s $(psc_cluster_results)/4_cts.odb $(psc_cluster_results)/4_1_cts.odb; then \
+		$(call psc_orfs,psc_cluster) CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold \
+			RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/hold.tcl run && \
+		! cmp -s $(psc_cluster_results)/4_cts.odb $(psc_cluster_results)/4_1_cts.odb; \
+	fi
 
 cluster-route: cluster-cts
 	$(call psc_orfs,psc_cluster) route

@@ -115,7 +115,9 @@ def run(design, odb_path, plan_path, stage):
         require(term is not None, f"port {pin['name']} is missing")
         found, x, y = term.getFirstPinLocation()
         require(found, f"port {pin['name']} is not placed")
-        x, y = um(x), um(y)
+        # a pin is judged by its outer end, since the tile's pins reach inwards past the pin-access margin
+        box = term.getBBox()
+        x, y = um(box.xMax()), um(box.yMax())
         if pin["side"] == "east":
             require(abs(x - die_box[2]) < EDGE_TOLERANCE, f"{pin['name']} at x {x}, not on the east edge")
         elif pin["side"] == "notch":

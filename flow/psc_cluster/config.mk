@@ -57,7 +57,11 @@ export REMOVE_ABC_BUFFERS = 1
 # than at 0.75, when the level sums set the worst paths.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
+# the result registers, the far links' stages and the spares go where the floorplan script names, then the chains
+# are stitched
+export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/psc_cluster/post_global_place.tcl
+export PSC_PLAN
+export PSC_FLOW
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 export SCAN_ASYNC_PORTS = rst_n
@@ -81,11 +85,12 @@ export PSC_CLOCK_BALANCE = $(PSC_FLOW)/psc_cluster/clock_balance.tcl
 export PSC_TILE_SLOW_LIB = $(PSC_TILE_VIEWS)/psc_tile_slow.lib
 export PSC_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
-# hold repair after the tree met 18,139 endpoints, the worst at -300 ps, on scan and functional paths between gated
-# and free branches of the tree, and placed about 70 buffers a minute. This pass repairs setup only, after the tree,
-# and leaves hold to the next pass with a balanced tree.
+# the tree step repairs setup only. hold follows in a session with the fast corner alone (flow/psc_cluster/hold.tcl,
+# make cluster-cts), and slew, load and setup once more on global-route parasitics (POST_GLOBAL_ROUTE_TCL), in
+# place of the flow's incremental repair, which would repair hold with both corners loaded
 export PSC_TREE_REPAIR = setup
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PSC_FLOW)/psc_cluster/post_global_route.tcl
 export TNS_END_PERCENT = 100
 
 # routing and GDS

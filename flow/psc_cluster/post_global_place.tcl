@@ -1,0 +1,107 @@
+# result registers, far-link stages and spares
+# the floorplan script names each group by a pattern and its box (plan/moves.tcl); the groups are spread over their
+# boxes here, and the resizer and detailed placement that follow settle them
+# hooks are sourced inside a procedure, so the procedures below share these as globals
+set ::psc_block [ord::get_db_block]
+set ::psc_dbu [$::psc_block getDbUnitsPerMicron]
+set ::psc_row_height [[[lindex [$::psc_block getRows] 0] getSite] getHeight]
+
+proc psc_spread {insts box} {
+  set block $::psc_block
+  set dbu $::psc_dbu
+  set row_height $::psc_row_height
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set rows [expr {max(1, ($y2 - $y1) / $row_height)}]
+  set columns [expr {max(1, ([llength $insts] + $rows - 1) / $rows)}]
+  set step [expr {($x2 - $x1) / $columns}]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x1 + ($index / $rows) * $step}]
+    set y [expr {$y1 + ($index % $rows) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+
+proc psc_place_group {pattern box} {
+  set block $::psc_block
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  if {![llength $insts]} {
+    utl::error FLW 931 "no instance matches $pattern"
+  }
+  psc_spread [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] $box
+  utl::info FLW 932 "[llength $insts] instances of $pattern placed in {$box}"
+}
+
+# the inverters and buffers between a group's registers and its ports come along, so that the long wire to the
+# pins starts at the box
+proc psc_place_port_drivers {pattern box} {
+  set block $::psc_block
+  set insts {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]] || [$bterm getIoType] != "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net != "NULL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver == "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend insts $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {[llength $insts]} {
+    psc_spread $insts $box
+  }
+  utl::info FLW 935 "[llength $insts] port drivers of $pattern placed in {$box}"
+}
+
+# spares keep their inputs on a tie cell of their own group and are never touched by repair
+proc psc_spares {master_name count tie_name box} {
+  set block $::psc_block
+  set db [ord::get_db]
+  set master [$db findMaster $master_name]
+  set tie_master [$db findMaster $tie_name]
+  if {$master == "NULL" || $tie_master == "NULL"} {
+    utl::error FLW 933 "no master $master_name or $tie_name"
+  }
+  set tie [odb::dbInst_create $block $tie_master spare_tie_$master_name]
+  set tie_net [odb::dbNet_create $block spare_tie_$master_name]
+  foreach mterm [$tie_master getMTerms] {
+    if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "OUTPUT"} {
+      [$tie findITerm [$mterm getName]] connect $tie_net
+    }
+  }
+  set insts [list $tie]
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $master spare_${master_name}_$index]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT"} {
+        [$inst findITerm [$mterm getName]] connect $tie_net
+      }
+    }
+    $inst setDoNotTouch 1
+    lappend insts $inst
+  }
+  $tie setDoNotTouch 1
+  psc_spread $insts $box
+  utl::info FLW 934 "$count spare $master_name in {$box}"
+}
+
+source $::env(PSC_PLAN)/moves.tcl
+global_connect
+
+source $::env(PSC_FLOW)/scan_stitch.tcl
