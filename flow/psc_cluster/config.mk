@@ -24,6 +24,8 @@ export SYNTH_ARGS = -noabc
 # slower after placement, and keeping every module costs 20% more cells.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 10000
+# register arrays are mapped to flops by the hook, which leaves the exponent tables as ROMs
+export SYNTH_CANONICALIZE_TCL = $(PSC_FLOW)/psc_cluster/canonicalize.tcl
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # tiles
