@@ -31,3 +31,6 @@ tile_names_base,psc_tile,1_synth,,,,,,10297,,runs/tile_names.rst
 tile_names_hook,psc_tile,1_synth,,,,,,10260,,runs/tile_names.rst
 tile_names_keep,psc_tile,1_synth,,,,,,10321,,runs/tile_names.rst
 tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst
+cluster_names_base,psc_cluster,1_synth,,,,,,99748,,runs/cluster_names.rst
+cluster_names_arrays,psc_cluster,1_synth,,,,,,99691,,runs/cluster_names.rst
+cluster_names_hook,psc_cluster,1_synth,,,,,,99717,,runs/cluster_names.rst

@@ -56,7 +56,7 @@ check measures and where it fails is recorded in `runs/own_checks.rst`.
 | `DONT_USE_CELLS` | platform list plus `DFFHQx4_ASAP7*` | DFFHQx4 has no scan twin (the list is given on the make command line) |
 | `SYNTH_HIERARCHICAL`, `SYNTH_MINIMUM_KEEP_SIZE` | 1, 0 (tile), 1, 10000 (cluster) | the tile keeps every module and its instance names, the cluster only modules above 10,000 gate equivalents, which saves 16% of its cells |
 | `SYNTH_MEMORY_MAX_BITS` | 16384 | the cluster's pipeline arrays and all ROMs are inferred as memories and mapped to flops or logic |
-| `SYNTH_CANONICALIZE_TCL` | `flow/psc_tile/canonicalize.tcl` (tile) | register arrays become flops named by the RTL's words and bits, and the adders' exponent plus and minus one flops are kept apart, so that sign-off's RTL check pairs every register by name |
+| `SYNTH_CANONICALIZE_TCL` | `flow/psc_tile/canonicalize.tcl` (tile), `flow/psc_cluster/canonicalize.tcl` (cluster) | register arrays become flops named by the RTL's words and bits, and the adders' exponent plus and minus one flops are kept apart, so that sign-off's RTL check pairs every register by name |
 
 The first Vt named gives the flops, tie cells and taps, so LVT is listed first. At the cluster the tile is a black
 box from its slow view and its RTL top is left out of the file list, so the tile instances must not override a
