@@ -31,6 +31,9 @@ set_timing_derate -late 1.05
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# the resizer checks no slew at a port unless it is given a limit, and the result pins stand 300 um from their
+# registers
+set_max_transition 320 [all_outputs]
 
 set outside [at_mean_arrival clk_core]
 
@@ -41,7 +44,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # job stream
-set_input_delay {*}$outside -max 400 [get_ports {job_tvalid job_tdata*}]
+# the flow meets the late change's 0.50 ns here, which sign-off's 0.40 ns then checks with margin
+set_input_delay {*}$outside -max 500 [get_ports {job_tvalid job_tdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {job_tvalid job_tdata*}]
 set_output_delay {*}$outside -max 400 [get_ports job_tready]
 set_output_delay {*}$outside -min 0 [get_ports job_tready]
