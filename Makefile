@@ -49,13 +49,12 @@ early-tile:
 early-cluster:
 	signoff run signoff/psc_cluster.toml --early $(PSC_CLUSTER_SYNTH) -j $(PSC_CORES) --out build/signoff/ci_cluster_early
 
-# the whole build from the committed files: tile to GDS, its ECO stage and views, then the cluster to GDS
-# the cluster still reads the views and GDS of the tile's routed database (variant base); the ECO stage changes
-# only the scan outputs' timing
+# the whole build from the committed files: tile to GDS, its post-route fix and views, then the cluster to GDS
+# with the fix's GDS merged
 .PHONY: layout
 layout:
 	$(MAKE) --no-print-directory tile-final
-	$(MAKE) --no-print-directory tile-eco
+	$(MAKE) --no-print-directory tile-fix
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory cluster-final
 

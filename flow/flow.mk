@@ -56,36 +56,40 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(call psc_orfs,psc_tile) finish
 
-# ECO on the routed database: buffers for unbuffered output ports and one size up for drivers of pins near the slew
-# limit (sign-off's 320 ps), routed incrementally, then the flow's final report and GDS as the variant eco; a start
-# that stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh
-PSC_ECO_SLEW_PS ?= 300
-PSC_ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
-psc_eco_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/eco
-psc_eco = mkdir -p $(call psc_eco_results,$(1)) && for kind in odb sdc spef; do \
-		cmp -s $(call psc_results,$(1))/6_final.$$kind $(call psc_eco_results,$(1))/6_0_source.$$kind || \
-		cp $(call psc_results,$(1))/6_final.$$kind $(call psc_eco_results,$(1))/6_0_source.$$kind; \
+# post-route fix: buffers for unbuffered output ports and one size up for drivers of pins near the slew limit
+# (sign-off's 320 ps), routed incrementally, then the flow's final report and GDS as the variant fix. A start that
+# stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh.
+PSC_FIX_SLEW_PS ?= 300
+PSC_FIX_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+psc_fix_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/fix
+psc_fix = mkdir -p $(call psc_fix_results,$(1)) && for kind in odb sdc spef; do \
+		cmp -s $(call psc_results,$(1))/6_final.$$kind $(call psc_fix_results,$(1))/6_0_source.$$kind || \
+		cp $(call psc_results,$(1))/6_final.$$kind $(call psc_fix_results,$(1))/6_0_source.$$kind || exit 1; \
 	done && \
-	rm -f $(call psc_eco_results,$(1))/6_0_reroute.txt && \
+	rm -f $(call psc_fix_results,$(1))/6_0_reroute.txt && \
 	for start in 1 2 3 4; do \
-		$(call psc_orfs,$(1)) FLOW_VARIANT=eco PSC_ECO_SLEW_PS=$(PSC_ECO_SLEW_PS) PSC_ECO_PORT_BUFFER=$(PSC_ECO_PORT_BUFFER) \
-			RUN_LOG_NAME_STEM=6_0_eco_$$start RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run && break; \
-		test $$start -lt 4 && test $$(cat $(call psc_eco_results,$(1))/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
+		$(call psc_orfs,$(1)) FLOW_VARIANT=fix PSC_FIX_SLEW_PS=$(PSC_FIX_SLEW_PS) PSC_FIX_PORT_BUFFER=$(PSC_FIX_PORT_BUFFER) \
+			RUN_LOG_NAME_STEM=6_0_fix_$$start RUN_SCRIPT=$(PSC_ROOT)/flow/post_route_fix.tcl run && break; \
+		test $$start -lt 4 && test $$(cat $(call psc_fix_results,$(1))/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
 	done && \
-	$(call psc_orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	$(call psc_orfs,$(1)) FLOW_VARIANT=fix do-6_report do-gds
 
-.PHONY: tile-eco
-tile-eco:
-	$(call psc_eco,psc_tile)
+.PHONY: tile-fix
+tile-fix:
+	$(call psc_fix,psc_tile)
 
-# the views come from the placed database in CI (tile-abstract) and from the final one, with its extracted
-# parasitics, for the full build (tile-views, PSC_VIEW_VARIANT=eco for the ECO stage's database); each corner is
-# written in a session of its own
+# the views come from the placed database in CI (tile-abstract) and from the post-route fix's final database, with
+# its extracted parasitics, for the full build (tile-views); each corner is written in a session of its own
 PSC_VIEW_STAGE ?= 3_place
-PSC_VIEW_VARIANT ?= base
-PSC_VIEW_RESULTS ?= $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/$(PSC_VIEW_VARIANT)
+PSC_VIEW_RESULTS ?= $(call psc_results,psc_tile)
+PSC_VIEW_VARIANT ?= fix
+PSC_VIEW_FINAL = $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/$(PSC_VIEW_VARIANT)
+
+# write_abstract.tcl times a database without parasitics on estimates, so a missing SPEF stops the target instead
 tile-views:
-	$(MAKE) -f $(PSC_ROOT)/Makefile tile-abstract PSC_VIEW_STAGE=6_final
+	test -f $(PSC_VIEW_FINAL)/6_final.spef || { echo "tile-views: no $(PSC_VIEW_FINAL)/6_final.spef"; exit 1; }
+	$(MAKE) -f $(PSC_ROOT)/Makefile tile-abstract PSC_VIEW_STAGE=6_final \
+		PSC_VIEW_RESULTS=$(PSC_VIEW_FINAL)
 
 tile-abstract:
 	cd $(PSC_ROOT) && for corner in slow fast typical; do \

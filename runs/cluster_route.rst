@@ -403,7 +403,7 @@ GDS. Its final report first stopped on ``ODB-1111``: the L-shaped die leaves 30 
 layers over the notch that the database marks as reserved, and the flow's report deletes every obstruction before
 it writes the DEF. ``flow/psc_cluster/final_rc.tcl`` now takes the mark off them first. The stage then took 5.5
 minutes. The cluster merges the tile's routed database (variant ``base``), since its views and tree were built from
-it; the tile's ECO stage changes only its scan outputs and one driver.
+it; the tile's post-route fix changes only its scan outputs and one driver.
 
 Sign-off
 --------

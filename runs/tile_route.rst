@@ -81,7 +81,7 @@ The gate-level failure was in the top-level RTL around the tile, which the bench
 assertion in ``level_sums`` fired in the first clock cycle of a start from all ones, before the reset had reached
 its delay line. The assertion now waits for the first reset, and ``--only gatesim`` then passed 20 of 20 runs on the
 same netlists. The scan outputs were tied low when the flow buffered the ports, so the stitched chains end on a flop
-at the port. Both electrical items were meant for the ECO below, which did not route clean, so they stay open.
+at the port. Both electrical items were meant for the post-route fix below, which did not route clean, so they stay open.
 
 The ``rtl`` check matches registers by name. Its differing and unmatched registers lie in the two-dimensional slot
 arrays of ``heston_step`` (``slot_a``, ``slot_b`` and their neighbours, indexed by unit and slot) and in the inverse
@@ -90,16 +90,19 @@ and from all ones, but that does not prove the check wrong, so it stays open. Ke
 synthesis or packing those arrays is the next step to try. The mutant survivors of the tile's own draw are listed in
 ``runs/mutants_coverage.rst``.
 
-ECO stage
-=========
+Post-route fix
+==============
 
-``make tile-eco`` (``flow/eco.tcl``) reads the routed database with its extracted parasitics, removes the fill,
+``make tile-fix`` (``flow/post_route_fix.tcl``) reads the routed database with its extracted parasitics, removes the fill,
 puts a ``BUFx2`` ahead of each scan output and sizes the driver of ``place4088/A`` up by one step, the only pin
 within 20 ps of the slew limit::
 
    [INFO FLW-0941] buffer port_buffer_scan_out_0_ ahead of scan_out[0], driven by command_data\[13\]$_DFF_P_
    [INFO FLW-0944] _784_ from INVx3_ASAP7_75t_R to INVx4_ASAP7_75t_R for place4088/A
    [INFO FLW-0946] 5 cells added or resized, 10 nets to route again
+
+The stage was named ``eco`` (``flow/eco.tcl``, variant ``eco``) when the runs below were made, so their row in
+``runs/runs.csv`` is ``tile_eco`` and their logs and result paths read ``eco``. The text gives the present names.
 
 The ten nets lose their wires, and the incremental global route gives them new guides. Every other net keeps its
 wires, and the detailed router's first passes route only the nets without wires. The router still visits the whole
@@ -109,7 +112,7 @@ First attempt
 -------------
 
 The first version of the stage did not route clean. Its detailed route stopped twice on a pin without an access point
-(DRT-1231) on nets that the ECO had not touched. After each stop the stage destroyed that net's wires and started
+(DRT-1231) on nets that the fix had not touched. After each stop the stage destroyed that net's wires and started
 the router again in the same session, and each start ended its passes with more violations than the last:
 
 .. list-table::
@@ -153,10 +156,10 @@ shorts of the changed nets, most of them of ``command_data[1]``, which the incre
 Fix
 ---
 
-``flow/eco.tcl`` now lifts the non-default rule from every net before the detailed route and puts it back before
+``flow/post_route_fix.tcl`` now lifts the non-default rule from every net before the detailed route and puts it back before
 the database is written. The route gets the flow's own arguments (end iteration, via-in-pin layers, pdn via repair)
 and a DRC report after every pass. On DRT-1231 the stage writes the net to ``6_0_reroute.txt`` and stops, and
-``make tile-eco`` starts it again in a new session, which destroys the wires of the listed nets with those of the
+``make tile-fix`` starts it again in a new session, which destroys the wires of the listed nets with those of the
 changed ones (at most four starts). The run on 4 threads:
 
 .. list-table::
@@ -187,21 +190,21 @@ changed ones (at most four starts). The run on 4 threads:
    [INFO DRT-0199]   Number of violations = 0.
 
 The stage then placed the fill, and the flow wrote the final report, the parasitics and the GDS of the variant
-``eco``. A comparison of the wires before and after the stage found 12 signal nets changed: the ten of the ECO,
+``fix``. A comparison of the wires before and after the stage found 12 signal nets changed: the ten of the fix,
 ``net4123``, and ``u_random/u_correlator/first_product[23]``, which the router moved to clear a short with
 ``command_data[1]`` beside the resized inverter. The other 62,110 nets keep their geometry. The 73 clock roots keep
 their shapes and their rule, but the router wrote their wires without the rule's tag, which changes nothing while
 the rule's widths are the default ones.
 
-A second ``make tile-eco PSC_CORES=4`` repeated both starts pass for pass (22, 2, DRT-1231, then 38, 2, 1, 0) in 50
+A second ``make tile-fix PSC_CORES=4`` repeated both starts pass for pass (22, 2, DRT-1231, then 38, 2, 1, 0) in 50
 minutes. Its database has the same placement and wiring as the first (0 of 147,261 instances and 0 nets differ).
 Sign-off ran on the first.
 
-Sign-off of the variant eco
+Sign-off of the variant fix
 ---------------------------
 
-``signoff run signoff/psc_tile.toml -D variant=eco -j 4 --out build/signoff/psc_tile_eco`` ran every check on the ECO
-database in about 25 minutes. The slew and port-buffer items now pass, and ``electrical`` fails only because its two
+``signoff run signoff/psc_tile.toml -D variant=fix -j 4 --out build/signoff/psc_tile_fix`` ran every check on the
+fixed database in about 25 minutes. The slew and port-buffer items now pass, and ``electrical`` fails only because its two
 rows in ``signoff/pending`` have nothing left to excuse. The register matching of ``rtl`` stays open as before:
 
 .. code-block:: text
@@ -217,7 +220,7 @@ rows in ``signoff/pending`` have nothing left to excuse. The register matching o
 
    * - Figure
      - ``base``
-     - ``eco``
+     - ``fix``
    * - Worst data slew (SS)
      - 0.321 ns at ``place4088/A``
      - 0.2997 ns at ``place4147/A``
@@ -242,7 +245,7 @@ rows in ``signoff/pending`` have nothing left to excuse. The register matching o
 
 The ``base`` column comes from the first sign-off run above.
 
-The views written from the ECO database (``make tile-views PSC_VIEW_VARIANT=eco``) differ from those of ``base``
+The views written from the variant ``fix`` (``make tile-views PSC_VIEW_VARIANT=fix``) differ from those of ``base``
 mainly at the scan outputs, which are now driven by the buffers: clock to ``scan_out[0]`` at SS grew from 324-562 ps
 to 396-688 ps over the table, whose load axis doubled. The outputs ``path_x_coarse[21]`` and ``path_x_fine[21]``,
 whose flops also drove a scan output, moved by up to 3.3 ps, five other pins by up to 0.33 ps and the rest by less
@@ -256,12 +259,13 @@ Open points
   first attempt and after the fix. With its wires destroyed before the start, it routed.
 - The router's stand-alone check (``drt::check_drc``), run on the source database in 70 windows, reports 664
   markers on 266 nets, most of them end-of-line keep-outs on M2 and M3. The router's own passes do not report them,
-  and sign-off's deck passed ``base`` and ``eco``. The difference was not looked into further.
+  and sign-off's deck passed ``base`` and ``fix``. The difference was not looked into further.
 - The incremental global route in a new session knows nothing of the existing wires, so the new guides ignore
   congestion. Here that cost 19 markers in the first pass.
 - The clock roots' wires lost the rule's tag. A later stage that reroutes them must see the rule on the net, which
   is put back.
-- ``make layout`` does not yet run ``tile-eco``, and the cluster was built with the views of ``base``.
+- The cluster was built with the views and GDS of ``base``. ``make layout`` now runs ``tile-fix`` and builds the
+  cluster from the variant ``fix``, which has not been run.
 
 Second sign-off run
 ===================

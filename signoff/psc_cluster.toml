@@ -16,11 +16,11 @@ sdc = ["constraints/psc_cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/psc_cluster_shift.sdc"]
 
-# hardened tile and memories
+# hardened tile, from its post-route fix (GDS and the views that make tile-views writes from it), and memories
 [[macro]]
 name = "psc_tile"
 lef = "build/psc_tile/views/psc_tile.lef"
-gds = "build/psc_tile/results/asap7/psc_tile/base/6_final.gds"
+gds = "build/psc_tile/results/asap7/psc_tile/fix/6_final.gds"
 lib = { slow = "build/psc_tile/views/psc_tile_slow.lib", fast = "build/psc_tile/views/psc_tile_fast.lib", typical = "build/psc_tile/views/psc_tile_typical.lib" }
 
 [[macro]]

@@ -2,10 +2,10 @@ include = "signoff/psc_tile.limits.toml"
 design = "designs/psc_tile.json"
 patience = 3
 
-# the tile's hand-off is the ECO stage's database (scan output buffers, one driver sized up); -D variant=base
-# judges the routed database before it
+# the tile is handed off as the post-route fix's database (scan output buffers, one driver sized up), and
+# -D variant=base judges the routed database before the fix
 [vars]
-variant = "eco"
+variant = "fix"
 
 [files]
 synth = "build/psc_tile/results/asap7/psc_tile/base/1_2_yosys.v"

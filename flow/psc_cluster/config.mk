@@ -99,8 +99,8 @@ export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
 # and writes its located violations after every pass, so that a pass that stalls shows where
 export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -verbose 1 -drc_report_iter_step 1
-# the tile's layout is merged from its own final GDS, whose fakeram macros stay empty cells
-PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/base/6_final.gds
+# the tile's layout is merged from the final GDS of its post-route fix, whose fakeram macros stay empty cells
+PSC_TILE_GDS ?= $(WORK_HOME)/../psc_tile/results/asap7/psc_tile/fix/6_final.gds
 export ADDITIONAL_GDS = $(PSC_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*
 # the platform gives M8 and M9 no resistance, which stops the final report's drop analysis

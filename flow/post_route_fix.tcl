@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-set slew_limit_ps $::env(PSC_ECO_SLEW_PS)
+set slew_limit_ps $::env(PSC_FIX_SLEW_PS)
 set changed_insts {}
 set changed_nets {}
 
@@ -16,7 +16,7 @@ global_route -start_incremental
 
 # output ports without a buffer
 source [file dirname [info script]]/port_buffers.tcl
-lassign [psc_buffer_outputs $::env(PSC_ECO_PORT_BUFFER)] new_insts new_nets
+lassign [psc_buffer_outputs $::env(PSC_FIX_PORT_BUFFER)] new_insts new_nets
 lappend changed_insts {*}$new_insts
 lappend changed_nets {*}$new_nets
 
@@ -87,7 +87,7 @@ foreach pin_name $violators {
   utl::info FLW 944 "[$inst getName] from $old to $new for $pin_name"
 }
 utl::info FLW 946 "[llength $changed_insts] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
-if {[info exists ::env(PSC_ECO_DRY)]} {
+if {[info exists ::env(PSC_FIX_DRY)]} {
   exit
 }
 
@@ -129,8 +129,9 @@ foreach net [lsort -unique [concat $changed_nets $reroute_nets]] {
 global_route -end_incremental
 
 # the clock roots carry the tree's rule of double spacing, which their own routed wires break against the rails at
-# the cell pins once read back from the database (201 of 252 markers in the first pass, none near the ECO). The rule
-# is lifted for the route and put back after it. Its widths are the default ones, and the roots keep their shape.
+# the cell pins once read back from the database (201 of 252 markers in the first pass, none near the changed
+# cells). The rule is lifted for the route and put back after it. Its widths are the default ones, and the roots
+# keep their shape.
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -156,7 +157,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # stage runs again in a new session.
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_fix_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
 } message]
 set output [utl::teeStringEnd]
 if {$failed} {
@@ -176,7 +177,7 @@ foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
 if {![design_is_routed]} {
-  utl::error FLW 947 "nets left unrouted after the ECO"
+  utl::error FLW 947 "nets left unrouted after the post-route fix"
 }
 
 # fill and supply

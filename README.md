@@ -13,7 +13,7 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 The design is **not signed off**. Both levels are routed and have their GDS and a full sign-off run.
 
 - The tile (`psc_tile`) passes every sign-off check but `rtl` (SIGNOFF OPEN, 26 checks pass) on the database of
-  its ECO stage, which buffers the scan outputs and sizes one driver up. `rtl` fails on register matching in the
+  its post-route fix, which buffers the scan outputs and sizes one driver up. `rtl` fails on register matching in the
   arrays that synthesis renames. A synthesis hook that keeps the RTL's names (`flow/psc_tile/canonicalize.tcl`)
   passes that check on a floorplan netlist, and the next tile build takes it (`runs/tile_names.rst`).
 - The cluster top (`psc_cluster`) is routed with 122 detailed-route violations left, nearly all of them shorts into
@@ -35,7 +35,7 @@ interval) and is judged against the locked limits by sign-off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed ECO database, sign-off extraction | `runs/tile_route.rst` (ECO stage), sign-off run at `755c4df` |
+| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_route.rst` (post-route fix), sign-off run at `755c4df` |
 | Core clock, cluster top | as above | setup -1.618 ns at SS (292 endpoints), hold -0.800 ns at SS and -0.740 ns at FF (3,864 endpoints), hold not repaired; routed, sign-off extraction | `runs/cluster_route.rst` (third pass), sign-off run at `d085ec6` |
 | Tile utilization | 53% on the final database | 51.9% | `runs/tile_route.rst` (sign-off), `make physical-check` |
 | Tile outline | rectangle, about 3:1 | 266.1 x 90.7 um | `runs/tile_route.rst` |
@@ -82,7 +82,7 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files: tile to GDS, its ECO and views, then the cluster to GDS, into `build/` |
+| `make layout` | the whole build from the committed files: tile to GDS, its post-route fix and views, then the cluster to GDS, into `build/` |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make signoff` | sign-off of both levels (needs routed databases) |
 | `make coverage`, `make four-state`, `make scan-shift` | bench coverage, the four-state reset run, the scan shift simulation |

@@ -22,23 +22,23 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-cts`, `cluster-cts` | `4_cts.odb`: clock tree with the hooks `pre_cts.tcl` and `post_cts.tcl`, repair after it |
 | `tile-route`, `cluster-route` | `5_route.odb`: global route, repair, antenna check, detailed route, fill cells |
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
-| `tile-eco` | the ECO stage `flow/eco.tcl` on the routed tile, written as the variant `eco` (`results/.../eco/`) |
-| `tile-views` | the tile's LEF and Liberty views from the routed database, one corner a session |
-| `layout` | the whole build in order: `tile-final`, `tile-views`, `cluster-final` |
+| `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
+| `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
+| `layout` | the whole build in order: `tile-final`, `tile-fix`, `tile-views`, `cluster-final` |
 
 `PSC_CORES` (default 6) sets the thread count of every OpenROAD step. `PSC_RTL` points the flow at a frozen copy of
 `rtl/`, so that a long run is not restarted by edits. `cluster-synth` needs the tile views, so `tile-abstract` (in
 CI) or `tile-views` (in the full build) must run first. Floorplan files are replaced only when their content changes,
 so a later stage's target does not redo the floorplan and placement.
 
-The ECO stage removes the fill, buffers every output port whose driver is not a buffer of that port alone (the scan
-outputs, tied low when the flow buffered the ports), sizes up by one step the drivers of pins within 20 ps of the
-320 ps slew limit, legalizes only those cells, and routes the touched nets again. The router can stop on a pin
-without an access point on a net that was not touched (DRT-1231). The stage then clears that net's wires and routes
-again, at most four times. On the tile the stage did not converge. Its router rerouted the whole block, met two
-such pins and after each restart ended its iterations with more violations (252, 235, then 502, 469, then 774, 703),
-so it was stopped, and `make layout` and sign-off use the routed database before it (`runs/tile_route.rst`). Holding
-the untouched nets while the changed ones are routed is the next step to try.
+The post-route fix removes the fill, buffers every output port whose driver is not a buffer of that port alone (the
+scan outputs, tied low when the flow buffered the ports), sizes up by one step the drivers of pins within 20 ps of
+the 320 ps slew limit, legalizes only those cells, and routes the touched nets again. The clock roots lose their
+double-spacing rule for that route and get it back after it, because their wiring as read back from the database
+breaks the rule at the rails. The router can stop on a pin without an access point on a net that was not touched
+(DRT-1231). The net is then written to `6_0_reroute.txt`, and the next start, in a new session, routes it afresh
+with the changed nets, at most four starts. On the tile the second start ends with 0 violations. The tile is signed
+off on the variant `fix`, its views are written from it, and the cluster merges its GDS (`runs/tile_route.rst`).
 
 The own checks (`slvt-share`, `physical-check`, `clock-tree`, `tile-ir`, `top-ir`, `flat-netlists` and
 `flat-timing`) are in `flow/checks/physical.mk`. `PSC_STAGE` (default `3_place`) picks the database of both levels,
