@@ -8,7 +8,7 @@ PSC_TILE_PLACED = $(call psc_results,psc_tile)/3_place.odb
 PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v
 
 .PHONY: ci ci-function ci-flow unit lock bench mutants coverage early-tile early-cluster
-.PHONY: signoff signoff-tile signoff-cluster clean
+.PHONY: signoff signoff-tile signoff-cluster checks clean
 
 # continuous integration: function and flow side by side, six cores each
 ci:
@@ -58,8 +58,14 @@ layout:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory cluster-final
 
-# sign-off of both levels
-signoff: signoff-tile signoff-cluster
+# sign-off from a clean checkout: the whole build, then both levels' sign-off and the own checks
+# every part runs even after another has failed, so that one build gives the whole list. The tile's run must come
+# before the cluster's, whose levels check reads it.
+signoff:
+	$(MAKE) --no-print-directory layout
+	status=0; for part in signoff-tile signoff-cluster checks; do \
+		$(MAKE) --no-print-directory $$part || status=1; \
+	done; exit $$status
 
 signoff-tile:
 	signoff run signoff/psc_tile.toml -j $(PSC_CORES)
@@ -105,3 +111,21 @@ pictures:
 		runs/psc_cluster_route.png 600 $(PSC_BUILD)/psc_cluster/reports/asap7/psc_cluster/base/5_route_drc.rpt
 
 include flow/checks/scan.mk
+
+# own checks on the final databases, with the tile's post-route fix
+# the scripts time a database without its SPEF on estimates, so every input is required before the first check
+PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state
+PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef, \
+	$(call psc_level_results,$(level))/6_final.$(kind)) $(call psc_work,$(level))/plan/floorplan.json) \
+	$(PSC_TILE_VIEWS)/psc_tile_slow.lib signoff/psc_cluster.power.toml
+
+checks: PSC_TILE_VARIANT = fix
+checks:
+	missing=0; for file in $(PSC_FINAL_INPUTS); do \
+		test -f $$file || { echo "checks: no $$file"; missing=1; }; \
+	done; exit $$missing
+	status=0; for check in $(PSC_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check PSC_STAGE=6_final PSC_TILE_VARIANT=$(PSC_TILE_VARIANT) \
+			PSC_CHECK_THREADS=$(PSC_CORES) PSC_SCAN_THREADS=$(PSC_CORES) \
+			&& echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; status=1; }; \
+	done; exit $$status

@@ -61,22 +61,22 @@ tile-final: tile-route
 # stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh.
 PSC_FIX_SLEW_PS ?= 300
 PSC_FIX_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
-psc_fix_results = $(PSC_BUILD)/$(1)/results/asap7/$(1)/fix
-psc_fix = mkdir -p $(call psc_fix_results,$(1)) && for kind in odb sdc spef; do \
-		cmp -s $(call psc_results,$(1))/6_final.$$kind $(call psc_fix_results,$(1))/6_0_source.$$kind || \
-		cp $(call psc_results,$(1))/6_final.$$kind $(call psc_fix_results,$(1))/6_0_source.$$kind || exit 1; \
-	done && \
-	rm -f $(call psc_fix_results,$(1))/6_0_reroute.txt && \
-	for start in 1 2 3 4; do \
-		$(call psc_orfs,$(1)) FLOW_VARIANT=fix PSC_FIX_SLEW_PS=$(PSC_FIX_SLEW_PS) PSC_FIX_PORT_BUFFER=$(PSC_FIX_PORT_BUFFER) \
-			RUN_LOG_NAME_STEM=6_0_fix_$$start RUN_SCRIPT=$(PSC_ROOT)/flow/post_route_fix.tcl run && break; \
-		test $$start -lt 4 && test $$(cat $(call psc_fix_results,$(1))/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
-	done && \
-	$(call psc_orfs,$(1)) FLOW_VARIANT=fix do-6_report do-gds
+PSC_FIX_RESULTS = $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/fix
 
 .PHONY: tile-fix
 tile-fix:
-	$(call psc_fix,psc_tile)
+	mkdir -p $(PSC_FIX_RESULTS) && for kind in odb sdc spef; do \
+		cmp -s $(call psc_results,psc_tile)/6_final.$$kind $(PSC_FIX_RESULTS)/6_0_source.$$kind || \
+		cp $(call psc_results,psc_tile)/6_final.$$kind $(PSC_FIX_RESULTS)/6_0_source.$$kind || exit 1; \
+	done
+	rm -f $(PSC_FIX_RESULTS)/6_0_reroute.txt
+	for start in 1 2 3 4; do \
+		$(call psc_orfs,psc_tile) FLOW_VARIANT=fix PSC_FIX_SLEW_PS=$(PSC_FIX_SLEW_PS) \
+			PSC_FIX_PORT_BUFFER=$(PSC_FIX_PORT_BUFFER) RUN_LOG_NAME_STEM=6_0_fix_$$start \
+			RUN_SCRIPT=$(PSC_ROOT)/flow/post_route_fix.tcl run && break; \
+		test $$start -lt 4 && test $$(cat $(PSC_FIX_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
+	done
+	$(call psc_orfs,psc_tile) FLOW_VARIANT=fix do-6_report do-gds
 
 # the views come from the placed database in CI (tile-abstract) and from the post-route fix's final database, with
 # its extracted parasitics, for the full build (tile-views); each corner is written in a session of its own

@@ -3,8 +3,8 @@ PSC_STAGE ?= 3_place
 PSC_SCAN ?= $(PSC_BUILD)/checks/scan_$(PSC_STAGE)
 PSC_SCAN_THREADS ?= 2
 PSC_SCAN_TIMEOUT ?= 10800
-PSC_TILE_RESULTS ?= $(call psc_results,psc_tile)
-PSC_CLUSTER_RESULTS ?= $(call psc_results,psc_cluster)
+PSC_TILE_RESULTS ?= $(call psc_level_results,psc_tile)
+PSC_CLUSTER_RESULTS ?= $(call psc_level_results,psc_cluster)
 
 PSC_SCAN_MODELS = $(PSC_SCAN)/cells.v $(PSC_ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv \
 	$(PSC_ROOT)/tb/cells/fakeram_256x64.sv $(PSC_ROOT)/tb/cells/fakeram7_256x32.sv

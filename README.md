@@ -82,9 +82,11 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files: tile to GDS, its post-route fix and views, then the cluster to GDS, into `build/` |
+| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged |
+| `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster` and `make checks`, each run even when another fails; fails if any of them fails |
+| `make signoff-tile`, `make signoff-cluster` | sign-off of one level on its built databases, the tile on its variant `fix` |
+| `make checks` | the own checks on the final databases (the tile's variant `fix`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
-| `make signoff` | sign-off of both levels (needs routed databases) |
 | `make coverage`, `make four-state`, `make scan-shift` | bench coverage, the four-state reset run, the scan shift simulation |
 | `make slvt-share`, `make physical-check`, `make clock-tree`, `make top-ir`, `make flat-timing` | the own checks of `flow/checks/physical.mk` (`runs/own_checks.rst`) |
 

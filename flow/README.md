@@ -41,8 +41,11 @@ with the changed nets, at most four starts. On the tile the second start ends wi
 off on the variant `fix`, its views are written from it, and the cluster merges its GDS (`runs/tile_route.rst`).
 
 The own checks (`slvt-share`, `physical-check`, `clock-tree`, `tile-ir`, `top-ir`, `flat-netlists` and
-`flat-timing`) are in `flow/checks/physical.mk`. `PSC_STAGE` (default `3_place`) picks the database of both levels,
-`PSC_TILE_WORK` and `PSC_CLUSTER_WORK` the levels' work folders, and `PSC_CHECK_THREADS` the thread count. What each
+`flat-timing`) are in `flow/checks/physical.mk`, and the scan shift in `flow/checks/scan.mk`. `PSC_STAGE` (default
+`3_place`) picks the database of both levels, `PSC_TILE_VARIANT` (default `base`) the tile's variant,
+`PSC_TILE_WORK` and `PSC_CLUSTER_WORK` the levels' work folders, and `PSC_CHECK_THREADS` the thread count.
+`make checks` runs all of them and the four-state run on the final databases with the tile's variant `fix`, as
+`make signoff` does after the build. What each
 check measures and where it fails is recorded in `runs/own_checks.rst`.
 
 ## Synthesis
