@@ -10,7 +10,8 @@ PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v
 .PHONY: ci ci-function ci-flow unit lock bench mutants coverage early-tile early-cluster
 .PHONY: signoff signoff-tile signoff-cluster checks clean
 
-# continuous integration: function and flow side by side, six cores each
+# continuous integration: function and flow side by side, PSC_CORES threads each
+# coverage rides on the function side, which ends well before the flow side
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-function ci-flow
 
@@ -18,6 +19,7 @@ ci-function:
 	$(MAKE) --no-print-directory lock
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 
 ci-flow:

@@ -81,7 +81,7 @@ the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock check, pytest, testbench, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
+| `make ci` | the test command: lock check, pytest, testbench, bench coverage, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
 | `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged |
 | `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster` and `make checks`, each run even when another fails; fails if any of them fails |
 | `make signoff-tile`, `make signoff-cluster` | sign-off of one level on its built databases, the tile on its variant `fix` |

@@ -45,8 +45,8 @@ The own checks (`slvt-share`, `physical-check`, `clock-tree`, `tile-ir`, `top-ir
 `3_place`) picks the database of both levels, `PSC_TILE_VARIANT` (default `base`) the tile's variant,
 `PSC_TILE_WORK` and `PSC_CLUSTER_WORK` the levels' work folders, and `PSC_CHECK_THREADS` the thread count.
 `make checks` runs all of them and the four-state run on the final databases with the tile's variant `fix`, as
-`make signoff` does after the build. What each
-check measures and where it fails is recorded in `runs/own_checks.rst`.
+`make signoff` does after the build. What each check measures and where it fails is recorded in
+`runs/own_checks.rst`.
 
 ## Synthesis
 
