@@ -81,7 +81,8 @@ The gate-level failure was in the top-level RTL around the tile, which the bench
 assertion in ``level_sums`` fired in the first clock cycle of a start from all ones, before the reset had reached
 its delay line. The assertion now waits for the first reset, and ``--only gatesim`` then passed 20 of 20 runs on the
 same netlists. The scan outputs were tied low when the flow buffered the ports, so the stitched chains end on a flop
-at the port. Both electrical items were meant for the post-route fix below, which did not route clean, so they stay open.
+at the port. Both electrical items were meant for the post-route fix below, which did not route clean, so they stay
+open.
 
 The ``rtl`` check matches registers by name. Its differing and unmatched registers lie in the two-dimensional slot
 arrays of ``heston_step`` (``slot_a``, ``slot_b`` and their neighbours, indexed by unit and slot) and in the inverse
@@ -93,9 +94,9 @@ synthesis or packing those arrays is the next step to try. The mutant survivors 
 Post-route fix
 ==============
 
-``make tile-fix`` (``flow/post_route_fix.tcl``) reads the routed database with its extracted parasitics, removes the fill,
-puts a ``BUFx2`` ahead of each scan output and sizes the driver of ``place4088/A`` up by one step, the only pin
-within 20 ps of the slew limit::
+``make tile-fix`` (``flow/post_route_fix.tcl``) reads the routed database with its extracted parasitics, removes
+the fill, puts a ``BUFx2`` ahead of each scan output and sizes the driver of ``place4088/A`` up by one step, the only
+pin within 20 ps of the slew limit::
 
    [INFO FLW-0941] buffer port_buffer_scan_out_0_ ahead of scan_out[0], driven by command_data\[13\]$_DFF_P_
    [INFO FLW-0944] _784_ from INVx3_ASAP7_75t_R to INVx4_ASAP7_75t_R for place4088/A
@@ -156,11 +157,11 @@ shorts of the changed nets, most of them of ``command_data[1]``, which the incre
 Fix
 ---
 
-``flow/post_route_fix.tcl`` now lifts the non-default rule from every net before the detailed route and puts it back before
-the database is written. The route gets the flow's own arguments (end iteration, via-in-pin layers, pdn via repair)
-and a DRC report after every pass. On DRT-1231 the stage writes the net to ``6_0_reroute.txt`` and stops, and
-``make tile-fix`` starts it again in a new session, which destroys the wires of the listed nets with those of the
-changed ones (at most four starts). The run on 4 threads:
+``flow/post_route_fix.tcl`` now lifts the non-default rule from every net before the detailed route and puts it back
+before the database is written. The route gets the flow's own arguments (end iteration, via-in-pin layers, pdn via
+repair) and a DRC report after every pass. On DRT-1231 the stage writes the net to ``6_0_reroute.txt`` and stops,
+and ``make tile-fix`` starts it again in a new session, which destroys the wires of the listed nets with those of
+the changed ones (at most four starts). The run on 4 threads:
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,9 @@ Sign-off of the variant fix
 ---------------------------
 
 ``signoff run signoff/psc_tile.toml -D variant=fix -j 4 --out build/signoff/psc_tile_fix`` ran every check on the
-fixed database in about 25 minutes. The slew and port-buffer items now pass, and ``electrical`` fails only because its two
-rows in ``signoff/pending`` have nothing left to excuse. The register matching of ``rtl`` stays open as before:
+database of the fix in about 25 minutes. The slew and port-buffer items now pass, and ``electrical`` fails only
+because its two rows in ``signoff/pending`` have nothing left to excuse. The register matching of ``rtl`` stays open
+as before:
 
 .. code-block:: text
 
