@@ -11,7 +11,7 @@ PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v
 .PHONY: signoff signoff-tile signoff-cluster checks clean
 
 # continuous integration: function and flow side by side, PSC_CORES threads each
-# coverage rides on the function side, which ends well before the flow side
+# coverage runs at the end of the flow side, because the function side's mutants make it the longer one
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-function ci-flow
 
@@ -19,7 +19,6 @@ ci-function:
 	$(MAKE) --no-print-directory lock
 	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory bench
-	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 
 ci-flow:
@@ -29,6 +28,7 @@ ci-flow:
 	$(MAKE) --no-print-directory tile-abstract
 	$(MAKE) --no-print-directory cluster-synth
 	$(MAKE) --no-print-directory early-cluster
+	$(MAKE) --no-print-directory coverage
 
 lock:
 	signoff lock
