@@ -3,6 +3,7 @@ export TMPDIR ?= /tmp
 PSC_CORES ?= 6
 
 include flow/flow.mk
+include flow/views.mk
 
 PSC_TILE_PLACED = $(call psc_results,psc_tile)/3_place.odb
 PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v

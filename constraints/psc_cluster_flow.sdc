@@ -29,7 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the cluster's timing views are written without a driver on clk, because write_timing_model adds it to every arc
+if {![info exists ::env(PSC_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk_core]

@@ -87,13 +87,16 @@ PSC_VIEW_RESULTS ?= $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/$(PSC_VIEW_VARI
 tile-views:
 	$(MAKE) -f $(PSC_ROOT)/Makefile tile-abstract PSC_VIEW_STAGE=6_final
 
-tile-abstract:
-	cd $(PSC_ROOT) && for corner in slow fast typical; do \
-		PSC_ABSTRACT=1 PSC_DESIGN=psc_tile PSC_STAGE=$(PSC_VIEW_STAGE) PSC_CORNER=$$corner \
-		PSC_RESULTS=$(PSC_VIEW_RESULTS) PSC_MACRO_LIBS='$(PSC_TILE_MACRO_LIBS)' PSC_OUT=$(PSC_TILE_VIEWS) \
+# arguments: design, results folder, stage, output folder, macro libraries (CORNER stands for the corner), log stem
+psc_abstract = cd $(PSC_ROOT) && for corner in slow fast typical; do \
+		PSC_ABSTRACT=1 PSC_DESIGN=$(1) PSC_STAGE=$(3) PSC_CORNER=$$corner PSC_RESULTS=$(2) \
+		PSC_MACRO_LIBS="$(subst CORNER,$$corner,$(5))" PSC_OUT=$(4) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(PSC_CORES) flow/write_abstract.tcl \
-		> $(PSC_BUILD)/psc_tile/views_$$corner.log || exit 1; \
+		> $(6)_$$corner.log || exit 1; \
 	done
+
+tile-abstract:
+	$(call psc_abstract,psc_tile,$(PSC_VIEW_RESULTS),$(PSC_VIEW_STAGE),$(PSC_TILE_VIEWS),$(PSC_TILE_MACRO_LIBS),$(PSC_BUILD)/psc_tile/views)
 
 tile-check:
 	python3 $(PSC_ROOT)/tests/check_floorplan.py psc_tile $(call psc_results,psc_tile)/3_place.odb \

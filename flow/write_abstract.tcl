@@ -18,12 +18,25 @@ foreach lib $::env(PSC_MACRO_LIBS) {
 
 # design
 # the flow SDC keeps the scan arcs in the views, and PSC_ABSTRACT leaves the driver off clk
-# after the tree the clocks are propagated, so every arc carries the tile's own insertion delay
+# after the tree the clocks are propagated, so every arc carries the block's own insertion delay
 set stage $::env(PSC_STAGE)
 if {$stage != "3_place"} {
   set ::clock_tree_built 1
 }
 read_db $::env(PSC_RESULTS)/$stage.odb
+
+# constraints by mode
+# a mode's SDC is written back resolved, without the sourced helpers. it is read after the parasitics, so that its
+# port delays refer to the register nearest the mean clock arrival of the extracted layout.
+if {[info exists ::env(PSC_MODE)]} {
+  source $kit/setRC.tcl
+  read_spef $::env(PSC_RESULTS)/$stage.spef
+  read_sdc $::env(PSC_SDC)
+  write_sdc -no_timestamp $::env(PSC_OUT)/${design}_$::env(PSC_MODE).sdc
+  exit
+}
+
+# the parasitics follow the SDC, because a load set after them is timed wrongly until they are read again
 read_sdc constraints/${design}_flow.sdc
 source $kit/setRC.tcl
 if {[file exists $::env(PSC_RESULTS)/$stage.spef]} {
@@ -34,9 +47,85 @@ if {[file exists $::env(PSC_RESULTS)/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+# generated clocks
+# write_timing_model makes no arcs for a clock generated inside the block, so such clocks are taken out and their
+# registers are timed from the clock that feeds them. at the cluster the AXI4-Lite arcs then count from clk through
+# the control clock gate, and axil_clk gets arcs from clk.
+set generated {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    lappend generated $clock
+  }
+}
+if {[llength $generated]} {
+  delete_generated_clock $generated
+}
+
 # views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $::env(PSC_OUT)/${design}_$corner.lib
-if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PSC_OUT)/$design.lef
+if {$corner != "slow"} {
+  exit
+}
+set lef $::env(PSC_OUT)/$design.lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+# outline
+# the bloated obstructions cover the bounding box, so on an L-shaped die they are cut back to the outline, which
+# leaves the notch free for the chip's own cells and wires
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline {}
+set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  lappend outline [expr {[$point getX] / double($dbu)}] [expr {[$point getY] / double($dbu)}]
+}
+if {[lrange $outline 0 1] == [lrange $outline end-1 end]} {
+  set outline [lrange $outline 0 end-2]
+}
+set levels {}
+foreach {x y} $outline {
+  lappend levels $y
+}
+set levels [lsort -real -unique $levels]
+set slabs {}
+foreach bottom [lrange $levels 0 end-1] top [lrange $levels 1 end] {
+  set crossings {}
+  foreach {x0 y0} $outline {x1 y1} [concat [lrange $outline 2 end] [lrange $outline 0 1]] {
+    if {$x0 == $x1 && min($y0, $y1) <= $bottom && max($y0, $y1) >= $top} {
+      lappend crossings $x0
+    }
+  }
+  foreach {left right} [lsort -real $crossings] {
+    lappend slabs [list $left $bottom $right $top]
+  }
+}
+if {[llength $slabs] > 1} {
+  set stream [open $lef]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set clipped {}
+  set inside 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    }
+    if {!$inside || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      lappend clipped $line
+      continue
+    }
+    foreach slab $slabs {
+      lassign $slab left bottom right top
+      set box [list [expr {max($x0, $left)}] [expr {max($y0, $bottom)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
+      if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+        lappend clipped "${indent}RECT [join $box] ;"
+      }
+    }
+  }
+  set stream [open $lef w]
+  puts -nonewline $stream [join $clipped "\n"]
+  close $stream
+  utl::info FLW 977 "obstructions of $lef cut to [llength $slabs] rectangles of the outline"
 }
