@@ -50,6 +50,8 @@ for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
 
 
 def edge_of(box):
+    if not inside((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2):
+        return None
     for edge in edges:
         if edge["vertical"]:
             touches = edge["at"] in (box.xMin(), box.xMax())
@@ -74,7 +76,7 @@ for bterm in block.getBTerms():
     for box in boxes:
         edge = edge_of(box)
         if edge is None:
-            faults.append(f"{bterm.getName()} at ({box.xMin() / dbu}, {box.yMin() / dbu}) is on no outline edge")
+            faults.append(f"{bterm.getName()} at ({box.xMin() / dbu}, {box.yMin() / dbu}) is not on the outline inside the die")
             continue
         x = (box.xMin() + box.xMax()) / 2
         y = (box.yMin() + box.yMax()) / 2
