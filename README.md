@@ -85,7 +85,32 @@ the project's sign-off.
 | `make layout` | the whole build from the committed files: tile to GDS, its ECO and views, then the cluster to GDS, into `build/` |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make signoff` | sign-off of both levels (needs routed databases) |
+| `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
 | `make coverage`, `make four-state`, `make scan-shift` | bench coverage, the four-state reset run, the scan shift simulation |
 | `make slvt-share`, `make physical-check`, `make clock-tree`, `make top-ir`, `make flat-timing` | the own checks of `flow/checks/physical.mk` (`runs/own_checks.rst`) |
 
 `build/` holds every generated file and is never committed.
+
+## Hand-off views
+
+`make views` writes the views of both levels from their final databases, one folder for each design and revision
+under `build/views/`. The tile has one revision, which both revisions of the cluster hold. The integration notes
+(`doc/integration.rst`) describe the views, their limits and the differences between the revisions.
+
+| Folder | Written by | From the database of |
+|---|---|---|
+| `build/views/psc_tile/base/` | `make views-tile` | the tile's post-route fix stage (`PSC_TILE_FINAL_VARIANT`, default `fix`) |
+| `build/views/psc_cluster/base/` | `make views-cluster-base` | the cluster's final stage (variant `base`) |
+| `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the cluster's ECO stage (`PSC_CLUSTER_ECO_VARIANT`, default `eco`), with the mode SDCs in `PSC_ECO_CONSTRAINTS` |
+
+| View | File in each folder |
+|---|---|
+| layout | `<design>.gds` |
+| abstract | `<design>.lef` |
+| timing at SS, TT and FF | `<design>_slow.lib`, `<design>_typical.lib`, `<design>_fast.lib` |
+| gate netlist | `<design>.v` |
+| parasitics by corner | `<design>_slow.spef`, `<design>_typical.spef`, `<design>_fast.spef` |
+| constraints by mode | `<design>_func.sdc`, `<design>_shift.sdc` |
+| pin order | `<design>_pins.csv` |
+
+The cluster's views read the tile's, so `views-tile` runs first. The logs go to `build/views/logs/`.

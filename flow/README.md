@@ -25,6 +25,7 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-eco` | the ECO stage `flow/eco.tcl` on the routed tile, written as the variant `eco` (`results/.../eco/`) |
 | `tile-views` | the tile's LEF and Liberty views from the routed database, one corner a session |
 | `layout` | the whole build in order: `tile-final`, `tile-views`, `cluster-final` |
+| `views` | the hand-off views of both levels and both revisions (`flow/views.mk`), into `build/views/<design>/<revision>/` |
 
 `PSC_CORES` (default 6) sets the thread count of every OpenROAD step. `PSC_RTL` points the flow at a frozen copy of
 `rtl/`, so that a long run is not restarted by edits. `cluster-synth` needs the tile views, so `tile-abstract` (in
@@ -195,6 +196,8 @@ which is timed against the forwarded `axil_clk` pin.
 Every minimum delay is 0. The cluster's `rst_n` is asynchronous and feeds the two-flop synchronizer in `clk_rst`, so
 it has a 1.0 ns `set_max_delay -ignore_clock_latency` and no hold check. The tile's views are written from the flow
 SDC with `PSC_ABSTRACT` set, which leaves the driver off `clk`, because `write_timing_model` would add it to every arc.
+The cluster's views are written the same way, without its generated clocks, for which `write_timing_model` makes no
+arcs, so that the AXI4-Lite arcs count from `clk`.
 
 ## Results at placement
 
