@@ -219,7 +219,7 @@ written from it.
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and late, and the
 tile's SRAMs by 10%. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF. The budgets
-below are the delays outside the block, maximum in and out, and hold in both modes of a revision. Every minimum
+below are the delays outside the block, maximum in and out, and apply in both modes of a revision. Every minimum
 is 0.
 
 .. list-table::
@@ -282,6 +282,11 @@ Their limits:
   crosses an SRAM, but the tile's own slack at SS and FF rests on these models.
 - The kit has one set of extraction rules, so the three SPEF files are the same extraction, named by corner for the
   chip's flow. Sign-off extracts the layout again with the same rules and via resistances.
+- In the ``shift`` mode OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, because
+  the kit's ICG view gives its clock arc the condition ``(ENA) + (!ENA * SE)``. Timed from the views with the kit's
+  Liberty, the registers behind the gates then lose their checks, and the tile's worst shift hold reads 42.2 ps
+  where sign-off, which times them, reads 24.7 ps (``runs/views.rst``). A chip-level timing of the shift mode needs
+  an ICG view without that condition. The functional mode from the views agrees with sign-off.
 - The LEF's obstructions cover every used layer right up to the pins. A wire that reaches a pin must come straight
   from outside, since a via beside the pin lands in the obstruction.
 
@@ -350,9 +355,8 @@ Open points
 
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
-- The views have been written from the last routed databases of both levels (variant ``base`` of each, standing in
-  for the tile's fix stage and the cluster's ECO stage) and not yet from the rebuilt ones. The figures marked below
-  come from those later runs.
+- The views have not yet been written from the rebuilt databases, the tile's fix stage and the cluster's ECO stage
+  (``runs/views.rst``). The figures marked below come from those runs.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 

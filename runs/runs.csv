@@ -31,3 +31,5 @@ tile_names_base,psc_tile,1_synth,,,,,,10297,,runs/tile_names.rst
 tile_names_hook,psc_tile,1_synth,,,,,,10260,,runs/tile_names.rst
 tile_names_keep,psc_tile,1_synth,,,,,,10321,,runs/tile_names.rst
 tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst
+views_tile,psc_tile,6_final,0.015,0.000,0.015,,,,,runs/views.rst
+views_cluster,psc_cluster,6_final,-1.618,-207.669,-0.800,,,,,runs/views.rst

@@ -68,7 +68,7 @@ them are estimates.
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
 | `flow/` | ORFS configuration, Tcl hooks, Python floorplan generators, own checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `doc/` | specification, interface, arithmetic units, design review |
+| `doc/` | specification, interface, arithmetic units, design review, integration notes |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
