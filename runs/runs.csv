@@ -34,3 +34,5 @@ tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst
 cluster_names_base,psc_cluster,1_synth,,,,,,99748,,runs/cluster_names.rst
 cluster_names_arrays,psc_cluster,1_synth,,,,,,99691,,runs/cluster_names.rst
 cluster_names_hook,psc_cluster,1_synth,,,,,,99717,,runs/cluster_names.rst
+views_tile,psc_tile,6_final,0.015,0.000,0.015,,,,,runs/views.rst
+views_cluster,psc_cluster,6_final,-1.618,-207.669,-0.800,,,,,runs/views.rst
