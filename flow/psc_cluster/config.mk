@@ -61,7 +61,7 @@ export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 32
 export SCAN_ASYNC_PORTS = rst_n
-export SCAN_PORT_SIDE = east
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 # repair puts some wire buffers over the tiles, where the nearest free row can be more than the default 27 um away
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 120}
 export SKIP_REPORT_METRICS = 1

@@ -49,7 +49,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 4
-export SCAN_PORT_SIDE = east
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -152,11 +152,22 @@ The RTL has scan ports but no scan flops. `flow/scan_swap.tcl` runs after the fl
 `DFFHQNx<n>` by `SDFHx<n>` of the same flavour, with `SE` on `scan_en`. The scan flops only have `QN`, so the chains
 invert. A flop of any other sequential type stops the flow.
 
-`flow/scan_stitch.tcl` runs after global placement. It cuts the scan flops into horizontal bands of equal count, one
-for each chain, and each chain runs away from the port edge along the upper half of its band and comes back along
-the lower half, so both ends lie near the pins. The lowest band takes the lowest `scan_in` pin. A flop whose `D`
-is reached from an asynchronous port through buffers (the first stage of the reset synchronizer at the cluster) is
-moved to the head of its chain, so no chain ends on it.
+`flow/scan_stitch.tcl` runs after global placement. Each scan flop belongs to the clock branch that reaches its
+clock pin through buffers alone: a clock gate, or the clock port's net for the free flops. The flops of one branch
+within a 12 um square form a group. The groups are sorted by their bearing from the scan pins and cut into one
+sector of about equal count for each chain. In each sector the groups are toured from the pins and back, nearest
+first and then shortened by 2-opt, with a change of branch costing as much as 40 um of wire so that a branch's groups
+follow each other. Inside a group the flops are laid in strips that are run in alternate directions, and of the
+eight ways to do so the one with the shortest wire from the previous group to the next is taken. The joined
+sequence is cut into chains of equal count, and the chain with the lowest mean height takes the lowest `scan_in`
+pin. A flop whose `D` is reached from an asynchronous port through buffers (the first stage of the reset
+synchronizer at the cluster) is moved back one place when it would end a chain.
+
+Where a chain passes from one branch to another, a lockup latch (`SCAN_LOCKUP_CELL`, `DLLx1_ASAP7_75t_R`, open
+while its clock is low) is put between the two flops, clocked from the launching flop's clock net and named
+`scan_lockup_<port>_<n>`. It holds the launched bit through the high phase, so a capturing branch whose edge comes
+later still takes the old bit, and it adds no shift cycle. The latches are listed under `[[allow]]` in the sign-off
+configuration.
 
 | Level | Chains | Ports | Flops |
 |---|---|---|---|
