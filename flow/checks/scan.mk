@@ -1,6 +1,11 @@
 # scan shift of every chain, from a level's placed or final database
 PSC_STAGE ?= 3_place
+PSC_TILE_STAGE ?= $(PSC_STAGE)
+PSC_CLUSTER_STAGE ?= $(PSC_STAGE)
 PSC_SCAN ?= $(PSC_BUILD)/checks/scan_$(PSC_STAGE)
+# a lockup latch or flop whose clock is cut, to see the shift fail
+PSC_TILE_SCAN_BREAK ?=
+PSC_CLUSTER_SCAN_BREAK ?=
 PSC_SCAN_THREADS ?= 2
 PSC_SCAN_TIMEOUT ?= 10800
 PSC_TILE_RESULTS ?= $(call psc_results,psc_tile)
@@ -19,9 +24,9 @@ $(PSC_SCAN)/cells.v:
 	mkdir -p $(PSC_SCAN)
 	yosys -q -l $(PSC_SCAN)/cells.log -p '$(PSC_SCAN_READ) write_verilog -noattr $@'
 
-# netlist of one level: $(1) design, $(2) results folder
-psc_scan_netlist = test -f $(2)/$(PSC_STAGE).odb || { echo "scan-shift: no database $(2)/$(PSC_STAGE).odb"; exit 1; }; \
-	mkdir -p $(PSC_SCAN)/$(1) && PSC_DB=$(2)/$(PSC_STAGE).odb PSC_NETLIST=$(PSC_SCAN)/$(1)/$(1).v \
+# netlist of one level: $(1) design, $(2) results folder, $(3) stage, $(4) cell to break
+psc_scan_netlist = test -f $(2)/$(3).odb || { echo "scan-shift: no database $(2)/$(3).odb"; exit 1; }; \
+	mkdir -p $(PSC_SCAN)/$(1) && PSC_DB=$(2)/$(3).odb PSC_NETLIST=$(PSC_SCAN)/$(1)/$(1).v PSC_SCAN_BREAK='$(4)' \
 	openroad -no_init -no_splash -exit -threads $(PSC_SCAN_THREADS) $(PSC_ROOT)/tests/scan/scan_netlist.tcl \
 	> $(PSC_SCAN)/$(1)/netlist.log 2>&1 && grep -q '^scan_netlist' $(PSC_SCAN)/$(1)/netlist.log \
 	|| { tail -n 5 $(PSC_SCAN)/$(1)/netlist.log; exit 1; }
@@ -44,11 +49,21 @@ psc_scan_level = cd $(PSC_SCAN)/$(1) && python3 $(PSC_ROOT)/tests/scan/scan_chai
 scan-shift: scan-shift-tile scan-shift-cluster
 
 scan-shift-tile: $(PSC_SCAN)/cells.v
-	$(call psc_scan_netlist,psc_tile,$(PSC_TILE_RESULTS))
+	$(call psc_scan_netlist,psc_tile,$(PSC_TILE_RESULTS),$(PSC_TILE_STAGE),$(PSC_TILE_SCAN_BREAK))
 	$(call psc_scan_level,psc_tile)
 
 # the cluster reads the tile's netlist for each of its eight copies, so the tile chains joined to the cluster's
 # ports are shifted end to end
 scan-shift-cluster: scan-shift-tile
-	$(call psc_scan_netlist,psc_cluster,$(PSC_CLUSTER_RESULTS))
+	$(call psc_scan_netlist,psc_cluster,$(PSC_CLUSTER_RESULTS),$(PSC_CLUSTER_STAGE),$(PSC_CLUSTER_SCAN_BREAK))
 	$(call psc_scan_level,psc_cluster,--macro psc_tile=$(PSC_SCAN)/psc_tile/psc_tile_chains.json,$(PSC_SCAN)/psc_tile/psc_tile_block.v)
+
+# hop lengths of the top's chains, and a lockup latch at every change of clock branch
+.PHONY: scan-hops
+PSC_SCAN_LONGEST ?= 10
+
+scan-hops:
+	mkdir -p $(PSC_SCAN)
+	openroad -python -exit $(PSC_ROOT)/flow/checks/scan_hops.py $(PSC_CLUSTER_RESULTS)/$(PSC_CLUSTER_STAGE).odb $(PSC_SCAN_LONGEST) \
+		> $(PSC_SCAN)/hops.log 2>&1; grep -v '^\[WARNING ORD-0039\]' $(PSC_SCAN)/hops.log | grep '^scan_hops\|^hop\|^chain'; \
+		grep -q '^scan_hops PASS' $(PSC_SCAN)/hops.log

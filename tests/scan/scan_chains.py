@@ -12,6 +12,7 @@ DECLARATION = re.compile(r"^\s*(input|output|inout)\b([^;]*)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+LOCKUP = re.compile(r"^DLL")
 
 
 class CheckError(Exception):
@@ -232,6 +233,8 @@ class Level:
                         frontier.append((output, inversion ^ bool(INVERTER.match(cell)), depth + 1))
                 elif SCAN_FLOP.match(cell) and pin == "SI":
                     found.append((instance, pin, inversion, depth))
+                elif LOCKUP.match(cell) and pin == "D":
+                    found.append((instance, pin, inversion, depth))
                 elif cell in self.macros and pin in self.macros[cell]:
                     found.append((instance, pin, inversion, depth))
         return found
@@ -265,6 +268,7 @@ class Level:
         length = 0
         inversions = 0
         flops = []
+        latches = []
         blocks = []
         buffers = 0
         last = None
@@ -280,11 +284,15 @@ class Level:
                 if pin != f"scan_out[{index}]":
                     raise CheckError(f"chain {index} ends on {pin}")
                 return {"length": length, "inversions": inversions, "buffers": buffers, "flops": flops,
-                        "blocks": blocks, "last": last}
-            if instance in flops or (instance, pin) in blocks:
+                        "latches": latches, "blocks": blocks, "last": last}
+            if instance in flops or instance in latches or (instance, pin) in blocks:
                 raise CheckError(f"chain {index} runs into a loop at {instance}")
             cell = self.cell(instance)
-            if SCAN_FLOP.match(cell):
+            if LOCKUP.match(cell):
+                # a lockup latch passes the bit on in the same cycle
+                latches.append(instance)
+                output = "Q"
+            elif SCAN_FLOP.match(cell):
                 flops.append(instance)
                 length += 1
                 inversions += 1
@@ -423,7 +431,8 @@ def main():
         "flops": len(level.flops),
         "ports": {name: list(value) for name, value in netlist.ports.items()},
         "chains": {index: {"length": chain["length"], "inversions": chain["inversions"], "buffers": chain["buffers"],
-                           "last": chain["last"], "blocks": [instance for instance, _ in chain["blocks"]]}
+                           "latches": len(chain["latches"]), "last": chain["last"],
+                           "blocks": [instance for instance, _ in chain["blocks"]]}
                    for index, chain in chains.items()},
     }
     (out / f"{arguments.top}_chains.json").write_text(json.dumps(summary, indent=1) + "\n")
@@ -476,12 +485,13 @@ def main():
     (out / "scan_chains.svh").write_text("\n".join(header) + "\n")
 
     print(f"scan_chains {arguments.top}: {len(level.flops)} scan flops, {port_count} chains, lengths "
-          f"{min(lengths)} to {max(lengths)}, inverting {sum(inverted)}")
+          f"{min(lengths)} to {max(lengths)}, inverting {sum(inverted)}, "
+          f"{sum(len(chain['latches']) for chain in chains.values())} lockup latches")
     for index in range(port_count):
         chain = summary["chains"][index]
         through = f" through {', '.join(chain['blocks'])}" if chain["blocks"] else ""
-        print(f"chain {index}: {chain['length']} flops, {chain['inversions']} inversions, "
-              f"{chain['buffers']} buffers and inverters at this level{through}, "
+        print(f"chain {index}: {chain['length']} flops, {chain['inversions']} inversions, {chain['latches']} lockup "
+              f"latches and {chain['buffers']} buffers and inverters at this level{through}, "
               f"last {chain['last']}")
     return 0
 
