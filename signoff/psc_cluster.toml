@@ -81,6 +81,11 @@ what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the register file answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of both responses is always 0 (Hyssop-PSC interface, section Registers)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the top's scan chains, one where a chain passes from one clock branch to another, added by the stitch after placement; each is clocked by its launching flop and feeds only a scan input, so it is read only while scan_en is 1"
+
 # resets
 [[crossing]]
 scheme = "reset"
