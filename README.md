@@ -85,7 +85,7 @@ the project's sign-off.
 | `make layout` | the whole build from the committed files: tile to GDS, its ECO and views, then the cluster to GDS, into `build/` |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make signoff` | sign-off of both levels (needs routed databases) |
-| `make coverage`, `make four-state`, `make scan-shift` | bench coverage, the four-state reset run, the scan shift simulation |
+| `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
 | `make slvt-share`, `make physical-check`, `make clock-tree`, `make top-ir`, `make flat-timing` | the own checks of `flow/checks/physical.mk` (`runs/own_checks.rst`) |
 
 `build/` holds every generated file and is never committed.
