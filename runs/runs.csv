@@ -36,3 +36,4 @@ cluster_names_arrays,psc_cluster,1_synth,,,,,,99691,,runs/cluster_names.rst
 cluster_names_hook,psc_cluster,1_synth,,,,,,99717,,runs/cluster_names.rst
 views_tile,psc_tile,6_final,0.015,0.000,0.015,,,,,runs/views.rst
 views_cluster,psc_cluster,6_final,-1.618,-207.669,-0.800,,,,,runs/views.rst
+cluster_scan_place,psc_cluster,3_place,-0.183,-5.692,,,,201774,62,runs/cluster_scan.rst

@@ -47,7 +47,9 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/scan_stitch.tcl
+# the base revision's tile keeps the chains it was routed with: stitched by band without lockup latches, its
+# branch changes met by hold repair (runs/cluster_scan.rst)
+export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/psc_tile/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_PORT_SIDE = east
 export SKIP_REPORT_METRICS = 1

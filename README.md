@@ -88,7 +88,7 @@ the project's sign-off.
 | `make checks` | the own checks on the final databases (the tile's variant `fix`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
-| `make coverage`, `make four-state`, `make scan-shift` | bench coverage, the four-state reset run, the scan shift simulation |
+| `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
 | `make slvt-share`, `make physical-check`, `make clock-tree`, `make top-ir`, `make flat-timing` | the own checks of `flow/checks/physical.mk` (`runs/own_checks.rst`) |
 
 `build/` holds every generated file and is never committed.
