@@ -4,16 +4,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 straps against the tiles
+# Sign-off draws a tile's current at the middle of each of its M6 pins, and a pin is 0.288 um wide (1.3 ohm/um),
+# so each VSS and VDD strap pair is centred on that middle. The middles of both columns are 278.1 um apart (tile
+# width and spine), which is 27 pitches of 10.3 um. A floorplan that moves a column must change pitch and offset.
+set m7_pitch 10.3
+set m7_offset 8.912
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "psc_tile"} {
+    continue
+  }
+  set pins [[$inst findITerm VDD] getBBox]
+  set middle [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
+  set phase [expr {fmod($middle - $core_x - $m7_offset - 0.544, $m7_pitch)}]
+  set miss [expr {min($phase, $m7_pitch - $phase)}]
+  if {$miss > 0.01} {
+    utl::error FLW 950 "[$inst getName] has its pin middle at $middle um, [format %.3f $miss] um off the M7 strap pairs"
+  }
+}
+
 # core grid
-# M5 and M6 serve the cells in the channels and the top slot. M7 carries light straps that also land on the tiles'
-# M6 pins. M8 and M9 carry no signal, so they form a mesh of the widest straps at the wide-metal spacing (1.0 um
-# for 2.0 um wires), with the supply pins on M9.
+# M5 and M6 serve the cells in the channels and the top slot. M8 and M9 carry no signal, so they form a mesh of the
+# widest straps at the wide-metal spacing (1.0 um for 2.0 um wires), with the supply pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
