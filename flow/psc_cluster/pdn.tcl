@@ -6,25 +6,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps against the tiles
 # Sign-off draws a tile's current at the middle of each of its M6 pins, and a pin is 0.288 um wide (1.3 ohm/um),
-# so each VSS and VDD strap pair is centred on that middle. The middles of both columns are 278.1 um apart (tile
-# width and spine), which is 27 pitches of 10.3 um. A floorplan that moves a column must change pitch and offset.
-set m7_pitch 10.3
-set m7_offset 8.912
+# so each VSS and VDD strap pair is centred on that middle. The pitch is the nearest to 10.3 um that divides the
+# distance between the two columns' middles, and the offset puts a pair on the western middle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set middles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != "psc_tile"} {
-    continue
-  }
-  set pins [[$inst findITerm VDD] getBBox]
-  set middle [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
-  set phase [expr {fmod($middle - $core_x - $m7_offset - 0.544, $m7_pitch)}]
-  set miss [expr {min($phase, $m7_pitch - $phase)}]
-  if {$miss > 0.01} {
-    utl::error FLW 950 "[$inst getName] has its pin middle at $middle um, [format %.3f $miss] um off the M7 strap pairs"
+  if {[[$inst getMaster] getName] == "psc_tile"} {
+    set pins [[$inst findITerm VDD] getBBox]
+    lappend middles [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
   }
 }
+set middles [lsort -real -unique [lmap middle $middles {expr {round($middle * 1000) / 1000.0}}]]
+if {[llength $middles] != 2} {
+  utl::error FLW 950 "expected two tile columns, found pin middles at $middles"
+}
+set span [expr {[lindex $middles 1] - [lindex $middles 0]}]
+set m7_pitch [expr {round($span / round($span / 10.3) * 1000) / 1000.0}]
+set m7_offset [expr {round(fmod([lindex $middles 0] - $core_x - 0.544, $m7_pitch) * 1000) / 1000.0}]
+utl::info FLW 951 "M7 strap pairs at [format %.4f $m7_pitch] um pitch, offset [format %.4f $m7_offset] um"
 
 # core grid
 # M5 and M6 serve the cells in the channels and the top slot. M8 and M9 carry no signal, so they form a mesh of the
