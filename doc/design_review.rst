@@ -83,14 +83,13 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
      - medium
      - A tile share of 1.0% of the IR drop could not hold, because the macros alone put 1.15 W/mm2 into a tile, so its
        M1 to M6 grid drops about 2%.
-     - Tile 2.0%, top 1.0%.
-     - ``make tile-ir`` on the placed tile with the macro powers (``runs/r8_tile_ir.rst``: 0.49% at SS, so the
-       tile's share is ample), and 0.41% in the tile's sign-off run. ``make top-ir`` with the bump feed points gave
-       11.1% on VDD for the placed top grid, against its 1.0% share (``runs/own_checks.rst``). The denser M8 and M9
-       mesh and the new bump feed points took it to 2.92% on VDD and 2.48% on VSS on the flow's placed top
-       (``runs/top_grid.rst``, ``runs/cluster_route.rst``), 3.37% and 2.96% with the tile's own drop. Sign-off's
-       run on the routed cluster, with each tile's power from its own run, gives 3.12% on VDD against 3%, so R8 is
-       open.
+     - Tile 0.6%, top 2.4%, from the measured drops. The tile's grid drops under 0.5%, because its M6 pins cross the
+       whole core every 5.4 um, while the top carries every tile's current from the bumps to those pins. The
+       earlier split (tile 2.0%, top 1.0%) left the tile four times its drop and the top under half of its own.
+     - The routed tile drops 0.444% on VDD and 0.484% on VSS in ``make tile-ir`` at SS, and 0.41% in its sign-off
+       run. With the M7 strap pairs centred on the tiles' pin middles, sign-off's run on the routed cluster with its
+       grid rebuilt gives 2.211% on VDD and 2.170% on VSS, and ``make top-ir`` gives 1.984% and 1.952% at SS
+       (``runs/cluster_ir.rst``). The sum of the worst figures is 2.70%.
    * - R9
      - medium
      - The throughput figure, counted from job accept to the last result beat, cannot reach 3,200 per 1,000 cycles,

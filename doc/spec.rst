@@ -468,21 +468,24 @@ checked by the project's own script. SLVT cells are at most 35% of each level's 
 Power grid and IR drop
 ======================
 
-The static drop limit of 3% per rail is shared between the levels, because their drops add: 2.0% inside a tile and
-1.0% in the top grid, counting 3.5 mW per 256x64 macro and 2 mW per 256x32 macro. The macros alone put 16.5 mW into
-each tile, about 1.15 W/mm2 of its core, so most of the drop lies in the tile's M1 to M6 grid. The top's grid joins the
-tiles' M6 supply pins with M7 straps to an M8 and M9 mesh that is fed from bumps, which are given to sign-off as the
-supply sources.
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 0.6% inside a tile and
+2.4% in the top grid, counting 3.5 mW per 256x64 macro and 2 mW per 256x32 macro. The tile's own grid joins its cells
+and macros to M6 supply pins that cross its whole core every 5.4 um, and drops under 0.5%. Most of the drop
+therefore lies in the top, between the bumps and the tiles' pins. The top's grid joins the tiles' M6 supply pins
+with M7 straps to an M8 and M9 mesh that is fed from bumps, which are given to sign-off as the supply sources.
 
 M8 and M9 carry no signal, so both are meshes of 2.0 um straps, the widest the rules allow, at 1.0 um spacing and a
-6.0 um pitch for each rail. Each rail then covers a third of either layer. M7 keeps straps of 0.544 um at a 10.8 um
+6.0 um pitch for each rail. Each rail then covers a third of either layer. M7 has straps of 0.544 um at a 10.3 um
 pitch for each rail, which take 13.5% of the M7 tracks over a tile and leave the rest to the tiles' buses. These
-straps land on the tiles' M6 pins.
+straps land on the tiles' M6 pins. Sign-off draws a tile's current at the middle of each M6 pin, and a pin is 0.288 um
+wide, so a VSS and VDD strap pair is centred on that middle and each rail's strap lies 0.544 um from it. The pins are
+centred in the tile, so the middle does not move when a tile is mirrored. The middles of the two columns are 278.1 um
+apart (the tile's width and the spine), which is 27 pitches.
 
 The bumps stand in a square array at a 43.2 um pitch, centred on the die, with VDD and VSS alternating like a
 checkerboard, so each rail has a bump every 61 um along the diagonals. The pitch is within the usual range of
-micro-bump pitches (40 to 50 um). It is kept from the first grid, because with the dense mesh the whole path from
-the bumps to the tiles' pins drops less than a quarter of the top's share, so a finer pitch would gain little. A 16 um
+micro-bump pitches (40 to 50 um). It is kept from the first grid. In sign-off's analysis the path from the bumps to
+the tiles' pins under the M7 straps drops 9.7 to 12.5 mV (1.4 to 1.8% of 0.7 V), and a finer pitch has not been tried. A 16 um
 pad covers two or three M9 straps of its own rail, and each of those is
 fed at points 2 um apart over the pad's height. Sites over the notch and those whose pad would reach past the die edge
 are left empty, which gives 70 bumps for each rail. Sign-off is never fed over the whole strap set, because that would

@@ -31,3 +31,4 @@ tile_names_base,psc_tile,1_synth,,,,,,10297,,runs/tile_names.rst
 tile_names_hook,psc_tile,1_synth,,,,,,10260,,runs/tile_names.rst
 tile_names_keep,psc_tile,1_synth,,,,,,10321,,runs/tile_names.rst
 tile_names_reset,psc_tile,1_synth,,,,,,10269,,runs/tile_names.rst
+cluster_ir_1,psc_cluster,6_final,,,,,,,,runs/cluster_ir.rst

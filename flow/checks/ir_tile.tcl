@@ -58,7 +58,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 set out $::env(PSC_OUT)
 file mkdir $out
-set limit_pct 2.0
+set limit_pct 0.6
 set failed {}
 foreach net {VDD VSS} {
   utl::teeStringBegin

@@ -8,9 +8,9 @@ set out $::env(PSC_OUT)
 file mkdir $out
 
 # limits
-# the 3% of each rail is split into 2.0% inside a tile and 1.0% in the top grid
-set top_limit_pct 1.0
-set tile_limit_pct 2.0
+# the 3% of each rail is split into 0.6% inside a tile and 2.4% in the top grid
+set top_limit_pct 2.4
+set tile_limit_pct 0.6
 set total_limit_pct 3.0
 
 # tile figures

@@ -143,8 +143,9 @@ Clock, reset, AXI4-Lite, job stream and scan pins (313) stand on the notch's eas
 M4 and M6, with `clk`, `rst_n` and the AXI4-Lite pins nearest the inner corner. The 131 result stream pins leave on
 the north edge above the spine, alternating between M5 and M7 at a 0.192 um step. Signals are routed on M2 to M7.
 The grid has rails on M1 and M2, straps on M5 and M6 for the cells in the channels and the top slot, light M7 straps
-(0.544 um at 10.8 um) that also land on the tiles' M6 pins, and a mesh on M8 and M9 (1.6 um at 21.6 um) with the
-supply pins on M9. The M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones 0.114 um.
+(0.544 um at 10.3 um) that also land on the tiles' M6 pins, with a VSS and VDD pair centred on the middle of every
+tile's pins, and a mesh on M8 and M9 (2.0 um at 6.0 um) with the supply pins on M9. `flow/psc_cluster/pdn.tcl` stops
+with FLW-0950 when a tile's pin middle lies off the pairs, which a change of the spine or the tile's width causes. The M6 to M7 connections use a cut pitch of 0.078 um and the M8 to M9 ones 0.114 um.
 
 ## Scan
 
