@@ -475,12 +475,12 @@ therefore lies in the top, between the bumps and the tiles' pins. The top's grid
 with M7 straps to an M8 and M9 mesh that is fed from bumps, which are given to sign-off as the supply sources.
 
 M8 and M9 carry no signal, so both are meshes of 2.0 um straps, the widest the rules allow, at 1.0 um spacing and a
-6.0 um pitch for each rail. Each rail then covers a third of either layer. M7 has straps of 0.544 um at a 10.3 um
-pitch for each rail, which take 13.5% of the M7 tracks over a tile and leave the rest to the tiles' buses. These
+6.0 um pitch for each rail. Each rail then covers a third of either layer. M7 has straps of 0.544 um at a pitch near 10.3 um
+for each rail, which take about 14% of the M7 tracks over a tile and leave the rest to the tiles' buses. These
 straps land on the tiles' M6 pins. Sign-off draws a tile's current at the middle of each M6 pin, and a pin is 0.288 um
 wide, so a VSS and VDD strap pair is centred on that middle and each rail's strap lies 0.544 um from it. The pins are
-centred in the tile, so the middle does not move when a tile is mirrored. The middles of the two columns are 278.1 um
-apart (the tile's width and the spine), which is 27 pitches.
+centred in the tile, so the middle does not move when a tile is mirrored. The pitch is the one nearest 10.3 um that divides the
+distance between the two columns' middles (the tile's width and the spine, 272.916 um), 26 pitches of 10.497 um.
 
 The bumps stand in a square array at a 43.2 um pitch, centred on the die, with VDD and VSS alternating like a
 checkerboard, so each rail has a bump every 61 um along the diagonals. The pitch is within the usual range of

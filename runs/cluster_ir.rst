@@ -71,7 +71,8 @@ The change
 
 The M7 pitch is 10.3 um and the offset 8.912 um, so a VSS strap lies 0.544 um west and a VDD strap 0.544 um east of
 every tile's pin middle. The column middles are 278.1 um apart (tile width 266.112 um and the 11.988 um spine), 27
-pitches. ``flow/psc_cluster/pdn.tcl`` checks the phase of every tile's VDD pins against the pairs before it
+pitches. On the rebuilt floorplan (tile 260.928 um wide) the script derives pitch and offset from the columns'
+middles instead: 272.916 um apart, 26 pitches of 10.497 um (FLW-0951). ``flow/psc_cluster/pdn.tcl`` first checked the phase of every tile's VDD pins against the pairs before it
 defines the grid and stops with FLW-0950 otherwise. With the former pitch and offset it stopped on ``u_tile0``
 (0.912 um off), and with the offset alone changed, 3.388 um off.
 
