@@ -27,7 +27,7 @@ PSC_TILE_VIEWS = $(PSC_BUILD)/psc_tile/views
 .PHONY: tile-synth tile-plan tile-floorplan tile-place tile-report tile-abstract tile-check
 .PHONY: tile-cts tile-route tile-final tile-views
 .PHONY: cluster-synth cluster-plan cluster-floorplan cluster-bumps cluster-place cluster-report cluster-check
-.PHONY: cluster-cts cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
 
 # tile
 tile-synth:
@@ -142,6 +142,10 @@ cluster-cts: cluster-place
 			RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/hold.tcl run && \
 		! cmp -s $(psc_cluster_results)/4_cts.odb $(psc_cluster_results)/4_1_cts.odb; \
 	fi
+
+# global route with the repair hook, to judge a change before detailed routing
+cluster-grt: cluster-cts
+	$(call psc_orfs,psc_cluster) grt
 
 cluster-route: cluster-cts
 	$(call psc_orfs,psc_cluster) route
