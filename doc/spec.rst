@@ -353,6 +353,13 @@ billion fine steps per second at 1.0 GHz. At an interval of 3 the step unit hold
 and the square root, about 31,000 cells, and the random chain about 10,800. The size estimate is corrected to about
 57,000 cells per tile.
 
+The top's estimate of 14,000 cells left out most of what it holds. Its first synthesis with the larger modules kept
+gave 44,839 logic cells (buffers and ties aside), and the planned size is corrected at RTL freeze to 46,000. The
+register file holds about 10,000 of them (4,872 flops of the eight parameter sets and about 3,500 cells of read
+multiplexer), the payoff unit with its path buffers and adders about 13,200, the level sums about 8,900 and each
+exponential about 4,900. The path buffers keep four entries, because a tile spends its four credits before the
+first pop (run record ``runs/top_size.rst``).
+
 Clocks, resets and test
 =======================
 

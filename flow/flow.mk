@@ -56,11 +56,13 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(call psc_orfs,psc_tile) finish
 
-# post-route fix: buffers for unbuffered output ports and one size up for drivers of pins near the slew limit
-# (sign-off's 320 ps), routed incrementally, then the flow's final report and GDS as the variant fix. A start that
+# post-route fix: buffers for unbuffered output ports, one size up for drivers of pins near the slew limit
+# (sign-off's 320 ps) and a clock buffer for the far sinks of a leaf net over the clock limit, routed incrementally, then the flow's final report and GDS as the variant fix. A start that
 # stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh.
 PSC_FIX_SLEW_PS ?= 300
 PSC_FIX_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+PSC_FIX_CLOCK_SLEW_PS ?= 80
+PSC_FIX_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 PSC_FIX_RESULTS = $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/fix
 
 .PHONY: tile-fix
@@ -72,7 +74,8 @@ tile-fix:
 	rm -f $(PSC_FIX_RESULTS)/6_0_reroute.txt
 	for start in 1 2 3 4; do \
 		$(call psc_orfs,psc_tile) FLOW_VARIANT=fix PSC_FIX_SLEW_PS=$(PSC_FIX_SLEW_PS) \
-			PSC_FIX_PORT_BUFFER=$(PSC_FIX_PORT_BUFFER) RUN_LOG_NAME_STEM=6_0_fix_$$start \
+			PSC_FIX_PORT_BUFFER=$(PSC_FIX_PORT_BUFFER) PSC_FIX_CLOCK_SLEW_PS=$(PSC_FIX_CLOCK_SLEW_PS) \
+			PSC_FIX_CLOCK_BUFFER=$(PSC_FIX_CLOCK_BUFFER) RUN_LOG_NAME_STEM=6_0_fix_$$start \
 			RUN_SCRIPT=$(PSC_ROOT)/flow/post_route_fix.tcl run && break; \
 		test $$start -lt 4 && test $$(cat $(PSC_FIX_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
 	done

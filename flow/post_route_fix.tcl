@@ -86,6 +86,84 @@ foreach pin_name $violators {
   }
   utl::info FLW 944 "[$inst getName] from $old to $new for $pin_name"
 }
+
+# clock slew
+# a clock sink over the limit at the slow corner gets a buffer of its own: an SRAM clock pin clustered with registers
+# 60 um away, or the clock port's wire to the tree's roots. 80 ps at the slow corner lies above the busiest leaf
+# nets' 72 ps, which stay within sign-off's 60 ps at the typical corner, and below the 125 ps of the first case.
+set clock_limit_ps $::env(PSC_FIX_CLOCK_SLEW_PS)
+set clock_sinks [dict create]
+set handle [open $::env(RESULTS_DIR)/6_0_clock_slew.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 951 "no slew at $pin_name"
+    }
+    if {$slew > $clock_limit_ps} {
+      puts $handle "$pin_name [$net getName] [format %.1f $slew]"
+      dict lappend clock_sinks [$net getName] $pin_name
+    }
+  }
+}
+close $handle
+set clock_index 0
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+dict for {net_name pin_names} $clock_sinks {
+  set net [$block findNet $net_name]
+  set buffer_name clock_fix_$clock_index
+  set ports [$net getBTerms]
+  if {[llength $ports] == 1 && [[lindex $ports 0] getIoType] == "INPUT"} {
+    # a clock port's own wire to the tree's roots is driven by a buffer placed just inside the port
+    set box [[lindex $ports 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $units), [$core xMax] - $units)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $units), [$core yMax] - $units)}]
+    set x [expr {double($x) / $units}]
+    set y [expr {double($y) / $units}]
+    insert_buffer -buffer_cell $::env(PSC_FIX_CLOCK_BUFFER) -net $net_name -location [list $x $y] \
+      -buffer_name $buffer_name -net_name ${net_name}_fix
+  } else {
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      set pin [get_pins $pin_name]
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {double($x) / [llength $pin_names] / $units}]
+    set y [expr {double($y) / [llength $pin_names] / $units}]
+    insert_buffer -buffer_cell $::env(PSC_FIX_CLOCK_BUFFER) -net $net_name -load_pins $pin_names \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${net_name}_fix
+  }
+  # insert_buffer appends a number to the names given, so the buffer is found as the new driver of a sink
+  set sink [get_pins [lindex $pin_names 0]]
+  set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst == "NULL" || [lsearch -exact $changed_insts $inst] >= 0 || ![string match *${buffer_name}* [$inst getName]]} {
+    utl::error FLW 952 "no new buffer drives [get_full_name $sink], whose driver is [get_full_name $driver]"
+  }
+  lappend changed_insts $inst
+  foreach iterm [$inst getITerms] {
+    set buffer_net [$iterm getNet]
+    if {$buffer_net != "NULL" && [$buffer_net getSigType] != "POWER" && [$buffer_net getSigType] != "GROUND"} {
+      $buffer_net setSigType CLOCK
+      lappend changed_nets $buffer_net
+    }
+  }
+  utl::info FLW 950 "[$inst getName] at ([format %.2f $x], [format %.2f $y]) for [llength $pin_names] sinks of $net_name"
+  incr clock_index
+}
+
 utl::info FLW 946 "[llength $changed_insts] cells added or resized, [llength [lsort -unique $changed_nets]] nets to route again"
 if {[info exists ::env(PSC_FIX_DRY)]} {
   exit
