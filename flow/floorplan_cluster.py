@@ -23,7 +23,9 @@ WEST_SLOTS = {0: 0, 1: 1, 2: 3, 3: 4, 4: 5}
 EAST_SLOTS = {5: 3, 6: 4, 7: 5}
 TOP_SLOT = 2
 # result registers at the inner corner, between the north pins of the base and the notch's south-facing edge of the
-# late change; the box takes the top slot's north-east corner and the channel above it
+# late change. The box stays inside the top slot's north-east corner, because every upper tile's bus turns out of the
+# spine there, and a box across the spine's mouth and the channel drove global routing into the notch and over the
+# tiles (cluster_grt_7).
 RESULT_BOX = (24.0, 16.0)
 RESULT_PATTERN = r"^u_res_out\."
 RESULT_PORTS = r"^res_"
@@ -31,11 +33,13 @@ RESULT_PORTS = r"^res_"
 # the tile's port edge, so that neither segment is longer than about 130 um
 STAGE_PATTERN = r"^gen_link\[{tile}\]\.gen_far\.u_(up|down)_stage\."
 STAGE_BOX_HEIGHT = 8.0
+PORT_BOX_HEIGHT = 8.0
 # spare cells for the late change, inputs tied low, along the route from the result registers to the notch's
-# south-facing edge
+# south-facing edge, in the spine just south of its mouth
 SPARES = (("BUFx4f_ASAP7_75t_R", 48), ("INVx2_ASAP7_75t_R", 8), ("NAND2x1_ASAP7_75t_R", 4),
           ("NOR2x1_ASAP7_75t_R", 4))
 SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+SPARE_BOX_HEIGHT = 24.0
 
 
 def snap(value, layer):
@@ -177,17 +181,23 @@ def main():
     spine_west = round(west_x + tile_width, 4)
     corner_y = round(slot_y[TOP_SLOT] + tile_height, 4)
     groups = [{"pattern": RESULT_PATTERN, "box": [round(spine_west - RESULT_BOX[0], 4), round(corner_y - RESULT_BOX[1], 4),
-                                                  round(east_x - 0.5, 4), round(slot_y[TOP_SLOT + 1] - 0.5, 4)]}]
+                                                  round(spine_west - 0.5, 4), round(corner_y - 0.5, 4)]}]
     for number, slot in EAST_SLOTS.items():
         middle = round((corner_y + slot_y[slot] + tile_height / 2) / 2, 4)
         groups.append({"pattern": STAGE_PATTERN.format(tile=number),
                        "box": [round(spine_west + 0.5, 4), round(middle - STAGE_BOX_HEIGHT / 2, 4),
                                round(east_x - 0.5, 4), round(middle + STAGE_BOX_HEIGHT / 2, 4)]})
-    spare_box = [round(spine_west + 0.5, 4), round(corner_y - 8.0, 4), round(east_x - 0.5, 4), round(slot_y[TOP_SLOT + 1] + 8.0, 4)]
+    spare_box = [round(spine_west + 0.5, 4), round(corner_y - SPARE_BOX_HEIGHT - 8.0, 4), round(east_x - 0.5, 4),
+                 round(corner_y - 8.0, 4)]
+    # the buffers on the result ports stay at the spine's north end below their pins, so that the wire from the
+    # result box up the spine is an inner net that the resizer buffers (it leaves a net to an output port as it is)
+    port_box = [round(spine_west + 0.5, 4), round(height - MARGIN - PORT_BOX_HEIGHT, 4), round(east_x - 0.5, 4),
+                round(height - MARGIN - 0.5, 4)]
     with open(os.path.join(plan_dir, "moves.tcl"), "w") as out:
         for group in groups:
             out.write(f"psc_place_group {{{group['pattern']}}} {{{' '.join(str(v) for v in group['box'])}}}\n")
-        out.write(f"psc_place_port_drivers {{{RESULT_PORTS}}} {{{' '.join(str(v) for v in groups[0]['box'])}}}\n")
+        out.write(f"psc_place_port_drivers {{{RESULT_PORTS}}} {{{' '.join(str(v) for v in groups[0]['box'])}}} "
+                  f"{{{' '.join(str(v) for v in port_box)}}}\n")
         for master, count in SPARES:
             out.write(f"psc_spares {master} {count} {SPARE_TIE} {{{' '.join(str(v) for v in spare_box)}}}\n")
 
@@ -220,6 +230,7 @@ def main():
         "planned_free_utilization": round(cell_area * GROWTH / free_area, 4),
         "macros": placements,
         "placed_groups": groups,
+        "port_buffers": {"pattern": RESULT_PORTS, "box": port_box},
         "spares": {"cells": [{"master": master, "count": count} for master, count in SPARES], "tie": SPARE_TIE,
                    "box": spare_box},
         "pins": pins,

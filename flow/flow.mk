@@ -61,7 +61,7 @@ tile-final: tile-route
 # stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes that net afresh.
 PSC_FIX_SLEW_PS ?= 300
 PSC_FIX_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
-PSC_FIX_CLOCK_SLEW_PS ?= 80
+PSC_FIX_CLOCK_SLEW_PS ?= 68
 PSC_FIX_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 PSC_FIX_RESULTS = $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/fix
 

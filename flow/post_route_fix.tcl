@@ -88,9 +88,10 @@ foreach pin_name $violators {
 }
 
 # clock slew
-# a clock sink over the limit at the slow corner gets a buffer of its own: an SRAM clock pin clustered with registers
-# 60 um away, or the clock port's wire to the tree's roots. 80 ps at the slow corner lies above the busiest leaf
-# nets' 72 ps, which stay within sign-off's 60 ps at the typical corner, and below the 125 ps of the first case.
+# clock sinks over the limit at the slow corner get a buffer of their own: an SRAM clock pin clustered with registers
+# 54 um away, the clock port's wire to the tree's roots, or the far registers of a leaf net that also drives two
+# SRAMs. Sign-off holds clock pins to 60 ps at the typical corner, where those registers read 60.8 ps against
+# 71.5 ps at the slow corner, so 68 ps at the slow corner keeps some margin.
 set clock_limit_ps $::env(PSC_FIX_CLOCK_SLEW_PS)
 set clock_sinks [dict create]
 set handle [open $::env(RESULTS_DIR)/6_0_clock_slew.txt w]
@@ -114,6 +115,15 @@ foreach net [$block getNets] {
   }
 }
 close $handle
+proc psc_iterm {block pin_name} {
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst == "NULL"} {
+    utl::error FLW 953 "no instance for $pin_name"
+  }
+  return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+}
+
 set clock_index 0
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -134,9 +144,7 @@ dict for {net_name pin_names} $clock_sinks {
     set x 0
     set y 0
     foreach pin_name $pin_names {
-      set pin [get_pins $pin_name]
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found pin_x pin_y
+      lassign [[psc_iterm $block $pin_name] getAvgXY] found pin_x pin_y
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
@@ -146,11 +154,15 @@ dict for {net_name pin_names} $clock_sinks {
       -location [list $x $y] -buffer_name $buffer_name -net_name ${net_name}_fix
   }
   # insert_buffer appends a number to the names given, so the buffer is found as the new driver of a sink
-  set sink [get_pins [lindex $pin_names 0]]
-  set driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set sink [lindex $pin_names 0]
+  set inst NULL
+  foreach iterm [[[psc_iterm $block $sink] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
   if {$inst == "NULL" || [lsearch -exact $changed_insts $inst] >= 0 || ![string match *${buffer_name}* [$inst getName]]} {
-    utl::error FLW 952 "no new buffer drives [get_full_name $sink], whose driver is [get_full_name $driver]"
+    utl::error FLW 952 "no new buffer drives $sink"
   }
   lappend changed_insts $inst
   foreach iterm [$inst getITerms] {

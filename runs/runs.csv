@@ -38,3 +38,5 @@ views_tile,psc_tile,6_final,0.015,0.000,0.015,,,,,runs/views.rst
 views_cluster,psc_cluster,6_final,-1.618,-207.669,-0.800,,,,,runs/views.rst
 cluster_scan_place,psc_cluster,3_place,-0.183,-5.692,,,,201774,62,runs/cluster_scan.rst
 cluster_ir_1,psc_cluster,6_final,,,,,,,,runs/cluster_ir.rst
+tile_rebuild_fix1,psc_tile,6_final,,,,,0,8444,52.8,runs/tile_rebuild.rst
+tile_rebuild_fix2,psc_tile,6_final,0.011,0.000,0.013,,0,8444,52.8,runs/tile_rebuild.rst

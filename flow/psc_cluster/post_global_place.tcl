@@ -40,10 +40,11 @@ proc psc_place_group {pattern box} {
 }
 
 # the inverters and buffers between a group's registers and its ports come along, so that the long wire to the
-# pins starts at the box
-proc psc_place_port_drivers {pattern box} {
+# pins starts at the box. The buffer on each port stays below its pin.
+proc psc_place_port_drivers {pattern box port_box} {
   set block $::psc_block
   set insts {}
+  set port_buffers {}
   foreach bterm [$block getBTerms] {
     if {![regexp $pattern [$bterm getName]] || [$bterm getIoType] != "OUTPUT"} {
       continue
@@ -59,14 +60,21 @@ proc psc_place_port_drivers {pattern box} {
       if {$driver == "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
         break
       }
-      lappend insts $driver
+      if {$net == [$bterm getNet]} {
+        lappend port_buffers $driver
+      } else {
+        lappend insts $driver
+      }
       set net [[$driver findITerm A] getNet]
     }
+  }
+  if {[llength $port_buffers]} {
+    psc_spread $port_buffers $port_box
   }
   if {[llength $insts]} {
     psc_spread $insts $box
   }
-  utl::info FLW 935 "[llength $insts] port drivers of $pattern placed in {$box}"
+  utl::info FLW 935 "[llength $insts] port drivers of $pattern placed in {$box}, [llength $port_buffers] port buffers in {$port_box}"
 }
 
 # spares keep their inputs on a tie cell of their own group and are never touched by repair
