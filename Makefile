@@ -4,6 +4,7 @@ PSC_CORES ?= 6
 
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 
 PSC_TILE_PLACED = $(call psc_results,psc_tile)/3_place.odb
 PSC_CLUSTER_SYNTH = $(call psc_results,psc_cluster)/1_2_yosys.v

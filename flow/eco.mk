@@ -1,0 +1,69 @@
+# late change: constraints of the re-plan and the ECO on the routed cluster (variant eco)
+PSC_ECO_PATCHES = $(sort $(wildcard $(PSC_ROOT)/eco/*.sdc.patch))
+PSC_ECO_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_VARIANT)
+PSC_ECO_SOURCE ?= $(call psc_results,psc_cluster)/6_final
+PSC_ECO_PORTS ?= ^res_
+PSC_ECO_PIN_START_UM ?= 1.0
+PSC_ECO_PIN_SPAN_UM ?= 100
+PSC_ECO_DETOUR_UM ?= 40
+PSC_ECO_WIRE_UM ?= 100
+PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
+PSC_ECO_ROUTE_PASSES ?= 30
+psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_PIN_START_UM) \
+	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
+	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES)
+
+.PHONY: eco-constraints cluster-eco cluster-eco-trial signoff-cluster-eco tile-xor
+
+# the committed constraints stay as the base was signed off with them; the re-plan's copies are patched from eco/
+eco-constraints:
+	rm -rf $(PSC_ECO_CONSTRAINTS).new && mkdir -p $(PSC_ECO_CONSTRAINTS).new
+	for patch in $(PSC_ECO_PATCHES); do \
+		file=$$(basename $$patch .patch); \
+		cp $(PSC_ROOT)/constraints/$$file $(PSC_ECO_CONSTRAINTS).new/$$file && \
+		patch --quiet --no-backup-if-mismatch --reject-file=- $(PSC_ECO_CONSTRAINTS).new/$$file $$patch || exit 1; \
+	done
+	rm -rf $(PSC_ECO_CONSTRAINTS) && mv $(PSC_ECO_CONSTRAINTS).new $(PSC_ECO_CONSTRAINTS)
+
+# the ECO reads the routed base with its parasitics and the re-plan's flow SDC, moves the result pins to the notch's
+# south-facing edge, cuts the result chains to the new route, routes the touched nets again and writes the final
+# report and GDS of the variant. A start that stops on DRT-1231 leaves the net in 6_0_reroute.txt for the next one.
+cluster-eco: eco-constraints
+	mkdir -p $(PSC_ECO_RESULTS)
+	for kind in odb spef; do \
+		cmp -s $(PSC_ECO_SOURCE).$$kind $(PSC_ECO_RESULTS)/6_0_source.$$kind || \
+		cp $(PSC_ECO_SOURCE).$$kind $(PSC_ECO_RESULTS)/6_0_source.$$kind || exit 1; \
+	done
+	cp $(PSC_ECO_CONSTRAINTS)/psc_cluster_flow.sdc $(PSC_ECO_RESULTS)/6_0_eco.sdc
+	rm -f $(PSC_ECO_RESULTS)/6_0_reroute.txt
+	for start in 1 2 3 4; do \
+		$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_VARIANT) $(psc_eco_vars) \
+			RUN_LOG_NAME_STEM=6_0_eco_$$start RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run && break; \
+		test $$start -lt 4 && test $$(cat $(PSC_ECO_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
+	done
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_VARIANT) do-6_report do-gds
+
+# the same edits on a copy of the tree database, stopped after the global route of the touched nets (variant
+# eco_trial), to try the stage before the base is routed
+PSC_ECO_TRIAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/eco_trial
+PSC_ECO_TRIAL_SOURCE ?= $(call psc_results,psc_cluster)/4_cts.odb
+cluster-eco-trial: eco-constraints
+	mkdir -p $(PSC_ECO_TRIAL_RESULTS)
+	cp $(PSC_ECO_TRIAL_SOURCE) $(PSC_ECO_TRIAL_RESULTS)/6_0_source.odb
+	cp $(PSC_ECO_CONSTRAINTS)/psc_cluster_flow.sdc $(PSC_ECO_TRIAL_RESULTS)/6_0_eco.sdc
+	rm -f $(PSC_ECO_TRIAL_RESULTS)/6_0_source.spef $(PSC_ECO_TRIAL_RESULTS)/6_0_reroute.txt
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=eco_trial $(psc_eco_vars) PSC_ECO_STOP=global_route \
+		RUN_LOG_NAME_STEM=6_0_eco_trial RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run
+	test -s $(PSC_ECO_TRIAL_RESULTS)/6_0_global_route.odb
+
+signoff-cluster-eco: eco-constraints
+	signoff run signoff/psc_cluster_eco.toml -j $(PSC_CORES)
+
+# every tile instance of the ECO's GDS against the tile's own GDS, layer by layer
+PYTHON_EXE ?= python3
+PSC_TILE_GDS_BASE ?= $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/fix/6_final.gds
+PSC_ECO_GDS ?= $(PSC_ECO_RESULTS)/6_final.gds
+PSC_TILE_COUNT ?= 8
+tile-xor:
+	$(PYTHON_EXE) $(PSC_ROOT)/flow/checks/tile_xor.py $(PSC_ECO_GDS) $(PSC_TILE_GDS_BASE) --cell psc_tile \
+		--instances $(PSC_TILE_COUNT) --threads $(PSC_CORES) --report $(PSC_BUILD)/eco/tile_xor.txt

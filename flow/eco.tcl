@@ -1,0 +1,604 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_source.odb 6_0_eco.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set port_pattern $::env(PSC_ECO_PORTS)
+set reports $::env(REPORTS_DIR)/6_0_eco
+
+# parasitics of the routed base and the budgets of the re-plan
+# the SDC is read twice: the load reads it before the tree counts as built, so that no port delay has a reference
+# pin yet, which OpenSTA could not replace
+if {[file exists $::env(RESULTS_DIR)/6_0_source.spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+  }
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
+
+set result_outputs [get_ports -quiet -filter "direction == output" res_*]
+set job_inputs [get_ports -quiet {job_tvalid job_tdata*}]
+if {[file exists $::env(RESULTS_DIR)/6_0_source.spef]} {
+  report_checks -path_delay max -to $result_outputs -group_path_count 3 -format end > ${reports}_before.txt
+  report_checks -path_delay max -from $job_inputs -group_path_count 3 -format end >> ${reports}_before.txt
+}
+
+remove_fillers
+global_route -start_incremental
+
+# cells before the change
+proc psc_counted {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isFiller] && [$master getType] != "CORE_WELLTAP"
+                && ![string match DECAP* [$master getName]]}]
+}
+set before {}
+foreach inst [$block getInsts] {
+  if {[psc_counted $inst]} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# notch edge
+# the south-facing edge of the die that is not its bottom; its end away from the die's bounding box is the inner
+# corner. The interior lies left of each edge on a counter-clockwise outline.
+set outline [[$block getDieAreaPolygon] getPoints]
+set points {}
+for {set index 0} {$index < [$outline size]} {incr index} {
+  set point [$outline get $index]
+  lappend points [list [$point getX] [$point getY]]
+}
+if {[lindex $points 0] == [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
+set count [llength $points]
+set twice_area 0
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $points $index] x1 y1
+  lassign [lindex $points [expr {($index + 1) % $count}]] x2 y2
+  set twice_area [expr {$twice_area + $x1 * $y2 - $x2 * $y1}]
+}
+set die [$block getDieArea]
+set edges {}
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $points $index] x1 y1
+  lassign [lindex $points [expr {($index + 1) % $count}]] x2 y2
+  if {$y1 != $y2 || $y1 == [$die yMin]} {
+    continue
+  }
+  if {($x2 > $x1) == ($twice_area > 0)} {
+    lappend edges [list $y1 $x1 $x2]
+  }
+}
+if {[llength $edges] != 1} {
+  utl::error FLW 960 "expected one south-facing notch edge, found [llength $edges] in the outline {$points}"
+}
+lassign [lindex $edges 0] edge_y x1 x2
+if {$x1 > [$die xMin] && $x1 < [$die xMax]} {
+  set corner_x $x1
+  set edge_end $x2
+} else {
+  set corner_x $x2
+  set edge_end $x1
+}
+set direction [expr {$edge_end > $corner_x ? 1 : -1}]
+utl::info FLW 961 "notch south-facing edge at y [expr {$edge_y / double($dbu)}] um, inner corner at x [expr {$corner_x / double($dbu)}] um"
+
+# pins
+# a horizontal edge takes the flow's vertical pin layer, one pin on every track from the start offset on, in the
+# order that the ports had along their old edge
+set layer [$tech findLayer $::env(IO_PLACER_V)]
+if {[$layer getDirection] != "VERTICAL"} {
+  utl::error FLW 962 "[$layer getName] is not a vertical layer"
+}
+set grid [$block findTrackGrid $layer]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set start [expr {$corner_x + $direction * round($::env(PSC_ECO_PIN_START_UM) * $dbu)}]
+set first_track [expr {$direction > 0 ? int(ceil(($start - $track_origin) / double($track_step)))
+                                       : int(floor(($start - $track_origin) / double($track_step)))}]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp $port_pattern [$bterm getName]]} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend ports [list $bterm $centre_x $centre_y [expr {max([$box getDX], [$box getDY])}]]
+  }
+}
+if {![llength $ports]} {
+  utl::error FLW 963 "no port matches $port_pattern"
+}
+set ports [lsort -integer -index 1 [lsort -integer -index 2 $ports]]
+if {$direction < 0} {
+  set ports [lreverse $ports]
+}
+set half_width [expr {[$layer getWidth] / 2}]
+set pin_at {}
+set index 0
+foreach entry $ports {
+  lassign $entry bterm old_x old_y length
+  set x [expr {$track_origin + ($first_track + $direction * $index) * $track_step}]
+  if {abs($x - $corner_x) > round($::env(PSC_ECO_PIN_SPAN_UM) * $dbu)} {
+    utl::error FLW 964 "[$bterm getName] would stand [expr {abs($x - $corner_x) / double($dbu)}] um from the inner corner"
+  }
+  # the port is connected again before its pin moves, so that the global router sees a net whose pin has moved
+  set port_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $port_net
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x - $half_width}] $edge_y [expr {$x + $half_width}] [expr {$edge_y + $length}]
+  $bpin setPlacementStatus FIRM
+  dict set pin_at [$bterm getName] [list $x [expr {$edge_y + $length / 2}]]
+  incr index
+}
+utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {($x - ($index - 1) * $direction * $track_step) / double($dbu)}] to [expr {$x / double($dbu)}] um"
+
+# result chains
+# each port's chain of buffers and inverters, whose inner nets feed nothing else, is cut down to the cells that lie
+# on the new route: a cell stays if passing it costs at most the detour allowance. A removed odd inverter count is
+# made up by a spare inverter, and the cell next to the port must be a buffer, a spare if one is left.
+set detour [expr {round($::env(PSC_ECO_DETOUR_UM) * $dbu)}]
+set wire_limit [expr {round($::env(PSC_ECO_WIRE_UM) * $dbu)}]
+set port_buffer $::env(PSC_ECO_BUFFER)
+
+proc psc_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc psc_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc psc_stage {inst} {
+  return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst findITerm A] != "NULL"
+                && [$inst findITerm Y] != "NULL"}]
+}
+
+proc psc_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc psc_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc psc_detour {from to point} {
+  return [expr {[psc_distance $from $point] + [psc_distance $point $to] - [psc_distance $from $to]}]
+}
+
+# the unused spare of a master kind (BUF or INV) with the least detour between two points
+proc psc_take_spare {kind from to} {
+  global spares
+  set best ""
+  set best_cost 0
+  foreach inst $spares {
+    if {![string match ${kind}* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cost [psc_detour $from $to [psc_centre $inst]]
+    if {$best == "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best != ""} {
+    set spares [lsearch -all -inline -not -exact $spares $best]
+  }
+  return $best
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [psc_stage $inst]
+      && [string match spare_tie_* [[[$inst findITerm A] getNet] getName]]} {
+    lappend spares $inst
+  }
+}
+utl::info FLW 966 "[llength $spares] unused spare buffers and inverters"
+
+set touched {}
+set moved {}
+set new_cells 0
+set removed_count 0
+set spares_used 0
+foreach entry $ports {
+  set bterm [lindex $entry 0]
+  set name [$bterm getName]
+  set port_net [$bterm getNet]
+  set pin [dict get $pin_at $name]
+  lappend touched [$port_net getName]
+
+  # chain from the upstream net to the downstream net
+  set chain {}
+  if {[$bterm getIoType] == "OUTPUT"} {
+    if {[llength [psc_loads $port_net]]} {
+      utl::error FLW 967 "output $name also feeds cells inside"
+    }
+    set net $port_net
+    while {1} {
+      set driver [psc_driver $net]
+      if {$driver == "NULL"} {
+        utl::error FLW 968 "net [$net getName] of $name has no driver"
+      }
+      set inst [$driver getInst]
+      if {![psc_stage $inst]} {
+        break
+      }
+      set chain [linsert $chain 0 $inst]
+      set net [[$inst findITerm A] getNet]
+      if {[llength [psc_loads $net]] != 1 || [llength [$net getBTerms]]} {
+        break
+      }
+    }
+    set upstream $net
+    set downstream $port_net
+    set from [psc_centre [[psc_driver $upstream] getInst]]
+    set to $pin
+  } else {
+    set net $port_net
+    while {[llength [psc_loads $net]] == 1 && [llength [$net getBTerms]] <= ($net == $port_net)} {
+      set inst [[lindex [psc_loads $net] 0] getInst]
+      if {![psc_stage $inst] || [[$inst findITerm A] getNet] != $net} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    set upstream $port_net
+    set downstream $net
+    set from $pin
+    set sum_x 0
+    set sum_y 0
+    set loads [psc_loads $downstream]
+    foreach iterm $loads {
+      lassign [psc_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set to [list [expr {$sum_x / max(1, [llength $loads])}] [expr {$sum_y / max(1, [llength $loads])}]]
+  }
+
+  # cells on the new route
+  set kept {}
+  set removed {}
+  set removed_inverters 0
+  foreach inst $chain {
+    if {[psc_detour $from $to [psc_centre $inst]] <= $detour} {
+      lappend kept $inst
+    } else {
+      lappend removed $inst
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        incr removed_inverters
+      }
+    }
+  }
+  if {$removed_inverters % 2} {
+    set inverter [psc_take_spare INV $from $to]
+    if {$inverter == ""} {
+      # no spare inverter is left, so the removed one nearest the route stays and moves to the upstream end
+      set inverter ""
+      foreach inst $removed {
+        if {[string match INV* [[$inst getMaster] getName]]
+            && ($inverter == "" || [psc_detour $from $to [psc_centre $inst]] < [psc_detour $from $to [psc_centre $inverter]])} {
+          set inverter $inst
+        }
+      }
+      set removed [lsearch -all -inline -not -exact $removed $inverter]
+      $inverter setLocation {*}$from
+      $inverter setPlacementStatus PLACED
+      lappend moved $inverter
+    } else {
+      incr spares_used
+    }
+    # the inverter goes where its detour is least
+    set best 0
+    set best_cost -1
+    set stops [concat [list $from] [lmap inst $kept {psc_centre $inst}] [list $to]]
+    for {set position 0} {$position < [llength $stops] - 1} {incr position} {
+      set cost [psc_detour [lindex $stops $position] [lindex $stops [expr {$position + 1}]] [psc_centre $inverter]]
+      if {$best_cost < 0 || $cost < $best_cost} {
+        set best $position
+        set best_cost $cost
+      }
+    }
+    set kept [linsert $kept $best $inverter]
+  }
+
+  # the port's own buffer
+  set port_end [expr {[$bterm getIoType] == "OUTPUT" ? "end" : 0}]
+  set next_to_port [lindex $kept $port_end]
+  if {$next_to_port == "" || ![string match BUF* [[$next_to_port getMaster] getName]]} {
+    set buffer [psc_take_spare BUF [expr {$port_end == 0 ? $from : [psc_centre [lindex $kept end]]}] $pin]
+    if {$buffer != ""} {
+      incr spares_used
+    } else {
+      set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] eco_port_buffer_[regsub -all {[][]} $name _]]
+      $buffer setLocation {*}$pin
+      $buffer setPlacementStatus PLACED
+      lappend moved $buffer
+      incr new_cells
+    }
+    set kept [expr {$port_end == 0 ? [linsert $kept 0 $buffer] : [concat $kept [list $buffer]]}]
+  }
+
+  # repeaters where a stretch of the new route is longer than the wire limit
+  set stops [concat [list $from] [lmap inst $kept {psc_centre $inst}] [list $to]]
+  set position 0
+  while {$position < [llength $stops] - 1} {
+    set a [lindex $stops $position]
+    set b [lindex $stops [expr {$position + 1}]]
+    if {[psc_distance $a $b] <= $wire_limit} {
+      incr position
+      continue
+    }
+    set repeater [psc_take_spare BUF $a $b]
+    if {$repeater == "" || [psc_distance $a [psc_centre $repeater]] >= [psc_distance $a $b]} {
+      if {$repeater != ""} {
+        lappend spares $repeater
+      }
+      set repeater [odb::dbInst_create $block [$db findMaster $port_buffer] eco_repeater_${new_cells}]
+      set fraction [expr {double($wire_limit) / [psc_distance $a $b]}]
+      $repeater setLocation [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction)}] \
+        [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      lappend moved $repeater
+      incr new_cells
+    } else {
+      incr spares_used
+    }
+    set kept [linsert $kept $position $repeater]
+    set stops [linsert $stops [expr {$position + 1}] [psc_centre $repeater]]
+    incr position
+  }
+
+  # rewire
+  # only terminals whose net changes are disconnected, since the global router drops the wires of every net it
+  # sees touched and routes again only those whose pins moved
+  if {$kept == $chain} {
+    puts "eco $name: [llength $chain] in chain, unchanged"
+    continue
+  }
+  set old_nets {}
+  foreach inst $removed {
+    foreach pin_name {A Y} {
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net != "NULL"} {
+        lappend old_nets [$net getName]
+      }
+    }
+  }
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+    incr removed_count
+  }
+  set net $upstream
+  set last [expr {[llength $kept] - 1}]
+  for {set position 0} {$position <= $last} {incr position} {
+    set inst [lindex $kept $position]
+    # spares are dont_touch, which odb honours on a disconnect, so the mark is lifted while they are wired
+    set protected [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set input [$inst findITerm A]
+    if {[$input getNet] != $net} {
+      if {[$input getNet] != "NULL"} {
+        lappend old_nets [[$input getNet] getName]
+        $input disconnect
+      }
+      $input connect $net
+      lappend touched [$net getName]
+    }
+    set output [$inst findITerm Y]
+    if {$position == $last} {
+      set net $downstream
+    } elseif {[$output getNet] != "NULL" && [$output getNet] != $downstream && ![llength [[$output getNet] getBTerms]]} {
+      set net [$output getNet]
+    } else {
+      set net [odb::dbNet_create $block eco_net_[regsub -all {[][]} $name _]_$position]
+    }
+    if {[$output getNet] != $net} {
+      if {[$output getNet] != "NULL"} {
+        lappend old_nets [[$output getNet] getName]
+        $output disconnect
+      }
+      $output connect $net
+      lappend touched [$net getName]
+    }
+    $inst setDoNotTouch $protected
+  }
+  foreach net_name [lsort -unique $old_nets] {
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+      continue
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    } else {
+      lappend touched $net_name
+    }
+  }
+  puts "eco $name: [llength $chain] in chain, [llength $removed] removed, kept [lmap inst $kept {$inst getName}]"
+}
+utl::info FLW 969 "$removed_count cells removed, $new_cells added, $spares_used spares used, [llength $moved] to legalize"
+
+# placement
+# only the new and moved cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $moved $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+
+# changed cells
+set after {}
+foreach inst [$block getInsts] {
+  if {[psc_counted $inst]} {
+    dict set after [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set changes [dict create added {} removed {} resized {} moved {}]
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    dict lappend changes added $name
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {$master != [lindex $state 0]} {
+    dict lappend changes resized $name
+  }
+  if {$location != [lindex $state 1] || $orient != [lindex $state 2]} {
+    dict lappend changes moved $name
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    dict lappend changes removed $name
+  }
+}
+set changed 0
+set handle [open ${reports}_changes.txt w]
+foreach kind {added removed resized moved} {
+  set names [dict get $changes $kind]
+  incr changed [llength $names]
+  puts $handle "$kind [llength $names]"
+}
+set share [expr {100.0 * $changed / [dict size $before]}]
+puts $handle "changed $changed of [dict size $before] top cells ([format %.2f $share]%)"
+foreach kind {added removed resized moved} {
+  foreach name [dict get $changes $kind] {
+    puts $handle "$kind $name"
+  }
+}
+close $handle
+utl::info FLW 970 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }]: $changed of [dict size $before] top cells ([format %.2f $share]%)"
+
+# routing of the touched nets
+set touched_nets {}
+foreach net_name [lsort -unique $touched] {
+  set net [$block findNet $net_name]
+  if {$net != "NULL"} {
+    lappend touched_nets $net
+  }
+}
+set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
+if {[file exists $reroute_file]} {
+  set handle [open $reroute_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 971 "net $name of $reroute_file not found"
+    }
+    lappend touched_nets $net
+  }
+  close $handle
+}
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# the result pins stand on every track of a 2.16 um gap between the die edge and a tile, so the global route may end
+# congested there and leave the rest to the detailed router
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file ${reports}_congestion.rpt
+utl::info FLW 972 "[llength $touched_nets] nets routed again"
+
+if {[info exists ::env(PSC_ECO_STOP)] && $::env(PSC_ECO_STOP) == "global_route"} {
+  set handle [open ${reports}_guides.txt w]
+  foreach net $touched_nets {
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    puts $handle "[$net getName] [llength [$net getGuides]] guides [expr {$length / double($dbu)}] um"
+  }
+  close $handle
+  orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
+  exit
+}
+
+# the clock roots' rule of double spacing is lifted for the route and put back after it, as in the post-route fix
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args PSC_ECO_ROUTE_PASSES -droute_end_iter 1
+
+# on DRT-1231 the net is written down, and the stage starts again in a new session
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc ${reports}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $output all inst_name pin_name]} {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[lsearch -exact $touched_nets $net] >= 0} {
+      error $message
+    }
+    set handle [open $reroute_file a]
+    puts $handle [$net getName]
+    close $handle
+    utl::warn FLW 973 "[$net getName] added to $reroute_file"
+  }
+  error $message
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+if {![design_is_routed]} {
+  utl::error FLW 974 "nets left unrouted after the ECO"
+}
+
+# fill and supply
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
