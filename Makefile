@@ -54,20 +54,22 @@ early-cluster:
 	signoff run signoff/psc_cluster.toml --early $(PSC_CLUSTER_SYNTH) -j $(PSC_CORES) --out build/signoff/ci_cluster_early
 
 # the whole build from the committed files: tile to GDS, its post-route fix and views, then the cluster to GDS
-# with the fix's GDS merged
+# with the fix's GDS merged, and the late change as an ECO on the routed cluster
 .PHONY: layout
 layout:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-fix
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory cluster-final
+	$(MAKE) --no-print-directory cluster-eco
 
-# sign-off from a clean checkout: the whole build, then both levels' sign-off and the own checks
+# sign-off from a clean checkout: the whole build, then the sign-off of the tile and of both cluster revisions, and
+# the own checks
 # every part runs even after another has failed, so that one build gives the whole list. The tile's run must come
 # before the cluster's, whose levels check reads it.
 signoff:
 	$(MAKE) --no-print-directory layout
-	status=0; for part in signoff-tile signoff-cluster checks; do \
+	status=0; for part in signoff-tile signoff-cluster signoff-cluster-eco checks; do \
 		$(MAKE) --no-print-directory $$part || status=1; \
 	done; exit $$status
 
@@ -118,7 +120,7 @@ include flow/checks/scan.mk
 
 # own checks on the final databases, with the tile's post-route fix
 # the scripts time a database without its SPEF on estimates, so every input is required before the first check
-PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state
+PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state tile-xor
 PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef, \
 	$(call psc_level_results,$(level))/6_final.$(kind)) $(call psc_work,$(level))/plan/floorplan.json) \
 	$(PSC_TILE_VIEWS)/psc_tile_slow.lib signoff/psc_cluster.power.toml

@@ -6,11 +6,12 @@ PSC_ECO_PORTS ?= ^res_
 PSC_ECO_PIN_START_UM ?= 1.0
 PSC_ECO_PIN_SPAN_UM ?= 100
 PSC_ECO_DETOUR_UM ?= 40
+PSC_ECO_GAP_SHARE ?= 0.5
 PSC_ECO_WIRE_UM ?= 100
 PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
 PSC_ECO_ROUTE_PASSES ?= 30
 psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_PIN_START_UM) \
-	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
+	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
 	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES)
 
 .PHONY: eco-constraints cluster-eco cluster-eco-trial signoff-cluster-eco tile-xor
@@ -43,18 +44,19 @@ cluster-eco: eco-constraints
 	done
 	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_VARIANT) do-6_report do-gds
 
-# the same edits on a copy of the tree database, stopped after the global route of the touched nets (variant
-# eco_trial), to try the stage before the base is routed
+# the same edits on a copy of an unrouted database (variant eco_trial), global route, and a detailed route of the
+# touched nets alone, to try the stage before the base is routed
 PSC_ECO_TRIAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/eco_trial
 PSC_ECO_TRIAL_SOURCE ?= $(call psc_results,psc_cluster)/4_cts.odb
+PSC_ECO_TRIAL_PASSES ?= 8
 cluster-eco-trial: eco-constraints
 	mkdir -p $(PSC_ECO_TRIAL_RESULTS)
 	cp $(PSC_ECO_TRIAL_SOURCE) $(PSC_ECO_TRIAL_RESULTS)/6_0_source.odb
 	cp $(PSC_ECO_CONSTRAINTS)/psc_cluster_flow.sdc $(PSC_ECO_TRIAL_RESULTS)/6_0_eco.sdc
 	rm -f $(PSC_ECO_TRIAL_RESULTS)/6_0_source.spef $(PSC_ECO_TRIAL_RESULTS)/6_0_reroute.txt
-	$(call psc_orfs,psc_cluster) FLOW_VARIANT=eco_trial $(psc_eco_vars) PSC_ECO_STOP=global_route \
-		RUN_LOG_NAME_STEM=6_0_eco_trial RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run
-	test -s $(PSC_ECO_TRIAL_RESULTS)/6_0_global_route.odb
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=eco_trial $(psc_eco_vars) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_TRIAL_PASSES) \
+		PSC_ECO_STOP=detailed_route RUN_LOG_NAME_STEM=6_0_eco_trial RUN_SCRIPT=$(PSC_ROOT)/flow/eco.tcl run
+	test -s $(PSC_ECO_TRIAL_RESULTS)/6_0_detailed_route.odb
 
 signoff-cluster-eco: eco-constraints
 	signoff run signoff/psc_cluster_eco.toml -j $(PSC_CORES)

@@ -27,7 +27,6 @@ if {[file exists $::env(RESULTS_DIR)/6_0_source.spef]} {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # cells before the change
 proc psc_counted {inst} {
@@ -139,6 +138,37 @@ foreach entry $ports {
 }
 utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {($x - ($index - 1) * $direction * $track_step) / double($dbu)}] to [expr {$x / double($dbu)}] um"
 
+# gap above the edge
+# the macro that the edge faces leaves a gap between the die edge and its obstructions. Only part of the gap's
+# horizontal tracks is given to the result nets, those nearest the inner corner in pin order. The others reach their
+# pins from the channel beyond the macro through a new buffer placed there, and run down to the pin on the layers
+# that the macro leaves free.
+set pin_low [expr {min($corner_x, $x)}]
+set pin_high [expr {max($corner_x, $x)}]
+set facing ""
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] >= $edge_y && [$box xMin] < $pin_high && [$box xMax] > $pin_low
+      && ($facing == "" || [$box yMin] < [[$facing getBBox] yMin])} {
+    set facing $inst
+  }
+}
+set gap_nets [llength $ports]
+if {$facing != ""} {
+  set gap [expr {[[$facing getBBox] yMin] - $edge_y}]
+  set channel_y [[$facing getBBox] yMax]
+  set tracks 0
+  foreach tech_layer [$tech getLayers] {
+    if {[$tech_layer getType] == "ROUTING" && [$tech_layer getDirection] == "HORIZONTAL"
+        && [$tech_layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+        && [$tech_layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+      incr tracks [expr {$gap / [$tech_layer getPitch]}]
+    }
+  }
+  set gap_nets [expr {min([llength $ports], int($tracks * $::env(PSC_ECO_GAP_SHARE)))}]
+  utl::info FLW 975 "[$facing getName] leaves a gap of [expr {$gap / double($dbu)}] um with $tracks horizontal tracks; $gap_nets result nets use it, [expr {[llength $ports] - $gap_nets}] come down from y [expr {$channel_y / double($dbu)}] um"
+}
+
 # result chains
 # each port's chain of buffers and inverters, whose inner nets feed nothing else, is cut down to the cells that lie
 # on the new route: a cell stays if passing it costs at most the detour allowance. A removed odd inverter count is
@@ -219,11 +249,14 @@ set moved {}
 set new_cells 0
 set removed_count 0
 set spares_used 0
+set order 0
 foreach entry $ports {
   set bterm [lindex $entry 0]
   set name [$bterm getName]
   set port_net [$bterm getNet]
   set pin [dict get $pin_at $name]
+  set waypoint [expr {$order < $gap_nets ? "" : [list [lindex $pin 0] $channel_y]}]
+  incr order
   lappend touched [$port_net getName]
 
   # chain from the upstream net to the downstream net
@@ -251,7 +284,7 @@ foreach entry $ports {
     set upstream $net
     set downstream $port_net
     set from [psc_centre [[psc_driver $upstream] getInst]]
-    set to $pin
+    set to [expr {$waypoint == "" ? $pin : $waypoint}]
   } else {
     set net $port_net
     while {[llength [psc_loads $net]] == 1 && [llength [$net getBTerms]] <= ($net == $port_net)} {
@@ -264,7 +297,7 @@ foreach entry $ports {
     }
     set upstream $port_net
     set downstream $net
-    set from $pin
+    set from [expr {$waypoint == "" ? $pin : $waypoint}]
     set sum_x 0
     set sum_y 0
     set loads [psc_loads $downstream]
@@ -322,8 +355,16 @@ foreach entry $ports {
     set kept [linsert $kept $best $inverter]
   }
 
-  # the port's own buffer
+  # the port's own buffer, which is the channel's buffer where the net comes down from there
   set port_end [expr {[$bterm getIoType] == "OUTPUT" ? "end" : 0}]
+  if {$waypoint != ""} {
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] eco_channel_buffer_[regsub -all {[][]} $name _]]
+    $buffer setLocation {*}$waypoint
+    $buffer setPlacementStatus PLACED
+    lappend moved $buffer
+    incr new_cells
+    set kept [expr {$port_end == 0 ? [linsert $kept 0 $buffer] : [concat $kept [list $buffer]]}]
+  }
   set next_to_port [lindex $kept $port_end]
   if {$next_to_port == "" || ![string match BUF* [[$next_to_port getMaster] getName]]} {
     set buffer [psc_take_spare BUF [expr {$port_end == 0 ? $from : [psc_centre [lindex $kept end]]}] $pin]
@@ -340,7 +381,11 @@ foreach entry $ports {
   }
 
   # repeaters where a stretch of the new route is longer than the wire limit
-  set stops [concat [list $from] [lmap inst $kept {psc_centre $inst}] [list $to]]
+  if {[$bterm getIoType] == "OUTPUT"} {
+    set stops [concat [list $from] [lmap inst $kept {psc_centre $inst}] [list $pin]]
+  } else {
+    set stops [concat [list $pin] [lmap inst $kept {psc_centre $inst}] [list $to]]
+  }
   set position 0
   while {$position < [llength $stops] - 1} {
     set a [lindex $stops $position]
@@ -349,8 +394,10 @@ foreach entry $ports {
       incr position
       continue
     }
+    # a spare serves if it is within the limit of the stretch's start and takes at least half the limit off it
     set repeater [psc_take_spare BUF $a $b]
-    if {$repeater == "" || [psc_distance $a [psc_centre $repeater]] >= [psc_distance $a $b]} {
+    if {$repeater == "" || [psc_distance $a [psc_centre $repeater]] > $wire_limit
+        || [psc_distance [psc_centre $repeater] $b] > [psc_distance $a $b] - $wire_limit / 2} {
       if {$repeater != ""} {
         lappend spares $repeater
       }
@@ -529,24 +576,43 @@ foreach net $touched_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# the result pins stand on every track of a 2.16 um gap between the die edge and a tile, so the global route may end
-# congested there and leave the rest to the detailed router
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file ${reports}_congestion.rpt
+
+# global route
+# the touched nets have lost their wires, and every other net keeps its own. The global route covers the whole
+# design with the flow's settings (CUGR), which leads the nets from the channel down over the tile on M7. FastRoute's
+# incremental mode instead overflowed the tile and the notch to reach the new pins, and its guides left the detailed
+# router with over 300 violations there (runs/cluster_eco.rst).
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file ${reports}_congestion.rpt
 utl::info FLW 972 "[llength $touched_nets] nets routed again"
 
-if {[info exists ::env(PSC_ECO_STOP)] && $::env(PSC_ECO_STOP) == "global_route"} {
+set stop [expr {[info exists ::env(PSC_ECO_STOP)] ? $::env(PSC_ECO_STOP) : ""}]
+if {$stop != ""} {
   set handle [open ${reports}_guides.txt w]
   foreach net $touched_nets {
     set length 0
+    set layers {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       set length [expr {$length + max([$box dx], [$box dy])}]
+      lappend layers [[$guide getLayer] getName]
     }
-    puts $handle "[$net getName] [llength [$net getGuides]] guides [expr {$length / double($dbu)}] um"
+    puts $handle "[$net getName] [llength [$net getGuides]] guides [expr {$length / double($dbu)}] um [lsort -unique $layers]"
   }
   close $handle
+}
+if {$stop == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
   exit
+}
+# a trial on an unrouted database routes the touched nets alone
+if {$stop == "detailed_route"} {
+  set keep [lsort [lmap net $touched_nets {$net getName}]]
+  foreach net [$block getNets] {
+    if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
+      $net clearGuides
+    }
+  }
 }
 
 # the clock roots' rule of double spacing is lifted for the route and put back after it, as in the post-route fix
@@ -590,6 +656,10 @@ if {$failed} {
 }
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+if {$stop == "detailed_route"} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_detailed_route.odb
+  exit
 }
 if {![design_is_routed]} {
   utl::error FLW 974 "nets left unrouted after the ECO"

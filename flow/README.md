@@ -24,7 +24,11 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
-| `layout` | the whole build in order: `tile-final`, `tile-fix`, `tile-views`, `cluster-final` |
+| `eco-constraints` | the late change's mode and flow SDCs in `build/eco/constraints/`, patched from `eco/` |
+| `cluster-eco` | the late change as an ECO on the routed cluster (`flow/eco.tcl`), written as the variant `eco` |
+| `cluster-eco-trial` | the ECO's edits, global route and a detailed route of the touched nets alone on a copy of an unrouted database (variant `eco_trial`) |
+| `tile-xor` | every tile instance in the ECO's GDS against the tile's own GDS, layer by layer (`flow/checks/tile_xor.py`) |
+| `layout` | the whole build in order: `tile-final`, `tile-fix`, `tile-views`, `cluster-final`, `cluster-eco` |
 | `views` | the hand-off views of both levels and both revisions (`flow/views.mk`), into `build/views/<design>/<revision>/` |
 
 `PSC_CORES` (default 6) sets the thread count of every OpenROAD step. `PSC_RTL` points the flow at a frozen copy of
@@ -213,6 +217,50 @@ it has a 1.0 ns `set_max_delay -ignore_clock_latency` and no hold check. The til
 SDC with `PSC_ABSTRACT` set, which leaves the driver off `clk`, because `write_timing_model` would add it to every arc.
 The cluster's views are written the same way, without its generated clocks, for which `write_timing_model` makes no
 arcs, so that the AXI4-Lite arcs count from `clk`.
+
+## Late change
+
+The late change is an ECO on the routed cluster, written as the variant `eco`. `make eco-constraints` copies the
+three cluster SDCs into `build/eco/constraints/` and applies the patches in `eco/`, which give the job stream's inputs
+500 ps and the result stream's outputs 550 ps outside. The committed SDCs stay as the base was signed off with them.
+`signoff/psc_cluster_eco.toml` judges the revision with those copies, and its `[frozen]` table holds the ports, the
+clock tree, the logic and the outline to the base's final database.
+
+`make cluster-eco` (`flow/eco.tcl`) reads the base's final database with its SPEF and the re-plan's flow SDC, and then
+works as follows.
+
+1. The notch's south-facing edge is the south-facing edge of the die outline that is not its bottom, and its inner
+   corner is the end away from the bounding box. The `res_*` pins move there on the flow's vertical pin layer
+   (`IO_PLACER_V`, M5), one to each track from 1 um beyond the corner, in their order along the north edge.
+2. Each result port's chain of buffers and inverters is cut down to the cells on the new route. A cell stays if
+   passing it lengthens the route from the register (for `res_tready`, to its loads) by at most the detour allowance.
+   A removed odd number of inverters is made up by a spare inverter, and the cell next to the port must be a buffer,
+   a spare where one is left.
+3. The tile above the edge blocks M1 to M6, so the result nets reach their pins through the gap between the die edge
+   and the tile (2.16 um, 138 horizontal tracks on M2, M4 and M6) or on M7 over the tile. Half of the gap's tracks go
+   to the nets whose pins lie nearest the corner. Each of the others gets a new buffer in the channel beyond the tile,
+   above its pin, and comes down over the tile.
+4. Where a stretch of the new route is longer than the wire limit, a spare buffer or a new one is put in it. New and
+   moved cells are legalized with every other cell locked, and the stage writes the changed-cell count
+   (`reports/.../eco/6_0_eco_changes.txt`).
+5. The touched nets lose their wires. The global route (CUGR, the flow's arguments) covers the whole design, and the
+   detailed route routes only the nets without wires. The clock roots lose their double-spacing rule for the route,
+   as in the tile's post-route fix, and a start that stops on DRT-1231 is followed by a new one.
+6. Fill, the final report and the GDS of the variant follow.
+
+| Setting | Default | Meaning |
+|---|---|---|
+| `PSC_ECO_PORTS` | `^res_` | ports that move |
+| `PSC_ECO_PIN_START_UM`, `PSC_ECO_PIN_SPAN_UM` | 1.0, 100 | the first pin's distance from the inner corner, and the farthest a pin may stand |
+| `PSC_ECO_DETOUR_UM` | 40 | detour allowance for a chain cell to stay |
+| `PSC_ECO_GAP_SHARE` | 0.5 | share of the gap's horizontal tracks given to result nets |
+| `PSC_ECO_WIRE_UM` | 100 | longest stretch of the new route without a buffer |
+| `PSC_ECO_BUFFER` | `BUFx4f_ASAP7_75t_R` | master of new buffers |
+| `PSC_ECO_ROUTE_PASSES` | 30 | detailed-route passes (`PSC_ECO_TRIAL_PASSES`, 8, in the trial) |
+
+`make tile-xor` compares every tile instance in the ECO's GDS with the tile's own GDS (the variant `fix`) layer by
+layer with KLayout, and fails on any difference, a missing file, a missing cell or a wrong instance count. The runs
+are recorded in `runs/cluster_eco.rst`.
 
 ## Results at placement
 
