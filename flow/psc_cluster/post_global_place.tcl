@@ -78,8 +78,9 @@ proc psc_spares {master_name count tie_name box} {
   if {$master == "NULL" || $tie_master == "NULL"} {
     utl::error FLW 933 "no master $master_name or $tie_name"
   }
+  # the tie and its net need different names, since Yosys rejects a written netlist in which a cell and a wire share one
   set tie [odb::dbInst_create $block $tie_master spare_tie_$master_name]
-  set tie_net [odb::dbNet_create $block spare_tie_$master_name]
+  set tie_net [odb::dbNet_create $block spare_tie_${master_name}_net]
   foreach mterm [$tie_master getMTerms] {
     if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "OUTPUT"} {
       [$tie findITerm [$mterm getName]] connect $tie_net
