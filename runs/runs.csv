@@ -38,3 +38,7 @@ views_tile,psc_tile,6_final,0.015,0.000,0.015,,,,,runs/views.rst
 views_cluster,psc_cluster,6_final,-1.618,-207.669,-0.800,,,,,runs/views.rst
 cluster_scan_place,psc_cluster,3_place,-0.183,-5.692,,,,201774,62,runs/cluster_scan.rst
 cluster_ir_1,psc_cluster,6_final,,,,,,,,runs/cluster_ir.rst
+cluster_eco_trial_1,psc_cluster,eco_trial,,,,897,331,,,runs/cluster_eco.rst
+cluster_eco_trial_2,psc_cluster,eco_trial,,,,790,319,,,runs/cluster_eco.rst
+cluster_eco_trial_3,psc_cluster,eco_trial,,,,,2,,,runs/cluster_eco.rst
+cluster_eco_trial_cts,psc_cluster,eco_trial,,,,,103,,,runs/cluster_eco.rst

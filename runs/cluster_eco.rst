@@ -1,0 +1,181 @@
+=====================================
+Late change as an ECO on the cluster
+=====================================
+
+The late change moves the 131 result pins (``res_*``) from the north edge to the notch's south-facing edge and
+tightens the job stream's input budget to 0.50 ns and the result stream's output budget to 0.55 ns, with the clock
+tree and the tiles frozen and at most 5% of the top's cells added or moved (Hyssop-PSC specification, section The
+late change). ``make cluster-eco`` (``flow/eco.tcl``) makes it on the routed base and writes the variant ``eco``.
+The flow's README describes the stage and its settings.
+
+The routed base did not exist while the stage was written. The stage was therefore tried on unrouted copies of the
+rebuilt cluster with ``make cluster-eco-trial``, which makes the same edits, runs the same global route, and then
+detail-routes the touched nets alone, with every other net unrouted and left out. ``make cluster-eco`` itself has not
+run.
+
+Trials
+======
+
+All trials ran on 4 threads. The first two and the FastRoute run without congestion were made with earlier versions
+of the stage, whose global route was FastRoute's incremental mode with congestion allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Nets through the gap
+     - Global route
+     - Overflow
+     - Violations after passes 1, 2, 3, 4, last
+   * - ``cluster_eco_trial_1``
+     - ``3_place``
+     - 131
+     - FastRoute, incremental
+     - 897
+     - 2,290, 815, 622, 385, 331 (8)
+   * - ``cluster_eco_trial_2``
+     - ``3_place``
+     - 69
+     - FastRoute, incremental
+     - 790
+     - 3,866, ..., 319 (8)
+   * - ``cluster_eco_trial_strict``
+     - ``3_place``
+     - 69
+     - FastRoute, incremental, no congestion allowed
+     - stopped after 15 minutes
+     -
+   * - ``cluster_eco_trial_3``
+     - ``3_place``
+     - 69
+     - CUGR, whole design
+     - 1,440 (every net)
+     - 552, 52, 35, 2, 2 (6)
+   * - ``cluster_eco_trial_cts``
+     - ``4_cts``
+     - 69
+     - CUGR, whole design
+     - 1,906 (every net)
+     - 1,143, 180, 138, 117, 103 (9)
+   * - ``cluster_eco_trial_cts_gap``
+     - ``4_cts``
+     - 131
+     - CUGR, whole design
+     - 1,517 (every net)
+     - 2,952, 206, 56, stopped in pass 4 at 10.7 GB
+
+The overflow of the CUGR runs is that of the whole design, which is unrouted in the trials; it says nothing about
+the result nets alone.
+
+Cause and fix
+=============
+
+The tile above the south-facing edge (``u_tile5``) blocks M1 to M6 over its whole outline, and the notch is blocked
+on every layer. The only way to the new pins is the gap between the die edge and the tile, 2.16 um high, and M7 over
+the tile::
+
+   [INFO FLW-0961] notch south-facing edge at y 304.56 um, inner corner at x 277.236 um
+   [INFO FLW-0965] 131 pins of ^res_ on M5 from x 278.268 to 284.508 um
+   [INFO FLW-0975] u_tile5 leaves a gap of 2.16 um with 138 horizontal tracks; 69 result nets use it, 62 come down from y 397.44 um
+
+The gap holds 138 horizontal tracks on M2, M4 and M6 for 131 nets. FastRoute's incremental mode led every net
+through it, overflowed into the tile and the notch, and the detailed router, which stays within the guides, left
+331 violations after 8 passes, 112 of them in the notch against its obstruction and 180 over ``u_tile5`` or at its
+west edge (``Short net:res_tdata[75] inst:u_tile5``). Half of the gap's tracks were then given to the 69 nets nearest
+the corner, and each of the other 62 got a new buffer in the channel north of the tile, above its pin. FastRoute
+still overflowed (319 violations): it routed the channel nets back down the spine and through the gap, because in
+its view every way to the pins was over capacity. Without congestion allowed, its rip-up rounds had not ended after
+15 minutes and were stopped.
+
+CUGR, which the flow uses for the cluster's global route, routes the whole design in 15 s and led the channel nets
+down over the tile on M7. The stage therefore routes globally with the flow's own settings. Only the touched nets
+lose their wires, so only they are detail-routed. On the placed database the detailed route of the touched nets then
+ended with 2 violations, both on one spot at a pin of ``u_tile2`` on M4 (``net313``, a spacing and an end-of-line
+rule), the kind of marker that the base's route left beside the tiles' pins (``runs/cluster_route.rst``).
+
+On the tree database the same stage left 103 violations after 9 passes. Only 2 lie in the gap. The others lie where
+the channel nets climb the spine: 75 at ``u_tile5``'s west edge (x 275 to 277 um, y 321 to 397 um) and 26 at
+``u_tile2``'s east edge, shorts and spacing against the tiles' pins and obstructions, for example
+``Short inst:u_tile5 net:eco_net_res_tdata_47__5`` on M5 at (276.3, 369.7). With every result net through the gap
+(``PSC_ECO_GAP_SHARE=1.0``) the tree database fell faster, to 56 violations after 3 passes with 14 cells removed and
+none added, but the router's fourth pass (its first with widened guides) rose from 7.3 to 10.7 GB on 4 threads and
+again on 3, and was stopped both times at the 10 GB this work was allowed. Which share routes clean among the base's
+wires is therefore open. The default stays at 0.5, which peaked at 8.5 GB.
+
+Changed cells
+=============
+
+The stage counts the changes against the cells of the source database other than fill, taps and decaps
+(``reports/.../6_0_eco_changes.txt``)::
+
+   [INFO FLW-0970] added 124, removed 16, resized 0, moved 0: 140 of 50297 top cells (0.28%)    (3_place)
+   [INFO FLW-0970] added 123, removed 14, resized 0, moved 0: 137 of 62836 top cells (0.22%)    (4_cts)
+
+On ``4_cts`` the 123 new cells are the 62 channel buffers and 61 repeaters between the result registers and the
+channel buffers, where that stretch is longer than the 100 um wire limit. Three spare inverters served, each in a
+chain whose removed cells held an odd number of inverters. Nothing was resized or moved. The 5% limit allows about
+3,100 changes on ``4_cts``.
+
+Sign-off's frozen check agrees with the count. It ran on the routed trial of ``4_cts`` against its source::
+
+   signoff run signoff/psc_cluster_eco.toml --only frozen -D variant=eco_frozen -D stage=6_0_detailed_route \
+       -D start=.../eco_frozen/start.odb -j 4 --out build/signoff/eco_trial_frozen
+   PASS  frozen       7 of 7 items passed, 37 s
+           note: pins: frozen.except allows 131 changes
+           note: pin_order: frozen.except allows 131 changes
+
+Its figures are ``cells_added`` 123, ``cells_removed`` 14, ``cells_resized`` 0, ``cells_moved`` 0 and
+``nets_rerouted`` 259. The first attempt stopped before any comparison, because the netlist written from the
+database names a spare's tie cell and its net alike, which Yosys refuses::
+
+   ERROR: Cannot add cell `\spare_tie_BUFx4f_ASAP7_75t_R' because a signal with the same name was already created
+
+The placement hook now names the tie nets ``spare_tie_<master>_net``. The passing run above used copies of both
+databases with the four tie nets renamed that way, since the tree database had been built before the fix. The base
+being built now still has the old names, so its sign-off and the frozen check against it will stop the same way
+until the cluster is placed again.
+
+Tile XOR
+========
+
+The tile's GDS of its post-route fix (``build/psc_tile/results/asap7/psc_tile/fix/6_final.gds``) was copied into the
+build. Since the ECO's GDS does not exist yet, a stand-in cluster was written with KLayout: the tile's own layout,
+placed eight times as the base floorplan places the tiles (five upright, three mirrored). A copy of the tile GDS had
+the first M2 shape of its top cell moved by one track (0.036 um)::
+
+   make tile-xor PSC_CORES=4 PSC_ECO_GDS=build/eco/xor_demo/cluster_identical.gds
+   tile_xor: PASS build/eco/xor_demo/cluster_identical.gds against .../fix/6_final.gds, 0 differences or missing items
+
+   make tile-xor PSC_CORES=4 PSC_ECO_GDS=build/eco/xor_demo/cluster_identical.gds \
+       PSC_TILE_GDS_BASE=build/eco/xor_demo/tile_altered.gds
+   FAIL psc_cluster/psc_tile at (2.160, 2.160) 0 deg: layer 20/0 differs in 3 polygons, within (107.136, 46.701) - (260.928, 46.755)
+   FAIL psc_cluster/psc_tile at (536.004, 306.720) 180 deg mirrored: layer 20/0 differs in 3 polygons, within (277.236, 351.261) - (431.028, 351.315)
+   tile_xor: FAIL build/eco/xor_demo/cluster_identical.gds against build/eco/xor_demo/tile_altered.gds, 8 differences or missing items
+
+Each run took about 2 minutes and compared 35 layers. ``tests/test_tile_xor.py`` holds the check to small layouts:
+it passes on identical ones and fails on a moved shape, a missing instance, a missing cell and a missing file.
+
+Sign-off configuration
+======================
+
+``signoff/psc_cluster_eco.toml`` passes ``signoff validate``. Its budgets were to be shown failing on the base's
+constraints with a run of the ``sdc`` check alone. That run needs a routed database, and the only databases were
+unrouted::
+
+   signoff run signoff/psc_cluster_eco.toml --only sdc -D constraints=constraints -D variant=eco_trial \
+       -D stage=6_0_global_route -j 4 --out build/signoff/eco_sdc_base
+   ERROR sdc          0 of 1 items passed, 4 s
+           error run: extraction found no routed net
+
+Not run
+=======
+
+- ``make cluster-eco`` on the base's final database, and with it the final report, the GDS, the timing of the
+  new budgets, the frozen check and the tile XOR on the ECO's GDS.
+- The ``sdc`` check of the eco configuration on the base's constraints, and every other check of
+  ``make signoff-cluster-eco``.
+- ``make views-cluster-eco``.
+- The detailed route of the touched nets among the base's existing wires. The trials routed them alone, so their
+  violation counts and memory are a lower bound for the real stage.
+- Timing of the new budgets on any ECO database.

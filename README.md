@@ -53,6 +53,7 @@ interval) and is judged against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
 | Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 in synthesis; 44,754 in sign-off's count on the final netlist | `runs/top_size.rst`, `runs/cluster_route.rst` |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; the routed top misses its result outputs by up to 1.594 ns at SS (45 of 206 output endpoints) | `constraints/`, `runs/cluster_route.rst` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not yet run on the routed base; on a copy of the tree database the ECO changes 137 of 62,836 top cells (0.22%, sign-off's frozen check agrees) and the touched nets alone route with 103 violations, nearly all at the tiles' edges in the spine | `runs/cluster_eco.rst` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
@@ -66,6 +67,7 @@ them are estimates.
 | `tb/` | self-checking cluster testbench |
 | `tests/` | pytest suites (model, units against the model), floorplan check, `cases/` written by the project |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
+| `eco/` | patches that turn the cluster's SDCs into those of the late change (`make eco-constraints`) |
 | `flow/` | ORFS configuration, Tcl hooks, Python floorplan generators, own checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, arithmetic units, design review, integration notes |
@@ -82,10 +84,10 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, bench coverage, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged |
-| `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster` and `make checks`, each run even when another fails; fails if any of them fails |
-| `make signoff-tile`, `make signoff-cluster` | sign-off of one level on its built databases, the tile on its variant `fix` |
-| `make checks` | the own checks on the final databases (the tile's variant `fix`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
+| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged, and the late change as an ECO on the routed cluster (`make cluster-eco`, variant `eco`) |
+| `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` and `make checks`, each run even when another fails; fails if any of them fails |
+| `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` | sign-off of one level on its built databases, the tile on its variant `fix`, the cluster's eco revision with the late change's constraints (`signoff/psc_cluster_eco.toml`) |
+| `make checks` | the own checks on the final databases (the tile's variant `fix`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share, clock tree and the XOR of the eco GDS's tiles against the tile's GDS; a missing database, SPEF, plan or view fails it before the first check |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
 | `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
