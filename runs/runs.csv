@@ -40,3 +40,7 @@ cluster_scan_place,psc_cluster,3_place,-0.183,-5.692,,,,201774,62,runs/cluster_s
 cluster_ir_1,psc_cluster,6_final,,,,,,,,runs/cluster_ir.rst
 tile_rebuild_fix1,psc_tile,6_final,,,,,0,8444,52.8,runs/tile_rebuild.rst
 tile_rebuild_fix2,psc_tile,6_final,0.011,0.000,0.013,,0,8444,52.8,runs/tile_rebuild.rst
+cluster_eco_trial_1,psc_cluster,eco_trial,,,,897,331,,,runs/cluster_eco.rst
+cluster_eco_trial_2,psc_cluster,eco_trial,,,,790,319,,,runs/cluster_eco.rst
+cluster_eco_trial_3,psc_cluster,eco_trial,,,,,2,,,runs/cluster_eco.rst
+cluster_eco_trial_cts,psc_cluster,eco_trial,,,,,103,,,runs/cluster_eco.rst
