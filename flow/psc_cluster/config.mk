@@ -88,8 +88,9 @@ export PSC_TILE_SLOW_LIB = $(PSC_TILE_VIEWS)/psc_tile_slow.lib
 export PSC_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 # the tree step repairs setup only. hold follows in a session with the fast corner alone (flow/psc_cluster/hold.tcl,
-# make cluster-cts), and slew, load and setup once more on global-route parasitics (POST_GLOBAL_ROUTE_TCL), in
-# place of the flow's incremental repair, which would repair hold with both corners loaded
+# make cluster-cts), and slew, load and setup once more just before the global route (PRE_GLOBAL_ROUTE_TCL), in
+# place of the flow's incremental repair, which would repair hold with both corners loaded. POST_GLOBAL_ROUTE_TCL
+# reports the figures on global-route parasitics.
 export PSC_TREE_REPAIR = setup
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PSC_FLOW)/psc_cluster/post_global_route.tcl

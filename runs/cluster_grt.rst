@@ -1,0 +1,190 @@
+=========================================
+Cluster rebuild to global route
+=========================================
+
+The cluster top was built again from synthesis with the views of the rebuilt tile (``runs/tile_rebuild.rst``,
+before its clock buffers), the name-keeping synthesis hook, the M7 straps on the tiles' pin middles, the result
+registers, far-link stages and spares placed by the floorplan script, the chains stitched by location with lockup
+latches, and hold repaired with the fast corner alone. Every run used 6 or 8 threads. None reached detailed
+routing: the global route overflows at the spine's mouth, and by the rule of the flow no detailed route starts
+with overflow.
+
+Synthesis and size
+==================
+
+Sign-off's size check (``signoff run signoff/psc_cluster.toml --only size``, folder ``cluster_size``) passes on the
+rebuilt netlist::
+
+   pass cells: 44471 cells (at most 69000), buffers and ties aside; 46000 planned
+   figures: synth_cells=47709 logic_cells=44471 registers=11888
+
+Placement
+=========
+
+Timing at SS after placement, ideal clocks, from ``make cluster-place`` (``build/psc_cluster/place_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst setup (ps)
+     - TNS (ns)
+     - Violating endpoints
+   * - ``cluster_place_14``
+     - rebuild; result registers, their drivers and the port buffers in the result box
+     - -163.3
+     - -5.54
+     - 114
+   * - ``cluster_place_15``
+     - the buffer on each result port placed below its pin at the spine's north end
+     - -107.5
+     - -0.62
+     - 23
+   * - ``cluster_place_16``
+     - result box inside the top slot's north-east corner, spares south of the spine's mouth
+     - -105.7
+     - -0.55
+     - 21
+
+In ``cluster_place_14`` the 131 result outputs were driven across 314 um of unbuffered wire (``output343`` at y 288
+to ``res_tdata[87]`` at y 602, 911 ps of slew on placement estimates). The resizer leaves a net that drives an output
+port as it is: a repair of the tree database on placement estimates removed every other slew violation but left
+all 128 ``res_tdata`` nets. With the port buffers below the pins the long wire is an inner net, and the resizer
+buffers it. The worst paths left are ``res_tready`` into the result registers and ``res_tvalid`` out of them, over
+the 300 um between the result box and the north pins.
+
+Clock tree and hold
+===================
+
+The tree's balance (``flow/psc_cluster/clock_balance.tcl``) gave at SS, for ``cluster_place_16``::
+
+   [INFO FLW-0966] before: ungated registers 446.3 ps (3495), gated 670.7 ps (8726), tiles' registers 719.6 to 785.3 ps
+   [INFO FLW-0966] after: ungated registers 673.2 ps (3495), gated 675.6 ps (8726), tiles' registers 652.3 to 668.8 ps
+
+Setup repair after the tree ended at -153.8 ps (225 endpoints, on ``u_tile4/scan_en``), and at -180.3 ps in
+``cluster_place_14``. Hold was repaired at FF alone with a margin of 20 ps (``flow/psc_cluster/hold.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Endpoints below 0 before
+     - Hold buffers
+     - Worst hold after (ps)
+     - Endpoints below the margin after
+   * - ``cluster_cts_5`` (place 14)
+     - 844
+     - 9,550
+     - -39.6
+     - 30
+   * - ``cluster_cts_6`` (place 15)
+     - 540
+     - 9,699
+     - +18.3
+     - 0
+   * - ``cluster_cts_7`` (place 16)
+     - 708
+     - 9,465
+     - -43.2
+     - 23
+
+Most hold endpoints are scan inputs between neighbouring flops, whose slack at FF lies between 0 and 20 ps. The
+repair of ``cluster_cts_7`` stopped with 23 endpoints below the margin, worst on
+``u_payoff/gen_fifo[1].u_fifo.gen_entry[0].entry[30]/SI``, which was not looked into.
+
+Global route
+============
+
+CUGR routes the tree database in about 16 s after 144 s of pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Wire overflow
+     - Worst setup on global-route parasitics (ns)
+     - Slew violations
+     - Outcome
+   * - ``cluster_grt_6``
+     - ``cluster_cts_5``
+     - 1,341
+     - -2.993
+     -
+     - repair on global-route parasitics stopped on RSZ-0074
+   * - ``cluster_grt_7``
+     - ``cluster_cts_6``
+     - 1,369
+     - -2.287
+     -
+     - RSZ-0074, then a crash in detailed placement
+   * - ``cluster_grt_8``
+     - ``cluster_cts_7``
+     - 1,615
+     - -2.810
+     - 1,327 (108 load)
+     - repair on placement estimates ended at -168.7 ps, then the same crash
+   * - ``cluster_grt_9`` to ``_11``
+     - ``cluster_cts_7``
+     - 1,615
+     - -2.810
+     - 1,327
+     - incremental route: GRT-0265; a second route in the session: 90,036 overflow, GRT-0076
+   * - ``cluster_grt_12``
+     - ``cluster_cts_7``
+     - |grt12-overflow|
+     - |grt12-wns|
+     - |grt12-slew|
+     - repair on placement estimates ahead of the route
+
+The resizer stops when it builds a net's tree from CUGR's routes::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_payoff/u_sums/_15342_/Y' and net
+   'u_payoff/u_sums/second_carry_next\[38\]' at grid (196935, 288135): found route to 1 pins, expected 2
+
+With the repair on placement estimates, a detailed placement inside ``global_route -start_incremental`` crashed in
+``grt::GlobalRouter::addDirtyNet`` on a removed buffer's net, and the incremental end stopped on
+``[ERROR GRT-0265] Segment 90 of net u_axil_regs/_05696_ is not a horizontal/vertical line or via``. The repair
+therefore now runs in ``PRE_GLOBAL_ROUTE_TCL``, and ``POST_GLOBAL_ROUTE_TCL`` only reports.
+
+Where the overflow lies
+=======================
+
+The slews of 2 to 3.8 ns on global-route parasitics are on nets that the router detoured, since placement estimates
+of the same nets pass after repair. A FastRoute run of five rip-up rounds on the placed database of
+``cluster_place_16`` (congestion report binned in 20 um squares) put all of its overflow in the band y 300 to
+400 um and x 180 to 320 um, mostly on M3 (44,105 of 53,430), in the gcells of ``u_tile2`` and ``u_tile5`` beside the
+spine and of the notch, where the capacity is zero. That is the spine's mouth: the nets of the six upper tiles and
+the 131 result nets pass there in the 12 um between ``u_tile2`` and ``u_tile5``.
+
+An estimate from the floorplan agrees. The spine holds about 600 vertical tracks (M3, M5 and M7 after the layer
+adjustments and straps), against about 120 signals for each of the six tiles and the 131 result nets, some 850.
+M7 over the west column is free (4.5% of M7 is used), but a net reaches it only through the channels between the
+tile rows, since the tiles block M1 to M6.
+
+Two probes on the tree database before hold repair of ``cluster_cts_7`` measured other suspects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Wire overflow
+   * - as built
+     - 1,433
+   * - M7 straps removed
+     - 1,307
+   * - hold buffers (``cluster_grt_7``: tree database with and without them)
+     - 1,174 and 1,097
+
+Next steps
+==========
+
+Not run in this session:
+
+- Give the upper west tiles' buses (``u_tile2`` to ``u_tile4``) their way down over the west column on M7 from the
+  channels between the tile rows, for example by region adjustments that lower the spine's capacity in the global
+  route, or by link stages in the channels, so that the spine carries the east tiles and the result nets.
+- Move the result nets off the spine: the north pins lie above ``u_tile4``'s corner, which M7 over the west column
+  also reaches.
+- Then route in detail, and repair on the routed database with sign-off's parasitics.

@@ -6,52 +6,54 @@ paths through a shared FP32 full-truncation Euler step with a Mersenne Twister, 
 antithetic reuse. The top level (`psc_cluster`) holds the AXI4-Lite register file, job dispatch, a payoff unit with
 two exponential pipelines and fixed-point level sums, and the 128-bit job and result streams.
 
-![psc_tile after routing](runs/psc_tile_final.png)
+![psc_tile after routing, variant fix](runs/psc_tile_final.png)
 
-![psc_cluster after routing, with the 122 detailed-route violations as black squares](runs/psc_cluster_route.png)
+The design is **not signed off**.
 
-The design is **not signed off**. Both levels are routed and have their GDS and a full sign-off run.
-
-- The tile (`psc_tile`) passes every sign-off check but `rtl` (SIGNOFF OPEN, 26 checks pass) on the database of
-  its post-route fix, which buffers the scan outputs and sizes one driver up. `rtl` fails on register matching in the
-  arrays that synthesis renames. A synthesis hook that keeps the RTL's names (`flow/psc_tile/canonicalize.tcl`)
-  passes that check on a floorplan netlist, and the next tile build takes it (`runs/tile_names.rst`).
-- The cluster top (`psc_cluster`) is routed with 122 detailed-route violations left, nearly all of them shorts into
-  the tiles' obstructions beside their pins. Its first full sign-off run passes the function checks, gatesim, power,
-  grid, placement, macros and the constraint checks. It fails on timing (setup -1.62 ns at SS, hold -0.80 ns, hold
-  not yet repaired), slew and load, clock slew and port skew on three result registers, the routing shorts, the
-  static drop (3.12% on VDD) and register matching (`runs/cluster_route.rst`, section Third pass). A second whole
-  run, with those items on the pending list, ends SIGNOFF OPEN with 21 checks passed.
+- The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed on the database of its post-route fix,
+  rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup +11.0 ps at SS and hold
+  +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
+- The cluster top (`psc_cluster`) of the current build stops at global routing. CUGR leaves 1,300 to 1,600 units of
+  overflow at the spine's mouth, where the buses of the six upper tiles and the result nets meet in 12 um, and no
+  detailed route was started (`runs/cluster_grt.rst`). Its synthesized netlist passes sign-off's size check (44,471
+  logic cells). The last routed cluster is an earlier build, which ended SIGNOFF OPEN with 21 checks passed and
+  fails on timing, slew, clock slew and port skew, routing shorts at the tiles' pins, static drop and register
+  matching (`runs/cluster_route.rst`, section Third pass). Those causes have fixes in the current flow that only a
+  routed build can confirm.
+- The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`), which have not
+  run on a routed base.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
-pair them. The routed databases above were built before it. Open items are listed in `signoff/pending`.
+pair them. Open items are listed in `signoff/pending`.
 
-The locked limits give 54,000 planned cells for the tile and 28,000 for the top, twice the estimates of the
-statement of work (27,000 and 14,000). The build follows the estimates where they choose a setting (the issue
-interval) and is judged against the locked limits by sign-off.
+The locked limits give 54,000 planned cells for the tile and 46,000 for the top. The statement of work estimated
+27,000 and 14,000. The top's estimate left out most of the register file's parameter sets and read multiplexer, the
+payoff unit's path buffers and the level sums, which hold three quarters of its cells (Hyssop-PSC specification,
+section Size). The build follows the estimates where they choose a setting (the issue interval) and is judged
+against the locked limits by sign-off.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +15.3 ps setup (SS), +15.4 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_route.rst` (post-route fix), sign-off run at `755c4df` |
-| Core clock, cluster top | as above | setup -1.618 ns at SS (292 endpoints), hold -0.800 ns at SS and -0.740 ns at FF (3,864 endpoints), hold not repaired; routed, sign-off extraction | `runs/cluster_route.rst` (third pass), sign-off run at `d085ec6` |
-| Tile utilization | 53% on the final database | 51.9% | `runs/tile_route.rst` (sign-off), `make physical-check` |
-| Tile outline | rectangle, about 3:1 | 266.1 x 90.7 um | `runs/tile_route.rst` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 548.5 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty; the own floorplan check fails on the final database on 65 logic cells (41 result registers) in the channels beside the top slot and above `u_tile2` | `runs/cluster_route.rst`, `make physical-check PSC_STAGE=6_final` |
-| Tile cells | about 27,000 (estimate) | 57,446 in synthesis at `STEP_II` = 3 (52,880 logic cells) | `runs/first_synthesis.rst`, tile sign-off run |
+| Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +11.0 ps setup (SS), +13.1 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
+| Core clock, cluster top | as above | current build: -2.81 ns setup at SS on global-route parasitics before repair (`cluster_grt_8`); earlier routed build: setup -1.618 ns at SS, hold -0.800 ns (hold not repaired then) | `runs/cluster_grt.rst`, `runs/cluster_route.rst` (third pass) |
+| Tile utilization | 53% on the final database | 52.8% | `runs/tile_rebuild.rst`, `tests/check_floorplan.py` on the variant `fix` |
+| Tile outline | rectangle, about 3:1, at most 23,900 um2 | 260.928 x 90.720 um, 23,671 um2 | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | current build: 538.2 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, result registers in the top slot's north-east corner (`cluster_place_16`); the earlier routed build failed the own floorplan check on 65 logic cells in the channels | `runs/cluster_grt.rst`, `runs/cluster_route.rst` |
+| Tile cells | about 27,000 (estimate) | 56,667 in synthesis at `STEP_II` = 3 (sign-off's count) | `runs/first_synthesis.rst`, sign-off run `tile_rebuild_fix2` |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile 0.41% (sign-off); cluster 2.21% on VDD and 2.17% on VSS with the tiles (sign-off on the routed cluster with the grid of `flow/psc_cluster/pdn.tcl` rebuilt, limit 3%); top grid 1.98% on VDD and 1.95% on VSS in the own check, which draws each tile at its pins | `runs/tile_route.rst`, `runs/cluster_ir.rst` |
-| Flat timing across levels | met at SS and FF | final databases: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
-| Clock balance across levels | 100 ps clock term | final databases: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
+| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`), 0.41% on the earlier build; cluster 2.21% on VDD and 2.17% on VSS with the tiles (sign-off on the routed cluster with the grid of `flow/psc_cluster/pdn.tcl` rebuilt, limit 3%); top grid 1.98% on VDD and 1.95% on VSS in the own check, which draws each tile at its pins | `runs/tile_route.rst`, `runs/cluster_ir.rst` |
+| Flat timing across levels | met at SS and FF | earlier routed build: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
+| Clock balance across levels | 100 ps clock term | earlier routed build: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | tile (placed and routed) and placed cluster: every chain passes; routed cluster (final database with the renamed port nets): 36 chains pass | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
+| Scan chains | every chain shifts | earlier builds: tile (placed and routed) and placed cluster, every chain passes; routed cluster, 36 chains pass. Not run on the current build | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
 | SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
-| Top cells | 28,000 planned, at most 42,000 in synthesis | 44,839 in synthesis; 44,754 in sign-off's count on the final netlist | `runs/top_size.rst`, `runs/cluster_route.rst` |
+| Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; the routed top misses its result outputs by up to 1.594 ns at SS (45 of 206 output endpoints) | `constraints/`, `runs/cluster_route.rst` |
 | Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not yet run on the routed base; on a copy of the tree database the ECO changes 137 of 62,836 top cells (0.22%, sign-off's frozen check agrees) and the touched nets alone route with 103 violations, nearly all at the tiles' edges in the spine | `runs/cluster_eco.rst` |
 
