@@ -355,23 +355,24 @@ Open points
 
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
-- The views have not yet been written from the rebuilt databases, the tile's fix stage and the cluster's ECO stage
-  (``runs/views.rst``). The figures marked below come from those runs.
+- The tile's views are written from its signed-off database. The cluster's views of both revisions have not yet
+  been written from a routed build of the current flow (``runs/cluster_grt.rst``), and the figures in brackets come
+  from those runs.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
-.. |tile-outline| replace:: [tile views: SIZE in ``psc_tile.lef``]
+.. |tile-outline| replace:: 260.928 x 90.720 um
 .. |cluster-outline| replace:: [base views: SIZE in ``psc_cluster.lef``]
 .. |notch-span| replace:: [base views: the obstruction rectangles of ``psc_cluster.lef``]
 .. |notch-pin-span| replace:: [base views: y of the notch east pins in ``psc_cluster_pins.csv``]
 .. |latency-cluster| replace:: [``make clock-tree PSC_STAGE=6_final``: mean of ``clock_top_registers_ps`` at SS]
-.. |drop-tile| replace:: [tile sign-off: ``ir`` on VDD and VSS]
+.. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
 .. |drop-top| replace:: [``make top-ir PSC_STAGE=6_final``: ``ir_top_drop_pct`` on VDD and VSS]
 .. |drop-total| replace:: [cluster sign-off, base: ``ir`` on VDD and VSS]
-.. |slack-tile| replace:: [tile sign-off: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
+.. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
 .. |slack-base| replace:: [cluster sign-off, base: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
 .. |slack-eco| replace:: [cluster sign-off, eco: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
-.. |signoff-tile| replace:: [tile sign-off: verdict line]
+.. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: [cluster sign-off, base: verdict line]
 .. |signoff-eco| replace:: [cluster sign-off, eco: verdict line]
 .. |scan-inversion| replace:: [``make scan-shift`` at ``6_final``: the tracer's inversion count]

@@ -5,7 +5,8 @@ Cluster rebuild to global route
 The cluster top was built again from synthesis with the views of the rebuilt tile (``runs/tile_rebuild.rst``,
 before its clock buffers), the name-keeping synthesis hook, the M7 straps on the tiles' pin middles, the result
 registers, far-link stages and spares placed by the floorplan script, the chains stitched by location with lockup
-latches, and hold repaired with the fast corner alone. Every run used 6 or 8 threads. None reached detailed
+latches, and hold repaired with the fast corner alone. Every run used 6 or 8 threads. The placement of ``cluster_grt_12`` was run again after the spare tie nets were
+renamed and gave the same figures as ``cluster_place_16`` and ``cluster_cts_7``. None reached detailed
 routing: the global route overflows at the spine's mouth, and by the rule of the flow no detailed route starts
 with overflow.
 
@@ -133,9 +134,9 @@ CUGR routes the tree database in about 16 s after 144 s of pin access.
      - incremental route: GRT-0265; a second route in the session: 90,036 overflow, GRT-0076
    * - ``cluster_grt_12``
      - ``cluster_cts_7``
-     - |grt12-overflow|
-     - |grt12-wns|
-     - |grt12-slew|
+     - 1,508
+     - -3.440
+     - 1,374 (100 load)
      - repair on placement estimates ahead of the route
 
 The resizer stops when it builds a net's tree from CUGR's routes::
@@ -151,8 +152,10 @@ therefore now runs in ``PRE_GLOBAL_ROUTE_TCL``, and ``POST_GLOBAL_ROUTE_TCL`` on
 Where the overflow lies
 =======================
 
-The slews of 2 to 3.8 ns on global-route parasitics are on nets that the router detoured, since placement estimates
-of the same nets pass after repair. A FastRoute run of five rip-up rounds on the placed database of
+On placement estimates the repair ahead of the route of ``cluster_grt_12`` found 32 slew violations and ended
+setup at -172.0 ps (29 endpoints). On the global route's parasitics the same database then read 1,374 slew
+violations and -3.440 ns (623 endpoints, TNS -219.3 ns, against -526.4 ns and 5,050 endpoints before the repair in
+``cluster_grt_8``). The gap between the two estimates points to nets that the router detoured. A FastRoute run of five rip-up rounds on the placed database of
 ``cluster_place_16`` (congestion report binned in 20 um squares) put all of its overflow in the band y 300 to
 400 um and x 180 to 320 um, mostly on M3 (44,105 of 53,430), in the gcells of ``u_tile2`` and ``u_tile5`` beside the
 spine and of the notch, where the capacity is zero. That is the spine's mouth: the nets of the six upper tiles and

@@ -44,3 +44,13 @@ cluster_eco_trial_1,psc_cluster,eco_trial,,,,897,331,,,runs/cluster_eco.rst
 cluster_eco_trial_2,psc_cluster,eco_trial,,,,790,319,,,runs/cluster_eco.rst
 cluster_eco_trial_3,psc_cluster,eco_trial,,,,,2,,,runs/cluster_eco.rst
 cluster_eco_trial_cts,psc_cluster,eco_trial,,,,,103,,,runs/cluster_eco.rst
+cluster_place_14,psc_cluster,3_place,-0.163,-5.536,,,,198012,62,runs/cluster_grt.rst
+cluster_place_15,psc_cluster,3_place,-0.107,-0.617,,,,,62,runs/cluster_grt.rst
+cluster_place_16,psc_cluster,3_place,-0.106,-0.554,,,,198112,62,runs/cluster_grt.rst
+cluster_cts_5,psc_cluster,4_cts,-0.180,,-0.040,,,,,runs/cluster_grt.rst
+cluster_cts_6,psc_cluster,4_cts,,,0.018,,,,,runs/cluster_grt.rst
+cluster_cts_7,psc_cluster,4_cts,-0.154,,-0.043,,,,,runs/cluster_grt.rst
+cluster_grt_6,psc_cluster,5_1_grt,-2.993,-564.947,,1341,,,,runs/cluster_grt.rst
+cluster_grt_7,psc_cluster,5_1_grt,-2.287,-522.950,,1369,,,,runs/cluster_grt.rst
+cluster_grt_8,psc_cluster,5_1_grt,-2.810,-526.443,,1615,,,,runs/cluster_grt.rst
+cluster_grt_12,psc_cluster,5_1_grt,-3.440,-219.274,,1508,,,,runs/cluster_grt.rst

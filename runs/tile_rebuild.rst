@@ -76,7 +76,10 @@ With 68 ps the fix inserted three buffers (``clock_fix_0``, ``u_paths/clock_fix_
 
    SIGNOFF PASS psc_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures are in ``runs/signoff.csv``.
+Its figures are in ``runs/signoff.csv``. The same configuration with ``--release`` (``--out
+build/signoff/psc_tile_release``) passed as well::
+
+   SIGNOFF PASS psc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Margins and open points
 =======================
