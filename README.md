@@ -11,9 +11,8 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 The design is **not signed off**.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
-  its post-route fix,
-  rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup +11.0 ps at SS and hold
-  +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
+  its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
+  +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
 - The cluster top (`psc_cluster`) of the current build stops at global routing. CUGR leaves 1,300 to 1,600 units of
   overflow at the spine's mouth, where the buses of the six upper tiles and the result nets meet in 12 um, and no
   detailed route was started (`runs/cluster_grt.rst`). Its synthesized netlist passes sign-off's size check (44,471
