@@ -20,6 +20,7 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-abstract` | `build/psc_tile/views/psc_tile.lef` and `psc_tile_{slow,fast,typical}.lib` |
 | `tile-check`, `cluster-check` | `tests/check_floorplan.py` on the placed database |
 | `tile-cts`, `cluster-cts` | `4_cts.odb`: clock tree with the hooks `pre_cts.tcl` and `post_cts.tcl`, repair after it |
+| `cluster-grt` | `5_1_grt.odb`: repair ahead of the route (`psc_cluster/pre_global_route.tcl`), CUGR, figures on its parasitics (`psc_cluster/post_global_route.tcl`) |
 | `tile-route`, `cluster-route` | `5_route.odb`: global route, repair, antenna check, detailed route, fill cells |
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
@@ -290,8 +291,9 @@ are the coarse exponential's k estimate and polynomial tree (+3 and +7 ps). The 
 
 ## Open points
 
-The flow has been run through placement only. The clock tree hook (`flow/post_cts.tcl`, which reads the SDC again
-and repairs setup and hold once the tree sets the port delays) has not been run. The tile views come from the placed
-database, so the tile's `clk` pin carries the 2.9 pF of all its clock pins and no insertion delay. The cluster must
-be placed again from views of a routed tile before its tree and hold repair mean anything. Hold has not been judged
-at either level, and the forwarded `axil_clk` still has to be balanced against the AXI4-Lite registers by hand.
+The tile runs to GDS, its post-route fix and its views, and signs off (`runs/tile_rebuild.rst`). The cluster runs to
+global routing, where CUGR leaves about 1,500 units of overflow at the spine's mouth (`runs/cluster_grt.rst`). The
+resizer cannot repair on CUGR's routes (RSZ-0074), and neither the incremental route nor a second route in one
+session works with them, so the repair runs ahead of the route on placement estimates. Hold is repaired at FF alone
+with a 20 ps margin and leaves 23 endpoints below it. The clock balance (`psc_cluster/clock_balance.tcl`) still
+lifts the root to reach the far tiles.
