@@ -161,8 +161,9 @@ violations and -3.440 ns (623 endpoints, TNS -219.3 ns, against -526.4 ns and 5,
 spine and of the notch, where the capacity is zero. That is the spine's mouth: the nets of the six upper tiles and
 the 131 result nets pass there in the 12 um between ``u_tile2`` and ``u_tile5``.
 
-An estimate from the floorplan agrees. The spine holds about 600 vertical tracks (M3, M5 and M7 after the layer
-adjustments and straps), against about 120 signals for each of the six tiles and the 131 result nets, some 850.
+A count from the floorplan agrees. By the pitches and the layer adjustments, the spine's 12 um hold 250 tracks on
+M3, 225 on M5 and 168 on M7, less the straps, so about 600. Each tile has 124 signal pins (read from the global-route
+database), so the six upper tiles and the 131 result nets bring 875 nets to the mouth.
 M7 over the west column is free (4.5% of M7 is used), but a net reaches it only through the channels between the
 tile rows, since the tiles block M1 to M6.
 
