@@ -180,6 +180,13 @@ Two probes on the tree database before hold repair of ``cluster_cts_7`` measured
      - 1,307
    * - hold buffers (``cluster_grt_7``: tree database with and without them)
      - 1,174 and 1,097
+   * - the 971 nets of the result outputs' chains removed (tree database of ``cluster_cts_7`` with hold buffers,
+       1,615 as built)
+     - 564
+
+The result outputs alone account for about two thirds of the overflow. The resizer buffers each of their 300 um
+wires from the result box to the north pins with repeaters on the only rows between them, which are the spine's,
+so every result bit climbs the spine's whole length.
 
 Next steps
 ==========
@@ -189,6 +196,7 @@ Not run in this session:
 - Give the upper west tiles' buses (``u_tile2`` to ``u_tile4``) their way down over the west column on M7 from the
   channels between the tile rows, for example by region adjustments that lower the spine's capacity in the global
   route, or by link stages in the channels, so that the spine carries the east tiles and the result nets.
-- Move the result nets off the spine: the north pins lie above ``u_tile4``'s corner, which M7 over the west column
-  also reaches.
+- Move the result nets off the spine. A script can place each result bit's repeaters in the channels of the west
+  column (y 397 to 408 and 499 to 510 um) and the top margin, so that its wire runs on M7 over ``u_tile2`` to
+  ``u_tile4`` in segments of about 100 um, as the far links' stages are placed now.
 - Then route in detail, and repair on the routed database with sign-off's parasitics.
