@@ -188,6 +188,47 @@ The result outputs alone account for about two thirds of the overflow. The resiz
 wires from the result box to the north pins with repeaters on the only rows between them, which are the spine's,
 so every result bit climbs the spine's whole length.
 
+Repeaters in the west channels
+==============================
+
+A first attempt at that cause gave each result bit a repeater in each of the two channels of the west column above
+the top slot (``BUFx4f``, spread over 60 um of each channel beside the spine), so that its wire could run on M7
+over ``u_tile2`` to ``u_tile4``. It made things worse and was taken out again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup after placement (ps, endpoints)
+     - Hold endpoints at FF before repair
+     - Wire overflow
+     - Worst setup on global-route parasitics (ns)
+     - Slew violations
+   * - ``cluster_grt_12`` (without)
+     - -105.7, 21
+     - 708
+     - 1,508
+     - -3.440
+     - 1,374
+   * - ``cluster_grt_13`` (with)
+     - -152.1, 142
+     - 1,010
+     - 1,617
+     - -4.391
+     - 1,687
+
+Where the repeaters' wires were routed was not read, so it is not known whether they left the spine.
+
+Supply of the spares
+====================
+
+The placement hook's ``global_connect`` skips cells marked dont_touch::
+
+   [WARNING ODB-0383] spare_BUFx4f_ASAP7_75t_R_35 is marked do not touch and will be skipped in global connections.
+
+A count on the placed database of ``cluster_grt_12`` found all 68 spares and ties with their supply pins
+unconnected. The hook now lifts the mark around that call. No build has run with the change yet.
+
 Next steps
 ==========
 

@@ -54,3 +54,4 @@ cluster_grt_6,psc_cluster,5_1_grt,-2.993,-564.947,,1341,,,,runs/cluster_grt.rst
 cluster_grt_7,psc_cluster,5_1_grt,-2.287,-522.950,,1369,,,,runs/cluster_grt.rst
 cluster_grt_8,psc_cluster,5_1_grt,-2.810,-526.443,,1615,,,,runs/cluster_grt.rst
 cluster_grt_12,psc_cluster,5_1_grt,-3.440,-219.274,,1508,,,,runs/cluster_grt.rst
+cluster_grt_13,psc_cluster,5_1_grt,-4.391,-213.780,,1617,,,,runs/cluster_grt.rst

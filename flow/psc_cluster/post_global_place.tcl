@@ -111,6 +111,19 @@ proc psc_spares {master_name count tie_name box} {
 }
 
 source $::env(PSC_PLAN)/moves.tcl
+
+# global_connect skips cells marked dont_touch (ODB-0383), so the spares and their ties are connected with the mark
+# lifted for the call
+set untouched {}
+foreach inst [$::psc_block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
 
 source $::env(PSC_FLOW)/scan_stitch.tcl
