@@ -51,8 +51,9 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        32 to 49 ps at FF, but the top's latency has grown to about 640 ps at SS, so the clock term of every crossing
        is 145 to 181 ps at SS and 104 to 121 ps at FF, over the 100 ps budget (``runs/cluster_route.rst``). On the
        final databases the terms are 98 to 145 ps at SS and 82 to 104 ps at FF, and ``make flat-timing`` fails on
-       paths out of the tiles (setup -2.12 ns at SS, hold -0.74 ns) with hold not yet repaired at the top. R3 is
-       open.
+       paths out of the tiles (setup -2.12 ns at SS, hold -0.74 ns) with hold not yet repaired at the top. In the
+       rebuild the balance puts the tiles' registers at 652 to 669 ps and the top's ungated registers at 673 ps at
+       SS (``runs/cluster_grt.rst``), and that build is not routed, so flat timing was not run on it. R3 is open.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
