@@ -12,12 +12,11 @@ SLOT_CHANNEL = 10.8
 SPINE = 11.988
 GROWTH = 1.25
 NOTCH_PIN_LAYERS = ("M4", "M6")
-NORTH_PIN_LAYERS = ("M5", "M7")
+NORTH_PIN_LAYER = "M7"
 PIN_PITCHES = {"M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 PIN_OFFSETS = {"M4": 0.012, "M5": 0.012, "M6": 0.016, "M7": 0.016}
 PIN_LENGTH = 0.192
 PIN_WIDTHS = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
-NORTH_PIN_STEP = 0.192
 TILE_MASTER = "psc_tile"
 WEST_SLOTS = {0: 0, 1: 1, 2: 3, 3: 4, 4: 5}
 EAST_SLOTS = {5: 3, 6: 4, 7: 5}
@@ -28,12 +27,26 @@ TOP_SLOT = 2
 # tiles (cluster_grt_7).
 RESULT_BOX = (24.0, 16.0)
 RESULT_PATTERN = r"^u_res_out\."
-RESULT_PORTS = r"^res_"
-# the far tiles' register stages sit in the spine halfway between the top slot's north-east corner and the middle of
-# the tile's port edge, so that neither segment is longer than about 130 um
+# the far tiles' register stages sit in the top slot below the result box. In the spine (halfway along their buses,
+# 330 flops in 8 um boxes) they took the spine's tracks for their own pins: with the result nets taken out, moving them
+# lowered the global route's overflow from 314 to 246 (probe on the tree database of cluster_cts_7)
 STAGE_PATTERN = r"^gen_link\[{tile}\]\.gen_far\.u_(up|down)_stage\."
-STAGE_BOX_HEIGHT = 8.0
-PORT_BOX_HEIGHT = 8.0
+STAGE_BOX_HEIGHT = 13.0
+# lanes over the west column
+# the tiles block M1 to M6, so the spine and M7 over the tiles are the only ways north of the top slot, and the spine's
+# 12 um carried every upper tile's bus and the result stream (overflow 1,312 on the tree database of cluster_cts_7,
+# 314 with the result outputs' nets taken out, 108 with those of u_tile3 and u_tile4 taken out as well). The result
+# pins therefore stand on the north edge above the west column, and each result bit and each output of u_tile3 and
+# u_tile4 gets a lane there: an M7 track with its buffers in the rows of the top slot's north edge and of the
+# channels below it, so that its wire runs straight over the tiles. The lanes interleave the three groups from
+# LANE_EAST westwards, keep clear of the M7 strap pairs, and stay 50 um or more from the spine, so that repair
+# buffers on their wires legalise into the channels rather than into the spine.
+LANE_EAST = 213.0
+LANE_STEP = 0.384
+STRAP_TARGET_PITCH = 10.3
+STRAP_CLEAR = (1.0, 1.4)
+LINK_TILES = (3, 4)
+LANE_BUFFER = "BUFx4f_ASAP7_75t_R"
 # spare cells for the late change, inputs tied low, along the route from the result registers to the notch's
 # south-facing edge, in the spine just south of its mouth
 SPARES = (("BUFx4f_ASAP7_75t_R", 48), ("INVx2_ASAP7_75t_R", 8), ("NAND2x1_ASAP7_75t_R", 4),
@@ -46,6 +59,13 @@ def snap(value, layer):
     pitch = PIN_PITCHES[layer]
     offset = PIN_OFFSETS[layer]
     return round(round((value - offset) / pitch) * pitch + offset, 4)
+
+
+def result_order(term):
+    # the handshake first, nearest the result box, then the data bits in order
+    name = term.getName()
+    index = re.search(r"\[(\d+)\]$", name)
+    return (["res_tready", "res_tvalid", "res_tlast"].index(name) if not index else 3, int(index.group(1)) if index else 0)
 
 
 def notch_order(name):
@@ -145,10 +165,55 @@ def main():
     # nearest the inner corner, and the result stream leaves on the north edge above the spine
     ports = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
     notch_ports = sorted((term for term in ports if notch_order(term.getName())), key=lambda t: notch_order(t.getName()))
-    north_ports = sorted((term for term in ports if term.getName().startswith("res_")), key=lambda t: t.getName())
+    north_ports = sorted((term for term in ports if term.getName().startswith("res_")), key=result_order)
     others = [term.getName() for term in ports if term not in notch_ports and term not in north_ports]
     if others:
         sys.exit(f"ports without a side: {others}")
+
+    # lanes
+    # pdngen centres an M7 strap pair on each column's tile supply pin middle, at the pitch nearest STRAP_TARGET_PITCH
+    # that divides the distance between the columns' middles (flow/psc_cluster/pdn.tcl)
+    supply = tile_master.findMTerm("VDD")
+    boxes = [box for pin in supply.getMPins() for box in pin.getGeometry()]
+    local = (min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2 / dbu
+    west_middle = west_x + local
+    east_middle = east_x + tile_width - local
+    span = east_middle - west_middle
+    strap_pitch = span / round(span / STRAP_TARGET_PITCH)
+    link_outputs = sorted(term.getName() for term in tile_master.getMTerms()
+                          if term.getSigType() == "SIGNAL" and term.getIoType() == "OUTPUT"
+                          and not term.getName().startswith("scan_"))
+    result_names = [term.getName() for term in sorted((term for term in ports if term.getName().startswith("res_")),
+                                                       key=result_order)]
+    lanes = []
+    x = LANE_EAST
+    while len(lanes) < len(result_names) + len(LINK_TILES) * len(link_outputs):
+        phase = (x - west_middle) % strap_pitch
+        if STRAP_CLEAR[1] < phase < strap_pitch - STRAP_CLEAR[0]:
+            lanes.append(snap(x, NORTH_PIN_LAYER))
+        x -= LANE_STEP
+    # the lanes go result, u_tile3, result, u_tile4 in turn, so that each group's wires spread over the same width
+    result_lanes = {}
+    link_lanes = []
+    queues = {"result": list(result_names), LINK_TILES[0]: list(link_outputs), LINK_TILES[1]: list(link_outputs)}
+    turn = ["result", LINK_TILES[0], "result", LINK_TILES[1]]
+    position = 0
+    for lane in lanes:
+        if not any(queues.values()):
+            break
+        while not queues[turn[position % 4]]:
+            position += 1
+        group = turn[position % 4]
+        position += 1
+        name = queues[group].pop(0)
+        if group == "result":
+            result_lanes[name] = lane
+        else:
+            link_lanes.append((group, name, lane))
+    if any(queues.values()):
+        sys.exit("too few lanes over the west column")
+    if min(lanes) < 2 * MARGIN:
+        sys.exit("the lanes reach the west edge")
 
     pins = []
     with open(os.path.join(plan_dir, "pins.tcl"), "w") as out:
@@ -164,11 +229,9 @@ def main():
             pins.append({"name": term.getName(), "side": "notch", "layer": layer, "x": x, "y": y})
             out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {layer} -location {{{x} {y}}} "
                       f"-pin_size {{{PIN_LENGTH} {PIN_WIDTHS[layer]}}}\n")
-        centre = MARGIN + tile_width + SPINE / 2
-        first = centre - (len(north_ports) - 1) * NORTH_PIN_STEP / 2
-        for index, term in enumerate(north_ports):
-            layer = NORTH_PIN_LAYERS[index % 2]
-            x = snap(first + index * NORTH_PIN_STEP, layer)
+        for term in north_ports:
+            layer = NORTH_PIN_LAYER
+            x = result_lanes[term.getName()]
             y = round(height - PIN_LENGTH / 2, 4)
             pins.append({"name": term.getName(), "side": "north", "layer": layer, "x": x, "y": y})
             out.write(f"place_pin -pin_name {{{term.getName()}}} -layer {layer} -location {{{x} {y}}} "
@@ -182,22 +245,37 @@ def main():
     corner_y = round(slot_y[TOP_SLOT] + tile_height, 4)
     groups = [{"pattern": RESULT_PATTERN, "box": [round(spine_west - RESULT_BOX[0], 4), round(corner_y - RESULT_BOX[1], 4),
                                                   round(spine_west - 0.5, 4), round(corner_y - 0.5, 4)]}]
-    for number, slot in EAST_SLOTS.items():
-        middle = round((corner_y + slot_y[slot] + tile_height / 2) / 2, 4)
+    stage_top = groups[0]["box"][1] - 0.5
+    for number in sorted(EAST_SLOTS):
         groups.append({"pattern": STAGE_PATTERN.format(tile=number),
-                       "box": [round(spine_west + 0.5, 4), round(middle - STAGE_BOX_HEIGHT / 2, 4),
-                               round(east_x - 0.5, 4), round(middle + STAGE_BOX_HEIGHT / 2, 4)]})
+                       "box": [groups[0]["box"][0], round(stage_top - STAGE_BOX_HEIGHT, 4), groups[0]["box"][2],
+                               round(stage_top, 4)]})
+        stage_top = round(stage_top - STAGE_BOX_HEIGHT - 0.5, 4)
     spare_box = [round(spine_west + 0.5, 4), round(corner_y - SPARE_BOX_HEIGHT - 8.0, 4), round(east_x - 0.5, 4),
                  round(corner_y - 8.0, 4)]
-    # the buffers on the result ports stay at the spine's north end below their pins, so that the wire from the
-    # result box up the spine is an inner net that the resizer buffers (it leaves a net to an output port as it is)
-    port_box = [round(spine_west + 0.5, 4), round(height - MARGIN - PORT_BOX_HEIGHT, 4), round(east_x - 0.5, 4),
-                round(height - MARGIN - 0.5, 4)]
+    # lane buffers: one in the top slot's north rows and one in the middle of each channel that the lane crosses on its
+    # way to the top slot. A result lane has them in the top slot and the first channel; the port buffer that the flow
+    # adds at the start of global placement and the placer's repair buffers follow the lane from there, since the
+    # placer sees the fixed lane. Moved after global placement, the port buffers and the chains between the result
+    # registers and the lanes left the placer's repair buffers behind, and the wires ran back and forth
+    # (cluster_place_18: -588 ps on res_tdata[125]).
+    top_row = round(corner_y - 1.08, 4)
+    channel_rows = {slot: round(slot_y[slot] - SLOT_CHANNEL / 2, 4) for slot in range(TOP_SLOT + 2, 6)}
+    result_rows = [top_row, channel_rows[TOP_SLOT + 2]]
+    # the lanes' buffers go in ahead of global placement, fixed, so that the placer sees them
+    with open(os.path.join(plan_dir, "lanes.tcl"), "w") as out:
+        for index, name in enumerate(result_names):
+            out.write(f"psc_result_lane {{{name}}} {result_lanes[name]} "
+                      f"{{{' '.join(str(v) for v in result_rows)}}} {LANE_BUFFER} {index}\n")
+        for index, (number, pin, lane) in enumerate(link_lanes):
+            slot = WEST_SLOTS[number]
+            rows = [channel_rows[below] for below in range(slot, TOP_SLOT + 1, -1)]
+            out.write(f"psc_tile_link {tiles[number].getName()} {{{pin}}} {lane} {{{' '.join(str(v) for v in rows)}}} "
+                      f"{LANE_BUFFER} {index}\n")
     with open(os.path.join(plan_dir, "moves.tcl"), "w") as out:
         for group in groups:
             out.write(f"psc_place_group {{{group['pattern']}}} {{{' '.join(str(v) for v in group['box'])}}}\n")
-        out.write(f"psc_place_port_drivers {{{RESULT_PORTS}}} {{{' '.join(str(v) for v in groups[0]['box'])}}} "
-                  f"{{{' '.join(str(v) for v in port_box)}}}\n")
+        out.write("psc_release_lanes\n")
         for master, count in SPARES:
             out.write(f"psc_spares {master} {count} {SPARE_TIE} {{{' '.join(str(v) for v in spare_box)}}}\n")
 
@@ -230,7 +308,9 @@ def main():
         "planned_free_utilization": round(cell_area * GROWTH / free_area, 4),
         "macros": placements,
         "placed_groups": groups,
-        "port_buffers": {"pattern": RESULT_PORTS, "box": port_box},
+        "lanes": {"results": result_lanes, "links": [{"tile": tiles[number].getName(), "pin": pin, "x": lane}
+                                                      for number, pin, lane in link_lanes],
+                  "strap_pitch": round(strap_pitch, 4), "rows": {"top": top_row, "channels": channel_rows}},
         "spares": {"cells": [{"master": master, "count": count} for master, count in SPARES], "tie": SPARE_TIE,
                    "box": spare_box},
         "pins": pins,

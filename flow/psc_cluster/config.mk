@@ -62,6 +62,8 @@ export GPL_TIMING_DRIVEN = 1
 # the result registers, the far links' stages and the spares go where the floorplan script names, then the chains
 # are stitched
 export POST_GLOBAL_PLACE_TCL = $(PSC_FLOW)/psc_cluster/post_global_place.tcl
+# the lanes over the west column go in ahead of global placement (flow/floorplan_cluster.py)
+export PRE_GLOBAL_PLACE_TCL = $(PSC_FLOW)/psc_cluster/pre_global_place.tcl
 export PSC_PLAN
 export PSC_FLOW
 export SCAN_CHAINS = 4

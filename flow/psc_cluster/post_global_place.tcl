@@ -39,42 +39,18 @@ proc psc_place_group {pattern box} {
   utl::info FLW 932 "[llength $insts] instances of $pattern placed in {$box}"
 }
 
-# the inverters and buffers between a group's registers and its ports come along, so that the long wire to the
-# pins starts at the box. The buffer on each port stays below its pin.
-proc psc_place_port_drivers {pattern box port_box} {
-  set block $::psc_block
-  set insts {}
-  set port_buffers {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp $pattern [$bterm getName]] || [$bterm getIoType] != "OUTPUT"} {
-      continue
-    }
-    set net [$bterm getNet]
-    while {$net != "NULL"} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver == "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-        break
-      }
-      if {$net == [$bterm getNet]} {
-        lappend port_buffers $driver
-      } else {
-        lappend insts $driver
-      }
-      set net [[$driver findITerm A] getNet]
+# the lanes' buffers were fixed and marked dont_touch for global placement; from here on the resizer and the
+# detailed placer may size and legalise them
+proc psc_release_lanes {} {
+  set count 0
+  foreach inst [$::psc_block getInsts] {
+    if {[string match psc_lane_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      $inst setPlacementStatus PLACED
+      incr count
     }
   }
-  if {[llength $port_buffers]} {
-    psc_spread $port_buffers $port_box
-  }
-  if {[llength $insts]} {
-    psc_spread $insts $box
-  }
-  utl::info FLW 935 "[llength $insts] port drivers of $pattern placed in {$box}, [llength $port_buffers] port buffers in {$port_box}"
+  utl::info FLW 941 "$count lane buffers released"
 }
 
 # spares keep their inputs on a tie cell of their own group and are never touched by repair
