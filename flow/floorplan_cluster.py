@@ -264,6 +264,8 @@ def main():
     result_rows = [top_row, channel_rows[TOP_SLOT + 2]]
     # the lanes' buffers go in ahead of global placement, fixed, so that the placer sees them
     with open(os.path.join(plan_dir, "lanes.tcl"), "w") as out:
+        for group in groups:
+            out.write(f"psc_place_group {{{group['pattern']}}} {{{' '.join(str(v) for v in group['box'])}}}\n")
         for index, name in enumerate(result_names):
             out.write(f"psc_result_lane {{{name}}} {result_lanes[name]} "
                       f"{{{' '.join(str(v) for v in result_rows)}}} {LANE_BUFFER} {index}\n")
@@ -273,8 +275,6 @@ def main():
             out.write(f"psc_tile_link {tiles[number].getName()} {{{pin}}} {lane} {{{' '.join(str(v) for v in rows)}}} "
                       f"{LANE_BUFFER} {index}\n")
     with open(os.path.join(plan_dir, "moves.tcl"), "w") as out:
-        for group in groups:
-            out.write(f"psc_place_group {{{group['pattern']}}} {{{' '.join(str(v) for v in group['box'])}}}\n")
         out.write("psc_release_lanes\n")
         for master, count in SPARES:
             out.write(f"psc_spares {master} {count} {SPARE_TIE} {{{' '.join(str(v) for v in spare_box)}}}\n")

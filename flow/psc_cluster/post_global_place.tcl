@@ -6,51 +6,13 @@ set ::psc_block [ord::get_db_block]
 set ::psc_dbu [$::psc_block getDbUnitsPerMicron]
 set ::psc_row_height [[[lindex [$::psc_block getRows] 0] getSite] getHeight]
 
-proc psc_spread {insts box} {
-  set block $::psc_block
-  set dbu $::psc_dbu
-  set row_height $::psc_row_height
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
-  set rows [expr {max(1, ($y2 - $y1) / $row_height)}]
-  set columns [expr {max(1, ([llength $insts] + $rows - 1) / $rows)}]
-  set step [expr {($x2 - $x1) / $columns}]
-  set index 0
-  foreach inst $insts {
-    set x [expr {$x1 + ($index / $rows) * $step}]
-    set y [expr {$y1 + ($index % $rows) * $row_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
-  }
-}
-
-proc psc_place_group {pattern box} {
-  set block $::psc_block
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-      lappend insts $inst
-    }
-  }
-  if {![llength $insts]} {
-    utl::error FLW 931 "no instance matches $pattern"
-  }
-  psc_spread [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] $box
-  utl::info FLW 932 "[llength $insts] instances of $pattern placed in {$box}"
-}
-
-# the lanes' buffers were fixed and marked dont_touch for global placement; from here on the resizer and the
+# the lanes' buffers and the placed groups were fixed for global placement; from here on the resizer and the
 # detailed placer may size and legalise them
 proc psc_release_lanes {} {
-  set count 0
-  foreach inst [$::psc_block getInsts] {
-    if {[string match psc_lane_* [$inst getName]]} {
-      $inst setDoNotTouch 0
-      $inst setPlacementStatus PLACED
-      incr count
-    }
+  foreach inst $::psc_held {
+    $inst setPlacementStatus PLACED
   }
-  utl::info FLW 941 "$count lane buffers released"
+  utl::info FLW 941 "[llength $::psc_held] lane buffers and group members released"
 }
 
 # spares keep their inputs on a tie cell of their own group and are never touched by repair

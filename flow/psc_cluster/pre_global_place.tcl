@@ -12,6 +12,44 @@
 set ::psc_block [ord::get_db_block]
 set ::psc_dbu [$::psc_block getDbUnitsPerMicron]
 
+set ::psc_row_height [[[lindex [$::psc_block getRows] 0] getSite] getHeight]
+# cells fixed for global placement, released by the placement hook (flow/psc_cluster/post_global_place.tcl)
+set ::psc_held {}
+
+proc psc_spread {insts box {status PLACED}} {
+  set block $::psc_block
+  set dbu $::psc_dbu
+  set row_height $::psc_row_height
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set rows [expr {max(1, ($y2 - $y1) / $row_height)}]
+  set columns [expr {max(1, ([llength $insts] + $rows - 1) / $rows)}]
+  set step [expr {($x2 - $x1) / $columns}]
+  set index 0
+  foreach inst $insts {
+    set x [expr {$x1 + ($index / $rows) * $step}]
+    set y [expr {$y1 + ($index % $rows) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr index
+  }
+}
+
+proc psc_place_group {pattern box} {
+  set block $::psc_block
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
+      lappend insts $inst
+    }
+  }
+  if {![llength $insts]} {
+    utl::error FLW 931 "no instance matches $pattern"
+  }
+  psc_spread [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] $box FIRM
+  lappend ::psc_held {*}$insts
+  utl::info FLW 932 "[llength $insts] instances of $pattern placed in {$box}"
+}
+
 proc psc_lane_buffer {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master == "NULL"} {
@@ -20,6 +58,7 @@ proc psc_lane_buffer {master_name name x y} {
   set inst [odb::dbInst_create $::psc_block $master $name]
   $inst setLocation [expr {round($x * $::psc_dbu)}] [expr {round($y * $::psc_dbu)}]
   $inst setPlacementStatus FIRM
+  lappend ::psc_held $inst
   return $inst
 }
 
