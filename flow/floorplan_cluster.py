@@ -253,15 +253,11 @@ def main():
         stage_top = round(stage_top - STAGE_BOX_HEIGHT - 0.5, 4)
     spare_box = [round(spine_west + 0.5, 4), round(corner_y - SPARE_BOX_HEIGHT - 8.0, 4), round(east_x - 0.5, 4),
                  round(corner_y - 8.0, 4)]
-    # lane buffers: one in the top slot's north rows and one in the middle of each channel that the lane crosses on its
-    # way to the top slot. A result lane has them in the top slot and the first channel; the port buffer that the flow
-    # adds at the start of global placement and the placer's repair buffers follow the lane from there, since the
-    # placer sees the fixed lane. Moved after global placement, the port buffers and the chains between the result
-    # registers and the lanes left the placer's repair buffers behind, and the wires ran back and forth
-    # (cluster_place_18: -588 ps on res_tdata[125]).
+    # lane buffers: one in the top slot's north rows and one in the middle of each channel that the lane crosses. A
+    # result lane's last one, below the pin's tile, is the port's buffer (flow/psc_cluster/pre_global_place.tcl).
     top_row = round(corner_y - 1.08, 4)
     channel_rows = {slot: round(slot_y[slot] - SLOT_CHANNEL / 2, 4) for slot in range(TOP_SLOT + 2, 6)}
-    result_rows = [top_row, channel_rows[TOP_SLOT + 2]]
+    result_rows = [top_row] + [channel_rows[slot] for slot in sorted(channel_rows)]
     # the lanes' buffers go in ahead of global placement, fixed, so that the placer sees them
     with open(os.path.join(plan_dir, "lanes.tcl"), "w") as out:
         for index, name in enumerate(result_names):

@@ -124,8 +124,9 @@ cluster-bumps: cluster-floorplan
 	openroad -python -exit flow/bumps.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/2_floorplan.odb \
 		signoff/psc_cluster.power.toml
 
-# the global placement's hook reads the plan's moves and the stitching script, which the flow does not track
-psc_cluster_place_inputs = $(PSC_BUILD)/psc_cluster/plan/moves.tcl $(PSC_ROOT)/flow/psc_cluster/post_global_place.tcl \
+# the global placement's hooks read the plan's lanes and moves and the stitching script, which the flow does not track
+psc_cluster_place_inputs = $(PSC_BUILD)/psc_cluster/plan/moves.tcl $(PSC_BUILD)/psc_cluster/plan/lanes.tcl \
+	$(PSC_ROOT)/flow/psc_cluster/pre_global_place.tcl $(PSC_ROOT)/flow/psc_cluster/post_global_place.tcl \
 	$(PSC_ROOT)/flow/scan_stitch.tcl
 cluster-place: cluster-floorplan
 	for input in $(psc_cluster_place_inputs); do \

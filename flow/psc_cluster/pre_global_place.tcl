@@ -2,12 +2,15 @@
 # the floorplan script (flow/floorplan_cluster.py, plan/lanes.tcl) gives each result bit and each output of the
 # upper west tiles an M7 lane over the west column, with a buffer at the lane's x in the top slot's north rows and in
 # the middle of each channel it crosses. The buffers go in here, ahead of global placement, so that the placer pulls
-# each lane's logic to its end. Put in
-# after global placement, the lanes sat between the placer's own buffer trees, which still ran down the spine
-# (cluster_place_17: a tile output went west to its lane and back east to the spine, -228 ps).
-# The buffers stay fixed through global placement. The flow's remove_buffers at its start would strip them, and a
-# dont_touch mark stops the placer's timing repair (RSZ-3006, it cannot buffer ahead of such a load), so the mark is
-# set for that one call only, by a wrapper around the command.
+# each lane's logic to its end. Put in after global placement, the lanes sat between the placer's own buffer trees,
+# which still ran down the spine (cluster_place_17: a tile output went west to its lane and back east to the spine,
+# -228 ps).
+# The buffers stay fixed through global placement. They are marked dont_touch until the flow has buffered its
+# ports, so that its remove_buffers keeps them and its buffer_ports leaves the result ports to the lanes' last
+# buffers; a port buffer added behind a lane drifted into the top slot with the placer's repair buffers
+# (cluster_place_18 and _19: -588 and -636 ps on result outputs, their last buffer 350 um from the pin). The mark is
+# then lifted by a wrapper around buffer_ports, since with it the placer's timing repair stops (RSZ-3006: it cannot
+# buffer ahead of such a load).
 # hooks are sourced inside a procedure, so the procedures below share these as globals
 set ::psc_block [ord::get_db_block]
 set ::psc_dbu [$::psc_block getDbUnitsPerMicron]
@@ -54,7 +57,7 @@ proc psc_chain_into {term driving names x rows master_name} {
 }
 
 # a result port: buffers in the given rows, the last row's nearest the port, between the logic and the port. The
-# port buffer that the flow adds next comes between the lane and the port.
+# last one serves as the port's buffer.
 proc psc_result_lane {port x rows master_name index} {
   set bterm [$::psc_block findBTerm $port]
   if {$bterm == "NULL"} {
@@ -92,19 +95,19 @@ proc psc_lane_insts {} {
   return $insts
 }
 
-if {[info commands psc_flow_remove_buffers] == ""} {
-  rename remove_buffers psc_flow_remove_buffers
-  proc remove_buffers {args} {
-    set lanes [psc_lane_insts]
-    foreach inst $lanes {
-      $inst setDoNotTouch 1
-    }
-    psc_flow_remove_buffers {*}$args
-    foreach inst $lanes {
+# the mark is lifted once the flow has buffered its ports
+if {[info commands psc_flow_buffer_ports] == ""} {
+  rename buffer_ports psc_flow_buffer_ports
+  proc buffer_ports {args} {
+    psc_flow_buffer_ports {*}$args
+    foreach inst [psc_lane_insts] {
       $inst setDoNotTouch 0
     }
   }
 }
 
 source $::env(PSC_PLAN)/lanes.tcl
+foreach inst [psc_lane_insts] {
+  $inst setDoNotTouch 1
+}
 utl::info FLW 943 "[llength [psc_lane_insts]] lane buffers in place"
