@@ -98,9 +98,11 @@ those edges.
      - M4 and M6 alternating, evenly spread over |notch-pin-span|
    * - ``psc_cluster``, base
      - ``res_*`` (131)
-     - north, centred above the spine
-     - M5 and M7 alternating, 0.192 um apart, in the order of the names' text (``res_tdata[0]``, ``res_tdata[100]``,
-       ``res_tdata[101]`` and so on)
+     - north, above the west column, from x = 213 um westwards, every other lane of the west column's M7 lanes
+       (``flow/floorplan_cluster.py``): ``res_tready``, ``res_tvalid``, ``res_tlast``, then ``res_tdata[0]`` to
+       ``res_tdata[127]``
+     - M7, 0.768 um apart where no strap pair of the grid lies between two pins, more where one does; the exact
+       positions are in the pin-order view
    * - ``psc_cluster``, eco
      - ``res_*`` (131)
      - notch south, within the 100 um of that edge nearest the inner corner

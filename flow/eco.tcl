@@ -581,8 +581,9 @@ foreach net $touched_nets {
 # the touched nets have lost their wires, and every other net keeps its own. The global route covers the whole
 # design with the flow's settings (CUGR), which leads the nets from the channel down over the tile on M7. FastRoute's
 # incremental mode instead overflowed the tile and the notch to reach the new pins, and its guides left the detailed
-# router with over 300 violations there (runs/cluster_eco.rst).
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# router with over 300 violations there (runs/cluster_eco.rst). Only the flow's layer settings are read: its
+# pre-route hook also repairs the whole design on placement estimates, which would change cells outside the ECO.
+source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file ${reports}_congestion.rpt
 utl::info FLW 972 "[llength $touched_nets] nets routed again"
 

@@ -27,7 +27,7 @@ PSC_TILE_VIEWS = $(PSC_BUILD)/psc_tile/views
 .PHONY: tile-synth tile-plan tile-floorplan tile-place tile-report tile-abstract tile-check
 .PHONY: tile-cts tile-route tile-final tile-views
 .PHONY: cluster-synth cluster-plan cluster-floorplan cluster-bumps cluster-place cluster-report cluster-check
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-fix
 
 # tile
 tile-synth:
@@ -156,6 +156,31 @@ cluster-route: cluster-cts
 
 cluster-final: cluster-route
 	$(call psc_orfs,psc_cluster) finish
+
+# post-route fix: slew, load and setup, then hold at the fast corner alone, on the routed base's extracted parasitics,
+# and the changed cells' nets routed again (flow/psc_cluster/post_route_fix.tcl), then the flow's final report and
+# GDS as the variant fix. A route that stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes
+# that net afresh.
+PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix
+psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=fix RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl
+.PHONY: cluster-fix
+cluster-fix:
+	mkdir -p $(PSC_CLUSTER_FIX_RESULTS) && for kind in odb sdc spef; do \
+		cmp -s $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || \
+		cp $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || exit 1; \
+	done
+	rm -f $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb \
+		$(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt
+	$(psc_cluster_fix) PSC_FIX_STEP=setup RUN_LOG_NAME_STEM=6_0_fix_setup run
+	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb
+	$(psc_cluster_fix) PSC_FIX_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_hold run
+	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb
+	for start in 1 2 3 4; do \
+		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \
+			test -s $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb && break; \
+		test $$start -lt 4 && test $$(cat $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
+	done
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=fix do-6_report do-gds
 
 cluster-report:
 	$(call psc_report,psc_cluster,$(PSC_TILE_VIEWS)/psc_tile_slow.lib)

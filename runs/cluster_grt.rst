@@ -229,6 +229,100 @@ The placement hook's ``global_connect`` skips cells marked dont_touch::
 A count on the placed database of ``cluster_grt_12`` found all 68 spares and ties with their supply pins
 unconnected. The hook now lifts the mark around that call. No build has run with the change yet.
 
+Lanes over the west column
+==========================
+
+Probes on the tree database of ``cluster_cts_7`` (CUGR, 4 threads, nets taken out of the database before the route)
+measured how much of the overflow each group of nets brings to the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Wire overflow
+   * - as built
+     - 1,312
+   * - the result outputs' nets taken out
+     - 314
+   * - and the far links' stages moved out of the spine
+     - 246
+   * - the result outputs', ``u_tile3``'s and ``u_tile4``'s nets taken out
+     - 108
+   * - all three, and the stages moved
+     - 89
+
+The tiles block M1 to M6, so north of the top slot the spine and M7 over the tiles are the only ways, and M7 over the
+west column was almost unused. The floorplan script now gives each result bit and each output of ``u_tile3`` and
+``u_tile4`` (69 each, scan aside) a lane: an M7 track over the west column, from x = 213 um westwards in steps of
+0.384 um, clear of the M7 strap pairs, taken in turn by a result bit, a ``u_tile3`` output, a result bit and a
+``u_tile4`` output (131 + 138 lanes, down to x = 81.7 um). Each lane has a ``BUFx4f`` in the top slot's north rows
+and in the middle of each channel that it crosses; a result lane's last buffer, in the channel below ``u_tile4``, is
+its port's buffer. The result pins moved to the north edge above the west column, on M7 at the result lanes. The far
+links' stages moved from the spine into the top slot, below the result box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after placement (ps, endpoints, TNS ns)
+     - Wire overflow
+     - Setup on global-route parasitics (ps, endpoints)
+     - Slew violations
+   * - ``cluster_place_17``, ``cluster_grt_14``
+     - lanes put in after global placement
+     - -228.4, 169, -16.90
+     - 680
+     - -716.0, 456
+     - 881
+   * - ``cluster_place_18``
+     - lanes put in ahead of global placement, fixed; port buffers and result chains moved after it
+     - -587.6, 145, -56.45
+     -
+     -
+     -
+   * - ``cluster_place_19``, ``cluster_grt_15``
+     - port buffers and result chains left where the placer put them
+     - -635.9, 144, -39.49
+     - 317
+     - -704.2, 215
+     - 1,008
+   * - ``cluster_place_20``
+     - result box and stages also placed and fixed ahead of global placement
+     - -542.5, 185, -40.68
+     -
+     -
+     -
+   * - ``cluster_place_21``, ``cluster_grt_16``
+     - and each result lane ends in its own buffer, which serves as the port's buffer
+     - -135.2, 80, -3.14
+     - 2
+     - -124.6, 443
+     - 649
+
+In ``cluster_place_17`` the lanes sat between the placer's own buffer trees, which still ran down the spine: a
+``u_tile4`` output went west to its lane and then back east to the spine and down it. In ``cluster_place_18`` to
+``_20`` the flow's ``buffer_ports`` added a port buffer behind each result lane, and the placer's repair buffers on
+that net drifted into the top slot, so that the last buffer before ``res_tdata[122]`` stood 350 um from its pin. The
+lanes are therefore marked dont_touch until the flow has buffered its ports (a wrapper around ``buffer_ports`` in
+``flow/psc_cluster/pre_global_place.tcl`` lifts the mark), so that the port keeps the lane's buffer; with the mark on
+during the placer's timing repair, that repair stopped (RSZ-3006, in a first attempt that left no placement).
+
+The worst path after placement in ``cluster_place_21`` is inside the coarse exponential
+(``u_payoff/u_coarse_exp/segment_u[24]`` to ``poly_sum[15]``). After the tree (``cluster_cts_10``) setup was at
+-95.7 ps on 7 endpoints (``u_tile7/scan_en``), and the tree's balance put the top's registers at 634.9 to 642.4 ps and
+the tiles' at 623.7 to 638.7 ps at SS. Hold at FF: 620 endpoints below 0 before repair (worst -71.6 ps), 10,250 hold
+buffers, 26 endpoints left below the 20 ps margin, worst -22.9 ps.
+
+The setup repair after the tree removed lane buffers where that helped a path: in ``cluster_cts_9`` 89 of the 131
+result lanes lost their channel buffer and 35 their top-slot buffer, and those nets then left their lanes. In
+``cluster_cts_10`` it removed 48 buffers in all; the overflow was 2.
+
+The slew violations on global-route parasitics (649, worst 593 ps against 320 ps) sit on nets that the repair on
+placement estimates left within the limit, among them the scan enable's tree in the register file
+(``u_axil_regs/gen_level[4]`` flops, 522 ps) and the ``u_tile3`` lane into ``u_payoff/gen_fifo[3]`` (564 ps). They
+are left to the post-route fix, which repairs on extracted parasitics.
+
 Next steps
 ==========
 

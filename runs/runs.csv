@@ -55,3 +55,14 @@ cluster_grt_7,psc_cluster,5_1_grt,-2.287,-522.950,,1369,,,,runs/cluster_grt.rst
 cluster_grt_8,psc_cluster,5_1_grt,-2.810,-526.443,,1615,,,,runs/cluster_grt.rst
 cluster_grt_12,psc_cluster,5_1_grt,-3.440,-219.274,,1508,,,,runs/cluster_grt.rst
 cluster_grt_13,psc_cluster,5_1_grt,-4.391,-213.780,,1617,,,,runs/cluster_grt.rst
+cluster_place_17,psc_cluster,3_place,-0.228,-16.903,,,,,,runs/cluster_grt.rst
+cluster_cts_8,psc_cluster,4_cts,-0.259,,0.019,,,,,runs/cluster_grt.rst
+cluster_grt_14,psc_cluster,5_1_grt,-0.716,-12.830,,680,,,,runs/cluster_grt.rst
+cluster_place_18,psc_cluster,3_place,-0.588,-56.447,,,,,,runs/cluster_grt.rst
+cluster_place_19,psc_cluster,3_place,-0.636,-39.488,,,,,,runs/cluster_grt.rst
+cluster_cts_9,psc_cluster,4_cts,-0.389,,0.017,,,,,runs/cluster_grt.rst
+cluster_grt_15,psc_cluster,5_1_grt,-0.704,-10.574,,317,,,,runs/cluster_grt.rst
+cluster_place_20,psc_cluster,3_place,-0.543,-40.678,,,,,,runs/cluster_grt.rst
+cluster_place_21,psc_cluster,3_place,-0.135,-3.143,,,,,,runs/cluster_grt.rst
+cluster_cts_10,psc_cluster,4_cts,-0.096,,-0.023,,,,,runs/cluster_grt.rst
+cluster_grt_16,psc_cluster,5_1_grt,-0.125,-9.453,,2,,,,runs/cluster_grt.rst

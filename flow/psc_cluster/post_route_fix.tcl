@@ -1,0 +1,244 @@
+# post-route fix of the cluster (make cluster-fix, variant fix)
+# the routed base's slew, load, setup and hold are repaired on its extracted parasitics, and the changed cells'
+# nets are routed again. Three sessions, chosen by PSC_FIX_STEP:
+#   setup  both corners: slew, load and setup                    6_0_source.odb -> 6_0_setup.odb
+#   hold   the fast corner alone (make passes CORNERS=fast)      6_0_setup.odb  -> 6_0_hold.odb
+#   route  both corners: legalize the changed cells, route their nets again, fill   -> 6_1_fill.odb
+# hold has a session of its own, since with both corners loaded the control clock generated at its gate takes the
+# slow corner's latency at the fast corner too (flow/psc_cluster/hold.tcl)
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(PSC_FIX_STEP)
+set source [dict get {setup 6_0_source hold 6_0_setup route 6_0_hold} $step]
+load_design $source.odb 6_0_source.sdc
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)/6_0_fix
+set ::psc_reports $reports
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics of the routed base; nets that an earlier step changed are estimated
+set ::clock_tree_built 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+}
+set_propagated_clock [all_clocks]
+
+proc psc_counted {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isFiller] && [$master getType] != "CORE_WELLTAP"
+                && ![string match DECAP* [$master getName]]}]
+}
+
+proc psc_figures {label} {
+  set handle [open $::psc_reports.txt a]
+  puts $handle "$label ($::env(CORNERS)): setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    [sta::endpoint_violation_count max] endpoints; hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
+    [sta::endpoint_violation_count min] endpoints; slew [sta::max_slew_violation_count],\
+    load [sta::max_capacitance_violation_count]"
+  close $handle
+}
+
+if {$step == "setup"} {
+  file delete $reports.txt
+  remove_fillers
+  # cells before the fix, for the count of changed cells and the nets to route again
+  set handle [open $::env(RESULTS_DIR)/6_0_cells_before.txt w]
+  foreach inst [$block getInsts] {
+    if {[psc_counted $inst]} {
+      puts $handle [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  close $handle
+  psc_figures "before"
+  repair_design_helper
+  repair_timing_helper -setup
+  psc_figures "after slew, load and setup"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_setup.odb
+  exit
+}
+
+if {$step == "hold"} {
+  psc_figures "before hold"
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  psc_figures "after hold"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_hold.odb
+  exit
+}
+
+# route
+# changed cells against the source
+set before [dict create]
+set handle [open $::env(RESULTS_DIR)/6_0_cells_before.txt]
+foreach line [split [string trim [read $handle]] \n] {
+  dict set before [lindex $line 0] [lrange $line 1 end]
+}
+close $handle
+proc psc_changes {before} {
+  set changes [dict create added {} removed {} resized {} moved {}]
+  set after [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![psc_counted $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set after $name $state
+    if {![dict exists $before $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master != [lindex $state 0]} {
+      dict lappend changes resized $name
+    }
+    if {$location != [lindex $state 1] || $orient != [lindex $state 2]} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+# only the added and resized cells may move
+set changes [psc_changes $before]
+set free [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+set free_set [dict create]
+foreach name $free {
+  dict set free_set $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $free_set [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets to route again: every net on a cell that was added, resized or moved, and nets that lost a removed cell
+set changes [psc_changes $before]
+set touched [dict create]
+foreach kind {added resized moved} {
+  foreach name [dict get $changes $kind] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" && ![dict exists $touched [$net getName]]} {
+    # a net whose removed cell took a pin away keeps a wire to nowhere; one without pins is gone anyway
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
+if {[file exists $reroute_file]} {
+  set handle [open $reroute_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      utl::error FLW 981 "net $name of $reroute_file not found"
+    }
+    dict set touched $name $net
+  }
+  close $handle
+}
+dict for {name net} $touched {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set handle [open ${reports}_changes.txt w]
+set changed 0
+foreach kind {added removed resized moved} {
+  incr changed [llength [dict get $changes $kind]]
+  puts $handle "$kind [llength [dict get $changes $kind]]"
+}
+puts $handle "changed $changed of [dict size $before] top cells, [dict size $touched] nets routed again"
+foreach kind {added removed resized moved} {
+  foreach name [dict get $changes $kind] {
+    puts $handle "$kind $name"
+  }
+}
+close $handle
+utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }] of [dict size $before] top cells; [dict size $touched] nets routed again"
+
+# global route of the whole design with the flow's layer settings (CUGR); the nets that kept their wires keep them
+source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# the clock roots' rule of double spacing is lifted for the route and put back after it, as in the late change
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule != "NULL"} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# on DRT-1231 the net is written down, and make starts the step again in a new session
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc ${reports}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $output all inst_name pin_name]} {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set handle [open $reroute_file a]
+    puts $handle [$net getName]
+    close $handle
+    utl::warn FLW 983 "[$net getName] added to $reroute_file"
+  }
+  error $message
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+if {![design_is_routed]} {
+  utl::error FLW 984 "nets left unrouted after the fix"
+}
+
+# fill and supply
+# global_connect skips cells marked dont_touch (the spares), so the mark is lifted for the call
+filler_placement $::env(FILL_CELLS)
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_0_source.sdc $::env(RESULTS_DIR)/6_final.sdc
