@@ -54,13 +54,14 @@ early-cluster:
 	signoff run signoff/psc_cluster.toml --early $(PSC_CLUSTER_SYNTH) -j $(PSC_CORES) --out build/signoff/ci_cluster_early
 
 # the whole build from the committed files: tile to GDS, its post-route fix and views, then the cluster to GDS
-# with the fix's GDS merged, and the late change as an ECO on the routed cluster
+# with the fix's GDS merged and its own post-route fix, and the late change as an ECO on the routed cluster
 .PHONY: layout
 layout:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-fix
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory cluster-final
+	$(MAKE) --no-print-directory cluster-fix
 	$(MAKE) --no-print-directory cluster-eco
 
 # sign-off from a clean checkout: the whole build, then the sign-off of the tile and of both cluster revisions, and
@@ -113,12 +114,12 @@ pictures:
 	openroad -python -exit flow/place_map.py $(PSC_TILE_PLACED) runs/psc_tile_place.png 900
 	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/4_cts.odb \
 		runs/psc_cluster_cts.png 600
-	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/6_final.odb \
+	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix/6_final.odb \
 		runs/psc_cluster_route.png 600 $(PSC_BUILD)/psc_cluster/reports/asap7/psc_cluster/base/5_route_drc.rpt
 
 include flow/checks/scan.mk
 
-# own checks on the final databases, with the tile's post-route fix
+# own checks on the final databases, with both levels' post-route fixes
 # the scripts time a database without its SPEF on estimates, so every input is required before the first check
 PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state tile-xor
 PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef, \
@@ -126,12 +127,14 @@ PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef,
 	$(PSC_TILE_VIEWS)/psc_tile_slow.lib signoff/psc_cluster.power.toml
 
 checks: PSC_TILE_VARIANT = fix
+checks: PSC_CLUSTER_VARIANT = fix
 checks:
 	missing=0; for file in $(PSC_FINAL_INPUTS); do \
 		test -f $$file || { echo "checks: no $$file"; missing=1; }; \
 	done; exit $$missing
 	status=0; for check in $(PSC_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check PSC_STAGE=6_final PSC_TILE_VARIANT=$(PSC_TILE_VARIANT) \
+			PSC_CLUSTER_VARIANT=$(PSC_CLUSTER_VARIANT) \
 			PSC_CHECK_THREADS=$(PSC_CORES) PSC_SCAN_THREADS=$(PSC_CORES) \
 			&& echo "checks: $$check PASS" || { echo "checks: $$check FAIL"; status=1; }; \
 	done; exit $$status

@@ -333,7 +333,8 @@ def wire_boxes(odb, wire):
 
 
 def downstream(net):
-    # scan inputs and ports that a net reaches through buffers and inverters
+    # scan inputs and ports that a net reaches through buffers, inverters and the lockup latches that the stitching
+    # puts where a chain changes clock branch (D to Q)
     loads, ports, nets = [], [], [net]
     while nets:
         net = nets.pop()
@@ -344,7 +345,8 @@ def downstream(net):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SI":
                 loads.append(iterm)
-            elif re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+            elif re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()) or \
+                    (re.match(r"^DLL", inst.getMaster().getName()) and iterm.getMTerm().getName() == "D"):
                 nets.extend(output.getNet() for output in inst.getITerms()
                             if output.isOutputSignal() and output.getNet() is not None)
     return loads, ports

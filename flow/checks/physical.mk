@@ -3,15 +3,16 @@ PSC_CHECK_THREADS ?= 4
 
 # databases
 # PSC_STAGE picks the database of both levels (3_place, 4_cts, 5_route or 6_final), and PSC_TILE_VARIANT the
-# tile's flow variant (fix for the post-route fix, at 6_final only). Each level's work folder can be pointed
+# tile's flow variant and PSC_CLUSTER_VARIANT the cluster's (fix for the post-route fix, at 6_final only). Each level's work folder can be pointed
 # elsewhere, so that a check can run on a build that another tree made.
 PSC_STAGE ?= 3_place
 PSC_TILE_VARIANT ?= base
+PSC_CLUSTER_VARIANT ?= base
 PSC_LEVELS ?= psc_tile psc_cluster
 PSC_TILE_WORK ?= $(PSC_BUILD)/psc_tile
 PSC_CLUSTER_WORK ?= $(PSC_BUILD)/psc_cluster
 psc_work = $(if $(filter psc_tile,$(1)),$(PSC_TILE_WORK),$(PSC_CLUSTER_WORK))
-psc_level_results = $(call psc_work,$(1))/results/asap7/$(1)/$(if $(filter psc_tile,$(1)),$(PSC_TILE_VARIANT),base)
+psc_level_results = $(call psc_work,$(1))/results/asap7/$(1)/$(if $(filter psc_tile,$(1)),$(PSC_TILE_VARIANT),$(PSC_CLUSTER_VARIANT))
 PSC_CLUSTER_MACRO_LIBS = $(PSC_TILE_VIEWS)/psc_tile_slow.lib $(PSC_TILE_MACRO_LIBS)
 psc_macro_libs = $(if $(filter psc_tile,$(1)),$(PSC_TILE_MACRO_LIBS),$(PSC_CLUSTER_MACRO_LIBS))
 psc_openroad = openroad -no_init -no_splash -exit -threads $(PSC_CHECK_THREADS)

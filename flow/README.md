@@ -116,7 +116,7 @@ supply pins on the M6 straps. The SRAM supply bars on M4 are joined from the M5 
 
 `flow/floorplan_cluster.py` finds the tiles by master name and takes their number from the instance name. The die is
 an L inside a bounding box of two columns by six slots. The slots are one tile high, stacked 10.8 um apart, and the
-columns are separated by the 10.368 um spine. The east column's southern half is cut away, so the south-east quarter
+columns are separated by the 11.988 um spine. The east column's southern half is cut away, so the south-east quarter
 holds no cell, row, wire or supply metal.
 
 | Slot (from the south) | West column | East column |
@@ -131,26 +131,38 @@ holds no cell, row, wire or supply metal.
 The east tiles are mirrored about their vertical axis, so every tile's port edge faces the spine. Every tile sits
 flush with a core edge. The core margin is 2.16 um, as at the tile.
 
-    width  = 2 * 2.16 + 2 * W_tile + 10.368
+    width  = 2 * 2.16 + 2 * W_tile + 11.988
     height = 2 * 2.16 + 6 * H_tile + 5 * 10.8
 
-With the tile above this gives a bounding box of 546.912 x 602.640 um, and the notch spans x = 280.800 to
-546.912 um and y = 0 to 304.560 um. The top slot is 266.112 x 90.720 um (24,142 um2), against about 10,500 um2 of
-top logic once it has grown by the same 25% as the tile's.
+With the tile above this gives a bounding box of 538.164 x 602.640 um, and the notch spans x = 277.236 to
+538.164 um and y = 0 to 304.560 um. The top slot is 260.928 x 90.720 um (23,671 um2), against about 8,900 um2 of
+top logic once it has grown by 25% (the floorplan script's figure for the current netlist).
 
 The four channels between the northern tiles (both columns, above slots 3 and 4) carry soft placement blockages,
 so the global placer keeps the top logic in the top slot, the channels around it and the spine, while repair
 buffers may still use them. Without them the result pins on the
 north edge drew the payoff sums into those 10.8 um strips, where the spread added about 400 ps of buffered wire to
 their worst path. A region around the top slot would be the usual fence, but the global placer counts the notch as
-fixed area in every region of an L-shaped core and then fails. The cluster places at a target density of 0.75,
-which keeps the level sums and their squarer together in the top slot. At 0.60 the top logic spilled into the
-spine and the same netlist lost about 180 ps. Repair puts some wire buffers over the tiles, so legalization at the
+fixed area in every region of an L-shaped core and then fails. The cluster places at a target density of 0.60:
+at 0.75 the register file's bins reached 85 to 99% after the tree, and detailed routing left 19,820 violations
+after its first pass (`flow/psc_cluster/config.mk`). Repair puts some wire buffers over the tiles, so legalization at the
 cluster may move a cell up to 120 um.
 
 Clock, reset, AXI4-Lite, job stream and scan pins (313) stand on the notch's east-facing edge, alternating between
-M4 and M6, with `clk`, `rst_n` and the AXI4-Lite pins nearest the inner corner. The 131 result stream pins leave on
-the north edge above the spine, alternating between M5 and M7 at a 0.192 um step. Signals are routed on M2 to M7.
+M4 and M6, with `clk`, `rst_n` and the AXI4-Lite pins nearest the inner corner. The 131 result stream pins stand on
+the north edge above the west column, on M7.
+
+North of the top slot the tiles block M1 to M6, so the spine and M7 over the tiles are the only ways for the buses.
+With every upper tile's bus and the result stream in the spine, global routing left 1,300 to 1,600 units of overflow
+at its mouth (`runs/cluster_grt.rst`). The floorplan script therefore gives each result bit and each output of
+`u_tile3` and `u_tile4` a lane: an M7 track over the west column, with a `BUFx4f` at the lane's x in the top slot's
+north rows and in the middle of each channel it crosses. The lanes run from x = 213 um westwards, 0.384 um apart and
+clear of the M7 strap pairs, and the result pins stand at their lanes. `flow/psc_cluster/pre_global_place.tcl` puts
+the lane buffers in ahead of global placement, fixed, together with the result registers (in a 23.5 x 15.5 um box at
+the top slot's north-east corner) and the far links' register stages (in boxes below it), so that the placer arranges
+the logic around them; `flow/psc_cluster/post_global_place.tcl` releases them, adds the spares and stitches the scan
+chains. The lane buffers stay dont_touch until the flow has buffered its ports, so that each result port keeps its
+lane's last buffer as its port buffer. Signals are routed on M2 to M7.
 The grid has rails on M1 and M2, straps on M5 and M6 for the cells in the channels and the top slot, light M7 straps
 (0.544 um at 10.3 um) that also land on the tiles' M6 pins, with a VSS and VDD pair centred on the middle of every
 tile's pins, and a mesh on M8 and M9 (2.0 um at 6.0 um) with the supply pins on M9. `flow/psc_cluster/pdn.tcl` stops
