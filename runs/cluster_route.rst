@@ -522,3 +522,44 @@ the change after the freeze) ended::
    SIGNOFF OPEN psc_cluster (not signed off): 21 passed; open: size, rtl, routing, ir, lvs, slack, clocks, electrical, levels
 
 Every failure is on the pending list. Its record check matched all 18 figures of ``runs/signoff.csv``.
+
+Fourth pass: lanes over the west column
+=======================================
+
+The floorplan of ``cluster_place_21`` (``runs/cluster_grt.rst``, section Lanes over the west column) routed globally
+with 2 units of overflow (``cluster_grt_16``). Its detailed route (``cluster_route_4``, ``make cluster-route
+PSC_CORES=12``) ended with no violation after 7 passes, in 1 hour 40 minutes (14.2 CPU hours, 34.2 GB peak), with
+586,353 um of wire and 671,498 vias:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 14,269
+     - 1,388
+     - 721
+     - 61
+     - 2
+     - 2
+     - 0
+   * - Minutes
+     - 24
+     - 32
+     - 15
+     - 10
+     - 15
+     - 0
+     - 1
+
+Of the 1,388 violations after pass 1, 1,175 lay in the top slot's logic and 132 in the spine, 85 of those within
+1.5 um of a tile's pin edge; the later passes cleared all of them, where the earlier build had ended with 102 shorts
+at the tiles' pins.
+

@@ -13,13 +13,13 @@ The design is **not signed off**.
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
   +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
-- The cluster top (`psc_cluster`) of the current build stops at global routing. CUGR leaves 1,300 to 1,600 units of
-  overflow at the spine's mouth, where the buses of the six upper tiles and the result nets meet in 12 um, and no
-  detailed route was started (`runs/cluster_grt.rst`). Its synthesized netlist passes sign-off's size check (44,471
-  logic cells). The last routed cluster is an earlier build, which ended SIGNOFF OPEN with 21 checks passed and
-  fails on timing, slew, clock slew and port skew, routing shorts at the tiles' pins, static drop and register
-  matching (`runs/cluster_route.rst`, section Third pass). Those causes have fixes in the current flow that only a
-  routed build can confirm.
+- The cluster top (`psc_cluster`) of the current build routes globally with 2 units of overflow (against 1,300 to
+  1,600 before), since each result bit and each output of the two upper west tiles now runs on its own M7 lane over
+  the west column instead of through the 12 um spine (`cluster_grt_16`, `runs/cluster_grt.rst`, section Lanes over
+  the west column). Its detailed route, the post-route fix (`make cluster-fix`) and sign-off are described in
+  `runs/cluster_route.rst` as far as they ran. Its synthesized netlist passes sign-off's size check (44,471 logic
+  cells). The last cluster that sign-off read is an earlier build, which ended SIGNOFF OPEN with 21 checks passed
+  (`runs/cluster_route.rst`, section Third pass).
 - The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`), which have not
   run on a routed base.
 
