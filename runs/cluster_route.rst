@@ -563,3 +563,59 @@ Of the 1,388 violations after pass 1, 1,175 lay in the top slot's logic and 132 
 1.5 um of a tile's pin edge; the later passes cleared all of them, where the earlier build had ended with 102 shorts
 at the tiles' pins.
 
+Post-route fix
+--------------
+
+``make cluster-fix`` (``flow/psc_cluster/post_route_fix.tcl``, variant ``fix``) reads the routed base's final
+database with its extracted parasitics. It repairs slew, load and setup with both corners loaded, then hold in a
+session with the fast corner alone, then legalizes the new and resized cells with every other cell locked and routes
+their nets again. Figures from the flow's own timing on the extracted parasitics (nets changed by an earlier step on
+estimates), from ``build/psc_cluster/reports/asap7/psc_cluster/fix/6_0_fix.txt`` of ``cluster_fix_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Corners
+     - Setup (ps, endpoints)
+     - Hold (ps, endpoints)
+     - Slew violations
+   * - before
+     - SS and FF
+     - -54.9, 90
+     - -183.3, 1,552
+     - 579
+   * - after slew, load and setup
+     - SS and FF
+     - -54.9, 4
+     - -183.3, 1,629
+     - 15
+   * - before hold
+     - FF
+     - +218.9, 0
+     - -45.8, 130
+     - 15
+   * - after hold
+     - FF
+     - +192.0, 0
+     - +20.0, 0
+     - 15
+
+Hold read with both corners loaded is not sign-off's figure: there the control clock, generated at its gate, takes
+the slow corner's latency at the fast corner too (``flow/psc_cluster/hold.tcl``). The four setup endpoints left end
+at ``u_tile7/scan_en``, where the repair found no move. The fix added 1,128 cells (43 slew buffers, the rest hold
+buffers), resized 6 and moved 4, of 62,059 top cells, and 2,188 nets were routed again.
+
+The first route of ``cluster_fix_1`` ran CUGR over the whole design with the other nets keeping their wires, and
+stopped on nets of new hold buffers without guides::
+
+   [ERROR GRT-0076] Net _0124_ does not have route guides.
+
+The route step now uses FastRoute's incremental mode and connects each changed net again inside its window, so that
+the router takes it as changed. In ``cluster_fix_2`` the detailed route then ended with no violation after 6 passes
+(2,262, 119, 26, 2, 2, 0; 40 minutes on 12 threads), but the stage stopped on its own check, since nets were left
+unrouted, and wrote no database. A stop after the global route showed 327 of the 2,188 changed nets without guides:
+short nets of new hold buffers, within a gcell or two, for which the incremental router writes none. The step now
+gives each such net the guides that a full global route gives a short net (its pins' gcells widened by one, on M1
+to M4), and writes the routed database before it checks (``cluster_fix_3``).
+

@@ -104,6 +104,13 @@ proc psc_changes {before} {
   return $changes
 }
 
+# the changed nets are routed globally by FastRoute's incremental mode. CUGR over the whole design, with the other
+# nets keeping their wires, left nets of new hold buffers without guides (GRT-0076, cluster_fix_1). The incremental
+# router takes as changed only the nets that change in this session, so each net of an earlier step's change is
+# connected again below.
+source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
+global_route -start_incremental
+
 # only the added and resized cells may move
 set changes [psc_changes $before]
 set free [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
@@ -161,6 +168,17 @@ dict for {name net} $touched {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # odb refuses to connect a pin of a dont_touch cell (the spares and their ties)
+  set iterms [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm}}]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  } elseif {[llength [$net getBTerms]]} {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $net
+  }
 }
 
 set handle [open ${reports}_changes.txt w]
@@ -178,9 +196,55 @@ foreach kind {added removed resized moved} {
 close $handle
 utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }] of [dict size $before] top cells; [dict size $touched] nets routed again"
 
-# global route of the whole design with the flow's layer settings (CUGR); the nets that kept their wires keep them
-source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental
+# changed nets that the incremental router left without guides would stay unrouted
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [concat [$net getITerms] [$net getBTerms]]] >= 2 && ![llength [$net getGuides]]} {
+    lappend unguided $name
+  }
+}
+utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets without guides: [lrange $unguided 0 9]"
+# these are short nets of new hold buffers, within a gcell or two (cluster_fix_2 left 327 of them unrouted). Each
+# gets the guides that the global router gives such a net in a full route: its pins' gcells, widened by one gcell,
+# on M1 to M4.
+set grid [$block getGCellGrid]
+if {$grid == "NULL"} {
+  utl::error FLW 986 "no gcell grid after the global route"
+}
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc psc_snap {lines value direction} {
+  set best [expr {$direction < 0 ? [lindex $lines 0] : [lindex $lines end]}]
+  foreach line $lines {
+    if {$direction < 0 && $line <= $value} {
+      set best $line
+    } elseif {$direction > 0 && $line >= $value} {
+      return $line
+    }
+  }
+  return $best
+}
+set tech [[ord::get_db] getTech]
+set guide_layers {M1 M2 M2 M3 M3 M4 M4 M3}
+foreach name $unguided {
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  set x1 [psc_snap $grid_x [expr {[$box xMin] - 570}] -1]
+  set y1 [psc_snap $grid_y [expr {[$box yMin] - 570}] -1]
+  set x2 [psc_snap $grid_x [expr {[$box xMax] + 570}] 1]
+  set y2 [psc_snap $grid_y [expr {[$box yMax] + 570}] 1]
+  foreach {layer via} $guide_layers {
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+    if {$layer == "M1"} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+}
+if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
+  orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
+  exit
+}
 
 # the clock roots' rule of double spacing is lifted for the route and put back after it, as in the late change
 set rules {}
@@ -220,7 +284,9 @@ if {$failed} {
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
-if {![design_is_routed]} {
+# the routed database is written before the check, so that a miss can be read
+orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
+if {![design_is_routed -verbose]} {
   utl::error FLW 984 "nets left unrouted after the fix"
 }
 
