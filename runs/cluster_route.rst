@@ -619,3 +619,11 @@ short nets of new hold buffers, within a gcell or two, for which the incremental
 gives each such net the guides that a full global route gives a short net (its pins' gcells widened by one, on M1
 to M4), and writes the routed database before it checks (``cluster_fix_3``).
 
+In ``cluster_fix_3`` the route step gave those 327 nets their guides, and the detailed route ended with no
+violation after 4 passes (2,670, 134, 21, 0; about 23 minutes on 12 threads); the routed check passed, and the
+flow's final report and GDS of the variant ``fix`` followed. The picture ``runs/psc_cluster_route.png`` shows that
+database's cells (``make pictures``).
+
+Sign-off of this database (``signoff run signoff/psc_cluster.toml -j 10``) was started when this record was
+written; its verdict is not part of this record.
+

@@ -67,3 +67,4 @@ cluster_place_21,psc_cluster,3_place,-0.135,-3.143,,,,,,runs/cluster_grt.rst
 cluster_cts_10,psc_cluster,4_cts,-0.096,,-0.023,,,,,runs/cluster_grt.rst
 cluster_grt_16,psc_cluster,5_1_grt,-0.125,-9.453,,2,,,,runs/cluster_grt.rst
 cluster_route_4,psc_cluster,5_route,,,,,0,,,runs/cluster_route.rst
+cluster_fix_3,psc_cluster,6_final,-0.055,,0.020,,0,,,runs/cluster_route.rst

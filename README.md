@@ -13,13 +13,14 @@ The design is **not signed off**.
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
   +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
-- The cluster top (`psc_cluster`) of the current build routes globally with 2 units of overflow (against 1,300 to
-  1,600 before), since each result bit and each output of the two upper west tiles now runs on its own M7 lane over
-  the west column instead of through the 12 um spine (`cluster_grt_16`, `runs/cluster_grt.rst`, section Lanes over
-  the west column). Its detailed route, the post-route fix (`make cluster-fix`) and sign-off are described in
-  `runs/cluster_route.rst` as far as they ran. Its synthesized netlist passes sign-off's size check (44,471 logic
-  cells). The last cluster that sign-off read is an earlier build, which ended SIGNOFF OPEN with 21 checks passed
-  (`runs/cluster_route.rst`, section Third pass).
+- The cluster top (`psc_cluster`) of the current build runs to GDS. Each result bit and each output of the two
+  upper west tiles now runs on its own M7 lane over the west column instead of through the 12 um spine, so the
+  global route has 2 units of overflow (against 1,300 to 1,600 before, `cluster_grt_16`) and the detailed route ends
+  with no violation after 7 passes (`cluster_route_4`). Its post-route fix (`make cluster-fix`, `cluster_fix_3`)
+  repaired slew, setup and hold on the extracted parasitics (flow figures: setup -54.9 ps at SS on 4 endpoints, all
+  at `u_tile7/scan_en`; hold +20 ps at FF; 15 slew violations) and routed the changed nets with no violation
+  (`runs/cluster_grt.rst`, `runs/cluster_route.rst`, sections Fourth pass and Post-route fix). Sign-off has not
+  given a verdict on this database yet. Its synthesized netlist passes sign-off's size check (44,471 logic cells).
 - The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`), which have not
   run on a routed base.
 

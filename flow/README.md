@@ -303,9 +303,11 @@ are the coarse exponential's k estimate and polynomial tree (+3 and +7 ps). The 
 
 ## Open points
 
-The tile runs to GDS, its post-route fix and its views, and signs off (`runs/tile_rebuild.rst`). The cluster runs to
-global routing, where CUGR leaves about 1,500 units of overflow at the spine's mouth (`runs/cluster_grt.rst`). The
-resizer cannot repair on CUGR's routes (RSZ-0074), and neither the incremental route nor a second route in one
-session works with them, so the repair runs ahead of the route on placement estimates. Hold is repaired at FF alone
-with a 20 ps margin and leaves 23 endpoints below it. The clock balance (`psc_cluster/clock_balance.tcl`) still
-lifts the root to reach the far tiles.
+The tile runs to GDS, its post-route fix and its views, and signs off (`runs/tile_rebuild.rst`). The cluster runs
+to GDS: with the lanes over the west column its global route has 2 units of overflow and its detailed route ends
+with no violation (`runs/cluster_grt.rst`, `runs/cluster_route.rst`, section Fourth pass), and its post-route fix
+(`make cluster-fix`) repairs slew, setup and hold on the extracted parasitics and routes the changed nets again. The
+resizer cannot repair on CUGR's routes (RSZ-0074), so the repair before the route runs on placement estimates, and
+the repair on routed parasitics is the post-route fix's. The setup repair after the tree may remove lane buffers
+(48 in `cluster_cts_10`). ORFS redoes a stage when one of its hook files is newer than its result, even with the same
+content. The clock balance (`psc_cluster/clock_balance.tcl`) still lifts the root to reach the far tiles.
