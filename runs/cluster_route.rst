@@ -624,6 +624,17 @@ violation after 4 passes (2,670, 134, 21, 0; about 23 minutes on 12 threads); th
 flow's final report and GDS of the variant ``fix`` followed. The picture ``runs/psc_cluster_route.png`` shows that
 database's cells (``make pictures``).
 
-Sign-off of this database (``signoff run signoff/psc_cluster.toml -j 10``) was started when this record was
-written; its verdict is not part of this record.
+Sign-off of this database (``signoff run signoff/psc_cluster.toml -j 10 --out build/signoff/psc_cluster_fix``)
+had, when this record was written, passed lock, size, placement, structure, crossings, design, bench, coverage,
+grid, parasitics, corners, gatesim, power, macros, exceptions, constrained, sdc, equiv and mutants. Clocks, lvs and
+routing failed only on their pending rows, under which nothing failed any more (the rows are removed). Open:
+
+- slack: setup -0.171 ns at SS in ``func``, 50 of 24,704 endpoints (``u_axil_regs/select_onehot[15]`` to
+  ``gather_value[5][10]``); hold passed.
+- electrical: 22 pins over the 0.32 ns slew limit at SS, worst 0.606 ns on ``u_payoff/gen_fifo[3]`` entry 39.
+- ir: 59.1% on VSS at ``clkbuf_1_1_0_clk`` (111.618, 306.18), a clock buffer in the row just below ``u_tile2``; a
+  figure of that size points at a cell off the rail, which was not yet read.
+- rtl: 198 of 12,328 registers and 87 of 432 tile inputs differ from the RTL.
+
+The levels, antenna and drc checks had not reported, and the verdict is not part of this record.
 
