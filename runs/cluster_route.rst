@@ -636,5 +636,7 @@ routing failed only on their pending rows, under which nothing failed any more (
   figure of that size points at a cell off the rail, which was not yet read.
 - rtl: 198 of 12,328 registers and 87 of 432 tile inputs differ from the RTL.
 
-The levels, antenna and drc checks had not reported, and the verdict is not part of this record.
+The run ended SIGNOFF FAIL with 21 checks passed. Levels also failed only on its pending row (removed). The record
+check failed because ``runs/signoff.csv`` still holds the earlier routed build's figures (setup -1.618 ns, hold
+-0.800 ns), since this run was not made with ``--record``. Antenna, frozen, rebuilt and faults were not applicable.
 
