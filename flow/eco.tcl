@@ -475,7 +475,18 @@ foreach entry $ports {
     if {$net == "NULL"} {
       continue
     }
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    # a net left with its driver alone (a spares' tie net whose every spare the change took) is taken off the
+    # driver: the detailed router stops on a net of one pin (DRT-0222, cluster_eco_5)
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && ![llength [$net getBTerms]] && [[lindex $iterms 0] isOutputSignal]} {
+      set driver [[lindex $iterms 0] getInst]
+      set protected [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      [lindex $iterms 0] disconnect
+      $driver setDoNotTouch $protected
+      set iterms {}
+    }
+    if {![llength $iterms] && ![llength [$net getBTerms]]} {
       odb::dbNet_destroy $net
     } else {
       lappend touched $net_name
@@ -571,20 +582,73 @@ if {[file exists $reroute_file]} {
   close $handle
 }
 set touched_nets [lsort -unique $touched_nets]
-foreach net $touched_nets {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc psc_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 
 # global route
-# the touched nets have lost their wires, and every other net keeps its own. The global route covers the whole
-# design with the flow's settings (CUGR), which leads the nets from the channel down over the tile on M7. FastRoute's
-# incremental mode instead overflowed the tile and the notch to reach the new pins, and its guides left the detailed
-# router with over 300 violations there (runs/cluster_eco.rst). Only the flow's layer settings are read: its
-# pre-route hook also repairs the whole design on placement estimates, which would change cells outside the ECO.
+# Only the touched nets lose their wires. Only the flow's layer settings are read: its pre-route hook also repairs
+# the whole design on placement estimates, which would change cells outside the ECO.
+# On the unrouted trials, FastRoute's incremental mode overflowed the tile and the notch to reach the new pins, and
+# CUGR over the whole design led the nets from the channel down over the tile on M7 (runs/cluster_eco.rst). On the
+# routed base, CUGR gives every net new guides, and the detailed router's first pass then stood at 37,009
+# violations after a fifth of the die, at 20 GB on 6 threads (cluster_eco_7, stopped): it routes the whole design
+# again. FastRoute's incremental mode, as in the post-route fix, gives guides to the touched nets alone; each is
+# connected again inside the incremental window, so that the router takes it as changed. PSC_ECO_GLOBAL_ROUTER
+# chooses (fastroute or cugr). Either way, short touched nets without guides, and the spares' tie nets, get the
+# guides of a short net (flow/psc_cluster/short_guides.tcl).
 source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file ${reports}_congestion.rpt
+source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
+set router [expr {[info exists ::env(PSC_ECO_GLOBAL_ROUTER)] ? $::env(PSC_ECO_GLOBAL_ROUTER) : "fastroute"}]
+if {$router == "fastroute"} {
+  global_route -start_incremental
+  psc_destroy_wires $touched_nets
+  foreach net $touched_nets {
+    # odb refuses to connect a pin of a dont_touch cell (the spares and their ties)
+    set iterms [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm}}]
+    if {[llength $iterms]} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    } elseif {[llength [$net getBTerms]]} {
+      set bterm [lindex [$net getBTerms] 0]
+      $bterm disconnect
+      $bterm connect $net
+    }
+  }
+  global_route -end_incremental
+  set failed 0
+} elseif {$router == "cugr"} {
+  psc_destroy_wires $touched_nets
+  # CUGR writes no guides for some short touched nets and then stops on the first of them (GRT-0076 on
+  # eco_net_res_tdata_120__0, between two adjacent spares, cluster_eco_1); the stop is taken only for that message
+  utl::teeStringBegin
+  set failed [catch {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file ${reports}_congestion.rpt
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed && ![regexp {GRT-0076} $output]} {
+    error $message
+  }
+} else {
+  utl::error FLW 1004 "PSC_ECO_GLOBAL_ROUTER is $router, not fastroute or cugr"
+}
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+# the spares' tie nets lose the spares that the change takes; their guides from CUGR missed the tie cell's pin for
+# the detailed router (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L, cluster_eco_4), so they get the box guides
+set tie_nets [lsearch -all -inline -glob [lmap net $touched_nets {$net getName}] spare_tie_*]
+set unguided [psc_short_guides $touched_nets [lmap name $tie_nets {$block findNet $name}]]
+utl::info FLW 1001 "global route by $router[expr {$failed ? { stopped on GRT-0076} : {}}]; $guided nets with guides,\
+  [llength $unguided] touched nets given box guides: [lrange $unguided 0 9]"
 utl::info FLW 972 "[llength $touched_nets] nets routed again"
 
 set stop [expr {[info exists ::env(PSC_ECO_STOP)] ? $::env(PSC_ECO_STOP) : ""}]

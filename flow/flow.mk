@@ -161,26 +161,40 @@ cluster-final: cluster-route
 # and the changed cells' nets routed again (flow/psc_cluster/post_route_fix.tcl), then the flow's final report and
 # GDS as the variant fix. A route that stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes
 # that net afresh.
-PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix
-psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=fix RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl
+# The slew target sits below sign-off's 0.32 ns for the reroute of the changed nets; the hold step times setup with
+# data delays derated by the slow-to-fast ratio of a register-file path (1,121 ps at SS against 523 ps at FF in
+# cluster_fix_3, 2.14) with some margin; a rail farther than the reach from every M5 feed takes no cell
+# (flow/psc_cluster/rails.tcl).
+PSC_CLUSTER_FIX_VARIANT ?= fix
+PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_FIX_VARIANT)
+PSC_CLUSTER_FIX_SLEW_PS ?= 250
+PSC_CLUSTER_FIX_HOLD_SETUP_DERATE ?= 2.3
+PSC_RAIL_REACH_UM ?= 10
+PSC_CLUSTER_FIX_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_L
+psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl \
+	PSC_FIX_SLEW_PS=$(PSC_CLUSTER_FIX_SLEW_PS) PSC_FIX_HOLD_SETUP_DERATE=$(PSC_CLUSTER_FIX_HOLD_SETUP_DERATE) \
+	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER)
 .PHONY: cluster-fix
 cluster-fix:
 	mkdir -p $(PSC_CLUSTER_FIX_RESULTS) && for kind in odb sdc spef; do \
 		cmp -s $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || \
 		cp $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || exit 1; \
 	done
-	rm -f $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb \
+	rm -f $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb \
+		$(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb \
 		$(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt
 	$(psc_cluster_fix) PSC_FIX_STEP=setup RUN_LOG_NAME_STEM=6_0_fix_setup run
 	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb
 	$(psc_cluster_fix) PSC_FIX_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_hold run
 	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb
+	$(psc_cluster_fix) PSC_FIX_STEP=recover RUN_LOG_NAME_STEM=6_0_fix_recover run
+	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb
 	for start in 1 2 3 4; do \
 		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \
 			test -s $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb && break; \
 		test $$start -lt 4 && test $$(cat $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
 	done
-	$(call psc_orfs,psc_cluster) FLOW_VARIANT=fix do-6_report do-gds
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) do-6_report do-gds
 
 cluster-report:
 	$(call psc_report,psc_cluster,$(PSC_TILE_VIEWS)/psc_tile_slow.lib)

@@ -162,3 +162,44 @@ Not checked
   is now the larger part of the drop.
 - The alignment holds only for the present spine and tile width. FLW-0950 stops the floorplan otherwise, and the
   pitch and offset must then be derived again.
+
+Rails along the tiles' edges
+============================
+
+Sign-off of the post-route fix's database of the current floorplan (``cluster_fix_3``) failed ``ir`` on VSS::
+
+   drop/VSS  59.147 % (at most 3), 414 mV at clkbuf_1_1_0_clk (111.618, 306.18)
+   drop/VDD  1.941 % (at most 3), 13.6 mV at u_tile4 (132.624, 553.317)
+
+Cause
+-----
+
+Sign-off's voltage file (``ir/VSS.voltage.csv`` of that run) puts every point over 2% on three VSS rails: y 306.18 um
+(274 instances, the row just below ``u_tile2``), 397.98 um (231, just above it) and 407.70 um (233, just below
+``u_tile4``). 30 of them are cells that draw current, most of them the clock trunk (``clkbuf_0_clk``,
+``clkbuf_1_0_0_clk``, ``clkbuf_1_1_0_clk`` and ``psc_clkbal_*`` buffers) and repair buffers. The database shows why
+(a probe reading the supply wires around ``clkbuf_1_1_0_clk``): the M5 VSS straps stop at y 305.663 um, above the
+rail at 305.64 um and short of the rail at 306.18 um, which is the cell's top rail. pdngen puts no via stack on a
+rail that runs along a tile's edge, since it would enter the tile's halo, and trims the strap at its last via. Such
+a rail is fed only where the tile does not cover it, at its ends, up to 260 um from a cell on it. The grid of the
+earlier build had no row that close to a tile edge, and its drop was 2.2%.
+
+A scan of the database for every follow-pin rail farther than 10 um from an M5 strap of its net found 12 stretches,
+all on VSS, along the north and south edges of the tiles in the west column, with 32 to 35 cells on them.
+
+Fix
+---
+
+The floorplan is not changed in this revision (its routed base stays as it is). The post-route fix
+(``flow/psc_cluster/rails.tcl``, called at the start of its setup step) finds the stretches of rail farther than
+``PSC_RAIL_REACH_UM`` (10 um) from every M5 feed, puts a placement blockage over the rows on either side of each
+stretch (between the tap cells that stand in them; a tap under a blockage fails the placement check, DPL-0004), and
+moves the cells on them out with every other cell locked. A placement check and a second scan follow, and the step
+stops if a cell is left on an unfed rail. The moved cells' nets are routed again with the fix's other changes. The
+lasting fix belongs to the floorplan (rows cut back from the tiles' edges, or a strap via that the halo allows) at
+the next rebuild of the base.
+
+.. code-block:: text
+
+   [INFO FLW-0992] 12 rail stretches farther than 10 um from an M5 feed, 32 cells on them: ...
+   [INFO FLW-0994] 132 row blockages; 32 cells moved off unfed rails

@@ -139,3 +139,65 @@ Not checked
 The cluster was not taken past the floorplan, so placement, timing and the other sign-off checks were not run on
 the new netlist. The routed database still holds the netlist from before the hook, and the whole run's ``rtl``
 check fails on it until the cluster is built again.
+
+Scan lockup latches on the routed cluster
+=========================================
+
+The cluster was since rebuilt from this netlist and routed. Sign-off of the post-route fix's database
+(``cluster_fix_3``, ``signoff run signoff/psc_cluster.toml -j 10``) failed ``rtl`` again, with the figures of the
+arrays-only netlist above::
+
+   fail registers: 198 of 12328 registers' next states differ from the RTL: u_payoff.u_coarse_exp.product_carry[25], ...
+   fail macros: 87 of 432 macro inputs differ from the RTL: u_tile7/cfg_addr[0], ...
+   note: 164 registers of the RTL have no partner: down_top[40], u_payoff.last[2], gen_link[7].u_reset_stage.data_out, ...
+   note: 385 registers of the final netlist have no partner: scan_lockup_32_0, scan_lockup_32_1, ...
+
+``equiv`` passed on the same run (12,085 of 12,085 registers and 432 of 432 tile inputs proved equal to the
+synthesized netlist), and the synthesized netlist keeps both parts of the hook (the ``s2_exponent`` flops of all
+three adders are in it). To find the step that breaks the pairing, the check ran alone (``--only rtl -j 2``, each in
+an ``--out`` of its own) on copies of ``signoff/psc_cluster.toml`` that point at the build's databases in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - What the step adds
+     - ``rtl``
+   * - ``2_floorplan``
+     - scan flops swapped in
+     - pass, 6 of 6 (200 s)
+   * - ``3_2_place_iop``
+     - pins placed
+     - pass, 6 of 6 (208 s)
+   * - ``3_3_place_gp``
+     - lane buffers, placement buffers, spares, scan chains stitched with 367 lockup latches
+     - fail: 276 registers, 87 tile inputs; 12 ``k_delay`` points undecided
+   * - ``3_place``
+     - detailed placement
+     - fail: 276 registers, 87 tile inputs
+   * - ``4_cts``
+     - clock tree, hold buffers
+     - fail: 276 registers, 87 tile inputs, and a loop through ``axil_bresp[0]`` and ``axil_rresp[0]`` in the
+       netlist alone (not read further; the routed base has none)
+   * - ``6_final`` (base)
+     - routing
+     - fail: 198 registers, 87 tile inputs
+   * - ``3_3_place_gp`` without its lockup latches
+     - each latch taken out and the scan input it fed wired to the latch's own input
+     - pass, 6 of 6 (234 s)
+   * - ``cluster_fix_3`` without its lockup latches
+     - the same edit on the post-route fix's database
+     - pass, 6 of 6 (213 s)
+
+The edit (a probe script on a copy of the database, not part of the flow) changes no register's next state while
+``scan_en`` is 0, the value at which the check compares the netlists (``[[inserted]]`` holds it there): a lockup
+latch lies only between one chain flop's output and the next flop's scan input. Between ``3_2_place_iop`` and
+``3_3_place_gp`` no flop is added, removed or renamed; the latches are the only new storage. With the latches in,
+the check leaves the ``k_delay`` words of both exponentials undecided and no longer pairs the registers that
+synthesis merged (the far links' down stages, the reset stages, the arbiter's ``last``); without them it proves
+every point. The check therefore misjudges a netlist whose scan chains hold lockup latches, which the design needs
+where a chain crosses from one clock branch to another (runs/cluster_scan.rst).
+
+The item stays open in ``signoff/pending`` as a ``tool:`` row. What stands in for it: ``equiv`` on the final
+netlist against the synthesized one, and ``rtl`` on the databases up to ``3_2_place_iop``, both passing; and the
+scan shift simulation for the chains themselves. The lockup latches stay in the design.

@@ -1,22 +1,31 @@
 # post-route fix of the cluster (make cluster-fix, variant fix)
 # the routed base's slew, load, setup and hold are repaired on its extracted parasitics, and the changed cells'
-# nets are routed again. Three sessions, chosen by PSC_FIX_STEP:
-#   setup  both corners: slew, load and setup                    6_0_source.odb -> 6_0_setup.odb
-#   hold   the fast corner alone (make passes CORNERS=fast)      6_0_setup.odb  -> 6_0_hold.odb
-#   route  both corners: legalize the changed cells, route their nets again, fill   -> 6_1_fill.odb
+# nets are routed again. Sessions, chosen by PSC_FIX_STEP:
+#   setup    both corners: cells off unfed rails, clock and signal slew, load, setup   6_0_source.odb -> 6_0_setup.odb
+#   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
+#   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
+#   route    both corners: legalize the changed cells, route their nets again, fill    -> 6_1_fill.odb
 # hold has a session of its own, since with both corners loaded the control clock generated at its gate takes the
-# slow corner's latency at the fast corner too (flow/psc_cluster/hold.tcl)
+# slow corner's latency at the fast corner too (flow/psc_cluster/hold.tcl). The fast corner alone sees no slow
+# setup, and in cluster_fix_3 it put up to five hold buffers (0.56 ns at SS) on register-file paths with 0.39 ns of
+# slow setup slack (sign-off: setup -0.171 ns). The hold step therefore times setup with the data delays derated
+# late by the slow-to-fast ratio (PSC_FIX_HOLD_SETUP_DERATE), so that the repair buffers only where the slow corner
+# has room; hold is timed with the fast corner's delays as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(PSC_FIX_STEP)
-set source [dict get {setup 6_0_source hold 6_0_setup route 6_0_hold} $step]
+set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold route 6_0_recover} $step]
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
 set ::psc_reports $reports
 set_dont_use $::env(DONT_USE_CELLS)
 
-# parasitics of the routed base; nets that an earlier step changed are estimated
+# parasitics of the routed base. The placement estimate comes first, so that a net that a step changes is estimated
+# from its Steiner tree instead of a wire-load model: in cluster_fix_3, repair_design drove new 143 um nets with
+# BUFx2 cells, which it took for unloaded, and sign-off read 0.572 ns of slew at their ends. Extracted nets keep
+# the SPEF's values.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
 }
@@ -49,6 +58,18 @@ if {$step == "setup"} {
   }
   close $handle
   psc_figures "before"
+  source $::env(PSC_FLOW)/psc_cluster/rails.tcl
+  psc_clear_unfed_rails
+  # the moves leave the estimator's state behind the SPEF (EST-0104 in repair_design), so both are read again
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+  }
+  source $::env(PSC_FLOW)/psc_cluster/clock_slew.tcl
+  psc_clock_slew $::env(PSC_FIX_SLEW_PS) $::env(PSC_FIX_CLOCK_BUFFER)
+  # sign-off's slew limit is 0.32 ns; the target below it leaves room for the reroute of the changed nets
+  set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
+  psc_figures "after cells off unfed rails and clock buffers, at a $::env(PSC_FIX_SLEW_PS) ps slew target"
   repair_design_helper
   repair_timing_helper -setup
   psc_figures "after slew, load and setup"
@@ -58,11 +79,37 @@ if {$step == "setup"} {
 
 if {$step == "hold"} {
   psc_figures "before hold"
+  set derate $::env(PSC_FIX_HOLD_SETUP_DERATE)
+  set_timing_derate -late -data $derate
+  psc_figures "before hold, setup with data delays derated by $derate"
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  psc_figures "after hold, setup with data delays derated by $derate"
+  unset_timing_derate
   psc_figures "after hold"
   orfs_write_db $::env(RESULTS_DIR)/6_0_hold.odb
+  exit
+}
+
+# setup again with both corners, where the hold buffers of the step before cost slow setup; no buffer is removed,
+# and hold buffers are not resized, so that hold stays as the hold step left it
+if {$step == "recover"} {
+  psc_figures "before recovery"
+  # the sizing moves would otherwise swap hold buffers for plain ones (59 of 80 in a trial)
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing_helper -setup -skip_buffer_removal
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  psc_figures "after recovery"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_recover.odb
   exit
 }
 
@@ -197,50 +244,11 @@ close $handle
 utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }] of [dict size $before] top cells; [dict size $touched] nets routed again"
 
 global_route -end_incremental
-# changed nets that the incremental router left without guides would stay unrouted
-set unguided {}
-dict for {name net} $touched {
-  if {[llength [concat [$net getITerms] [$net getBTerms]]] >= 2 && ![llength [$net getGuides]]} {
-    lappend unguided $name
-  }
-}
+# changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
+# buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
+source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
+set unguided [psc_short_guides [dict values $touched]]
 utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets without guides: [lrange $unguided 0 9]"
-# these are short nets of new hold buffers, within a gcell or two (cluster_fix_2 left 327 of them unrouted). Each
-# gets the guides that the global router gives such a net in a full route: its pins' gcells, widened by one gcell,
-# on M1 to M4.
-set grid [$block getGCellGrid]
-if {$grid == "NULL"} {
-  utl::error FLW 986 "no gcell grid after the global route"
-}
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-proc psc_snap {lines value direction} {
-  set best [expr {$direction < 0 ? [lindex $lines 0] : [lindex $lines end]}]
-  foreach line $lines {
-    if {$direction < 0 && $line <= $value} {
-      set best $line
-    } elseif {$direction > 0 && $line >= $value} {
-      return $line
-    }
-  }
-  return $best
-}
-set tech [[ord::get_db] getTech]
-set guide_layers {M1 M2 M2 M3 M3 M4 M4 M3}
-foreach name $unguided {
-  set net [$block findNet $name]
-  set box [$net getTermBBox]
-  set x1 [psc_snap $grid_x [expr {[$box xMin] - 570}] -1]
-  set y1 [psc_snap $grid_y [expr {[$box yMin] - 570}] -1]
-  set x2 [psc_snap $grid_x [expr {[$box xMax] + 570}] 1]
-  set y2 [psc_snap $grid_y [expr {[$box yMax] + 570}] 1]
-  foreach {layer via} $guide_layers {
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] 0]
-    if {$layer == "M1"} {
-      $guide setIsConnectedToTerm 1
-    }
-  }
-}
 if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
   exit

@@ -1,0 +1,117 @@
+==========================================
+Cluster post-route fix: slack and slew
+==========================================
+
+Sign-off of the first post-route fix's database (``cluster_fix_3``, ``runs/cluster_route.rst``, section Post-route
+fix) left two classes open besides ``ir`` (``runs/cluster_ir.rst``, section Rails along the tiles' edges) and
+``rtl`` (``runs/cluster_names.rst``, section Scan lockup latches on the routed cluster)::
+
+   fail setup/func/SS: -0.17068 ns (at least 0), u_axil_regs/select_onehot[15]$_DFF_P_/QN to
+        u_axil_regs/gather_value[5][10]$_DFF_P_/D; 50 of 24704 endpoints miss, by 1.959 ns in all
+   fail slew/func/SS: 22 pins over; worst u_payoff/gen_fifo[3].u_fifo.gen_entry[2].entry[39]$_DFF_P_/D 0.6062 ns
+        (at most 0.32)
+
+Both were read on that database with the flow's own SPEF in OpenSTA, one corner loaded (probe scripts, not part of
+the flow). The flow's figures equal sign-off's: -170.7 ps on the same path, and the same slew at each of the 22
+pins to the picosecond.
+
+Setup against hold
+==================
+
+Cause
+-----
+
+All 22 register-to-register paths that miss at SS run through hold buffers (``HB4xp67``, 0.11 ns each at SS): up to
+five on the worst path, four of them added by the fix's hold step. Two groups:
+
+- ``u_axil_regs/select_onehot`` to ``gather_value``: the hold miss at FF comes from another branch into the same
+  gates, ``gen_level[5].gen_word[5].word_value[10]`` on the control clock, clocked at 309 ps at FF against 438 ps at
+  the capturing ``gather_value`` register (a skew of 129 ps between the control clock's tree and the core clock's).
+  The repair put its buffers on the shared end, next to the endpoint, which the slow path also crosses.
+- ``u_job_dispatch.job_level_field`` to ``u_payoff/u_sums/level_pairs`` and ``level_sum``: the same pattern, with
+  two or three hold buffers.
+
+The hold step runs with the fast corner alone, since with both corners loaded the control clock, generated at its
+gate, takes the slow corner's latency at the fast corner too (``flow/psc_cluster/hold.tcl``). Alone, the fast
+corner has over 200 ps of setup slack on these paths, so the repair sees no cost in buffering them.
+
+Attempts
+--------
+
+Each was run from the same routed base (``base/6_final``) and judged on the fix's own figures before routing,
+slow setup with both corners loaded, fast hold with the fast corner alone (``reports/.../6_0_fix.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold step
+     - FF hold after it
+     - SS setup after it
+     - SS setup after a setup repair that keeps hold buffers
+   * - ``cluster_fix_3``
+     - fast corner alone
+     - +20.0 ps
+     - sign-off: -170.7 ps, 50 endpoints
+     - (no such step)
+   * - ``cluster_fix_4`` (its route step stopped on a placement check, DPL-0004 on taps under the first rail
+       blockages; not routed)
+     - nets whose driver has less than 150 ps of slow setup slack marked dont_touch (6,872 nets)
+     - +9.0 ps (margin of 20 ps not reached; 80 buffers)
+     - -176.0 ps, 2,034 endpoints
+     - +1.4 ps, but the repair swapped 59 of the 80 hold buffers for plain ones, so that hold is lost
+   * - ``cluster_fix_5`` (stopped in routing, superseded)
+     - setup timed with data delays derated late by 2.3, the ratio of slow to fast delay on the worst path
+       (1,121 ps against 523 ps)
+     - +21.7 ps
+     - -88.9 ps, 268 endpoints
+     - -49.5 ps, 66 endpoints (hold buffers marked dont_touch during the repair)
+   * - ``cluster_fixb`` (trial, not routed)
+     - as ``cluster_fix_5``, then the hold buffers on the worst slow path of each of the 66 endpoints taken out
+       (120), their 82 drivers marked dont_touch, and a second hold round and recovery
+     - -56.0 ps, 6 endpoints left (``u_job_dispatch.slot_data[1][28]`` and others, fed from the job ports)
+     - -89.0 ps, 86 endpoints
+     - -91.0 ps, 7 endpoints
+
+The derated hold step with a recovery that keeps the hold buffers (``cluster_fix_5``) is the only one that meets
+hold at FF and leaves the least setup miss, and the fix now runs it: setup step, hold step (fast corner, data
+derated by ``PSC_CLUSTER_FIX_HOLD_SETUP_DERATE`` = 2.3), recovery step (both corners, ``repair_timing -setup
+-skip_buffer_removal`` with every ``HB*`` cell dont_touch), route step. The second round of ``cluster_fixb`` was
+taken out of the flow again.
+
+What limits it: a derate stands in for the slow corner's delays but not for its clock latencies, so paths whose
+fast and slow skews differ still take hold buffers that the slow corner cannot afford, and the conflict itself comes
+from the skew between the control clock's tree and the core clock's at the register file and the level sums
+(finding 7 of the closure issue, the clock structure of the top, not started). A tree built from the floorplan that
+clocks both groups alike would take the hold buffers off these paths. With the clock tree of this base, the best
+figure is the one below.
+
+Slew
+====
+
+Cause
+-----
+
+Of the 22 pins, the worst six lie on two nets that the first fix's ``repair_design`` itself made: it drove
+``u_payoff/net22041`` (143 um, from the channel above ``u_tile2`` down to ``u_payoff/wire7448``) with a ``BUFx2``,
+because a net made in the session had no parasitics and was timed on wire-load models, which give no wire
+(EST-0027 in the log). The rest sat just over the limit (0.320 to 0.348 ns), since the repair's target was the
+library's 320 ps, sign-off's limit, with no room for the reroute. One is on a clock net, which ``repair_design``
+does not touch: ``clknet_4_15_0_clk`` runs 175 um from ``clkbuf_4_15_0_clk`` below ``u_tile2`` across the tile to
+``wire11251`` in the channel above it (0.480 ns).
+
+Fix
+---
+
+- Every session of the fix estimates all nets from placement before it reads the SPEF, so that a net changed in
+  the session is estimated from its Steiner tree; the extracted nets keep their SPEF values (the two orders gave
+  the same 579 slew violations on the base in a probe).
+- The setup step repairs slew to ``PSC_CLUSTER_FIX_SLEW_PS`` = 250 ps (``set_max_transition``).
+- ``flow/psc_cluster/clock_slew.tcl`` gives each clock net with a sink over that target a ``BUFx24`` for those
+  sinks, halfway between the driver and the sinks, or just outside the nearest tile edge where that point lies on a
+  tile::
+
+     [INFO FLW-0988] clock pin wire11251/A on clknet_4_15_0_clk: 479.0 ps
+     [INFO FLW-0989] 1 clock buffers added for 1 nets over 250 ps
+
+In ``cluster_fixc`` the setup step found 1,766 pins over 250 ps and left none.
