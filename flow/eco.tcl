@@ -606,20 +606,7 @@ source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
 set router [expr {[info exists ::env(PSC_ECO_GLOBAL_ROUTER)] ? $::env(PSC_ECO_GLOBAL_ROUTER) : "fastroute"}]
 if {$router == "fastroute"} {
   global_route -start_incremental
-  psc_destroy_wires $touched_nets
-  foreach net $touched_nets {
-    # odb refuses to connect a pin of a dont_touch cell (the spares and their ties)
-    set iterms [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm}}]
-    if {[llength $iterms]} {
-      set iterm [lindex $iterms 0]
-      $iterm disconnect
-      $iterm connect $net
-    } elseif {[llength [$net getBTerms]]} {
-      set bterm [lindex [$net getBTerms] 0]
-      $bterm disconnect
-      $bterm connect $net
-    }
-  }
+  psc_reconnect_nets $touched_nets
   global_route -end_incremental
   set failed 0
 } elseif {$router == "cugr"} {
@@ -670,13 +657,14 @@ if {$stop == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
   exit
 }
-# a trial on an unrouted database routes the touched nets alone
-if {$stop == "detailed_route"} {
-  set keep [lsort [lmap net $touched_nets {$net getName}]]
-  foreach net [$block getNets] {
-    if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
-      $net clearGuides
-    }
+# the detailed router takes only the touched nets: every other net loses its guides and keeps its wires. With the
+# guides that the global route gives every net, its first pass stood at 82,222 violations halfway through on the
+# routed base (cluster_eco_9, stopped), since it routes again each net whose wires leave its new guides. A trial on
+# an unrouted database routes the touched nets alone in the same way.
+set keep [lsort [lmap net $touched_nets {$net getName}]]
+foreach net [$block getNets] {
+  if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
+    $net clearGuides
   }
 }
 

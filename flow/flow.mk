@@ -159,8 +159,9 @@ cluster-final: cluster-route
 
 # post-route fix: slew, load and setup, then hold at the fast corner alone, on the routed base's extracted parasitics,
 # and the changed cells' nets routed again (flow/psc_cluster/post_route_fix.tcl), then the flow's final report and
-# GDS as the variant fix. A route that stops on DRT-1231 leaves the net in 6_0_reroute.txt, and the next start routes
-# that net afresh.
+# GDS as the variant fix. A route that stops on DRT-1231 (a pin without access) or DRT-0206 (a net left open by the
+# detailed router's repair, _2193_ in cluster_fixc) leaves the net in 6_0_reroute.txt, and the next start routes that
+# net afresh on box guides.
 # The slew target sits below sign-off's 0.32 ns for the reroute of the changed nets; the hold step times setup with
 # data delays derated by the slow-to-fast ratio of a register-file path (1,121 ps at SS against 523 ps at FF in
 # cluster_fix_3, 2.14) with some margin; a rail farther than the reach from every M5 feed takes no cell
@@ -171,9 +172,12 @@ PSC_CLUSTER_FIX_SLEW_PS ?= 250
 PSC_CLUSTER_FIX_HOLD_SETUP_DERATE ?= 2.3
 PSC_RAIL_REACH_UM ?= 10
 PSC_CLUSTER_FIX_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_L
+# box guides of nets that the global route leaves without reach M7 beyond this length (flow/psc_cluster/short_guides.tcl)
+PSC_GUIDE_LONG_UM ?= 20
 psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl \
 	PSC_FIX_SLEW_PS=$(PSC_CLUSTER_FIX_SLEW_PS) PSC_FIX_HOLD_SETUP_DERATE=$(PSC_CLUSTER_FIX_HOLD_SETUP_DERATE) \
-	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER)
+	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
+	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM)
 .PHONY: cluster-fix
 cluster-fix:
 	mkdir -p $(PSC_CLUSTER_FIX_RESULTS) && for kind in odb sdc spef; do \
@@ -192,6 +196,9 @@ cluster-fix:
 	for start in 1 2 3 4; do \
 		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \
 			test -s $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb && break; \
+		sed -n 's/^Error: checkConnectivity break, net \([^ ]*\)$$/\1/p' \
+			$(PSC_BUILD)/psc_cluster/logs/asap7/psc_cluster/$(PSC_CLUSTER_FIX_VARIANT)/6_0_fix_route_$$start.log \
+			>> $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt; \
 		test $$start -lt 4 && test $$(cat $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt 2>/dev/null | wc -l) -ge $$start || exit 1; \
 	done
 	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) do-6_report do-gds

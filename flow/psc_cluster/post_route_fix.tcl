@@ -200,6 +200,7 @@ foreach net [$block getNets] {
   }
 }
 set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
+set rerouted {}
 if {[file exists $reroute_file]} {
   set handle [open $reroute_file]
   foreach name [split [string trim [read $handle]] \n] {
@@ -208,25 +209,12 @@ if {[file exists $reroute_file]} {
       utl::error FLW 981 "net $name of $reroute_file not found"
     }
     dict set touched $name $net
+    lappend rerouted $net
   }
   close $handle
 }
-dict for {name net} $touched {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  # odb refuses to connect a pin of a dont_touch cell (the spares and their ties)
-  set iterms [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm}}]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  } elseif {[llength [$net getBTerms]]} {
-    set bterm [lindex [$net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $net
-  }
-}
+source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
+psc_reconnect_nets [dict values $touched]
 
 set handle [open ${reports}_changes.txt w]
 set changed 0
@@ -246,8 +234,8 @@ utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d
 global_route -end_incremental
 # changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
 # buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
-source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
-set unguided [psc_short_guides [dict values $touched]]
+# a net of an earlier start's stop gets the box guides in place of the global route's
+set unguided [psc_short_guides [dict values $touched] $rerouted]
 utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets without guides: [lrange $unguided 0 9]"
 if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
@@ -273,7 +261,8 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# on DRT-1231 the net is written down, and make starts the step again in a new session
+# on DRT-1231 the net is written down (on DRT-0206 make does it from the log), and make starts the step again in
+# a new session
 utl::teeStringBegin
 set failed [catch {
   detailed_route -output_drc ${reports}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
@@ -287,6 +276,7 @@ if {$failed} {
     close $handle
     utl::warn FLW 983 "[$net getName] added to $reroute_file"
   }
+  # DRT-0206 (a net whose route the repair left open) names its net outside the logger; make reads it from the log
   error $message
 }
 foreach {net rule} $rules {
