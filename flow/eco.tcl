@@ -635,7 +635,8 @@ foreach net [$block getNets] {
 set tie_nets [lsearch -all -inline -glob [lmap net $touched_nets {$net getName}] spare_tie_*]
 set unguided [psc_short_guides $touched_nets [lmap name $tie_nets {$block findNet $name}]]
 utl::info FLW 1001 "global route by $router[expr {$failed ? { stopped on GRT-0076} : {}}]; $guided nets with guides,\
-  [llength $unguided] touched nets given box guides: [lrange $unguided 0 9]"
+  [llength $unguided] touched nets given box guides, $::psc_patched_pins pins patched to their nets' guides:\
+  [lrange $unguided 0 9]"
 utl::info FLW 972 "[llength $touched_nets] nets routed again"
 
 set stop [expr {[info exists ::env(PSC_ECO_STOP)] ? $::env(PSC_ECO_STOP) : ""}]

@@ -236,7 +236,8 @@ global_route -end_incremental
 # buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
 # a net of an earlier start's stop gets the box guides in place of the global route's
 set unguided [psc_short_guides [dict values $touched] $rerouted]
-utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets without guides: [lrange $unguided 0 9]"
+utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets given box guides, $::psc_patched_pins pins\
+  patched to their nets' guides: [lrange $unguided 0 9]"
 if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
   exit

@@ -22,14 +22,13 @@ proc psc_reconnect_nets {nets} {
   }
 }
 
-# guides for short nets that a global route leaves without
-# An incremental FastRoute, and CUGR over a routed database, write no guides for some short changed nets (new hold
+# guides for changed nets that a global route leaves without
+# An incremental FastRoute, and CUGR over a routed database, write no guides for some changed nets (new hold
 # buffers and chained spares, within a gcell or two), and the detailed router would leave them unrouted. Each such net
-# gets the guides that a full global route gives a short net: its pins' gcells widened by one gcell, on M1 to M4.
-# A net whose guides miss one of its pins (the spares' tie net after the ECO took a spare from it: DRT-0222 on
-# spare_tie_INVx2_ASAP7_75t_R/L, cluster_eco_3) gets the same guides in place of its own.
-# Nets in the optional second list get these guides in place of their own in any case.
-# Returns the names of the nets that got guides.
+# gets the guides that a full global route gives a short net: its pins' bounding box widened by one gcell, on M1 to
+# M4 (to M7 for a long net). A net with guides that miss one of its pins keeps them and gets a patch from that pin to
+# its nearest guide. Nets in the optional second list get the box guides in place of their own in any case.
+# Returns the names of the nets that got box guides; ::psc_patched_pins counts the patches.
 proc psc_snap {lines value direction} {
   set best [expr {$direction < 0 ? [lindex $lines 0] : [lindex $lines end]}]
   foreach line $lines {
@@ -42,9 +41,33 @@ proc psc_snap {lines value direction} {
   return $best
 }
 
+# guides of a box from x1 y1 to x2 y2 on M1 up to M<top>
+proc psc_box_guides {net x1 y1 x2 y2 top} {
+  set tech [[ord::get_db] getTech]
+  for {set level 1} {$level <= $top} {incr level} {
+    set via [expr {$level < $top ? $level + 1 : $level - 1}]
+    set guide [odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M$via] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+    if {$level == 1} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+}
+
+proc psc_metal_level {layer} {
+  return [expr {[regexp {^M(\d)$} [$layer getName] all level] ? $level : 0}]
+}
+
 proc psc_short_guides {nets {forced {}}} {
   set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid == "NULL"} {
+    utl::error FLW 986 "no gcell grid after the global route"
+  }
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
   set unguided {}
+  set patched 0
   foreach net $nets {
     if {[llength [concat [$net getITerms] [$net getBTerms]]] < 2} {
       continue
@@ -59,51 +82,74 @@ proc psc_short_guides {nets {forced {}}} {
       lappend unguided $net
       continue
     }
-    # a pin counts as visited where a guide on its layer or the one above holds it: the global routers start at
-    # M2 and reach the cells' M1 pins through a via. (Holding guides to the pin's own layer alone took 1,291 of
-    # the fix's changed nets, and 398 of the ECO's 400, off their guides, and the ECO's long result nets onto box
-    # guides across u_tile5: 82,328 violations halfway through the first pass, cluster_eco_10.)
+    # A pin counts as visited where a guide on its layer or the one above holds it: the global routers start at
+    # M2 and reach the cells' M1 pins through a via. A pin that no guide holds (a cell moved off the net's old
+    # guides) gets a patch from its gcell to the nearest guide, and the net keeps its guides: replacing them by one
+    # box took long nets that cross a tile off their M7 route and onto M1 to M6 across the tile (464 violations,
+    # shorts with u_tile2 and u_tile3, after six passes of cluster_fixc's second start).
+    set boxes [lmap guide $guides {list [$guide getBox] [psc_metal_level [$guide getLayer]]}]
+    # cell pins and ports (a moved port keeps the old guides of its net)
+    set pins {}
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
-      set pin_level 0
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] != "NULL" && [regexp {^M(\d)$} [[$shape getTechLayer] getName] all level]} {
-            set pin_level $level
+          if {$found && [$shape getTechLayer] != "NULL" && [psc_metal_level [$shape getTechLayer]]} {
+            lappend pins [list $x $y [psc_metal_level [$shape getTechLayer]]]
             break
           }
         }
         break
       }
-      if {!$found || !$pin_level} {
-        continue
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          if {[psc_metal_level [$shape getTechLayer]]} {
+            lappend pins [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}] \
+              [psc_metal_level [$shape getTechLayer]]]
+            break
+          }
+        }
+        break
       }
+    }
+    foreach pin $pins {
+      lassign $pin x y pin_level
       set covered 0
-      foreach guide $guides {
-        set box [$guide getBox]
-        if {[regexp {^M(\d)$} [[$guide getLayer] getName] all level] && $level >= $pin_level && $level <= $pin_level + 1
+      set nearest {}
+      set best -1
+      foreach entry $boxes {
+        lassign $entry box level
+        if {$level >= $pin_level - 1 && $level <= $pin_level + 1
             && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
           set covered 1
           break
         }
+        set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+        set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest [list $near_x $near_y $level]
+        }
       }
-      if {!$covered} {
-        $net clearGuides
-        lappend unguided $net
-        break
+      if {$covered} {
+        continue
       }
+      lassign $nearest near_x near_y level
+      set x1 [psc_snap $grid_x [expr {min($x, $near_x) - 570}] -1]
+      set y1 [psc_snap $grid_y [expr {min($y, $near_y) - 570}] -1]
+      set x2 [psc_snap $grid_x [expr {max($x, $near_x) + 570}] 1]
+      set y2 [psc_snap $grid_y [expr {max($y, $near_y) + 570}] 1]
+      psc_box_guides $net $x1 $y1 $x2 $y2 [expr {max(3, $pin_level + 1, $level)}]
+      incr patched
     }
   }
+  set ::psc_patched_pins $patched
   if {![llength $unguided]} {
     return {}
   }
-  set grid [$block getGCellGrid]
-  if {$grid == "NULL"} {
-    utl::error FLW 986 "no gcell grid after the global route"
-  }
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set tech [[ord::get_db] getTech]
   foreach net $unguided {
     set box [$net getTermBBox]
     set x1 [psc_snap $grid_x [expr {[$box xMin] - 570}] -1]
@@ -119,8 +165,8 @@ proc psc_short_guides {nets {forced {}}} {
     foreach iterm [$net getITerms] {
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] != "NULL" && [regexp {^M(\d)$} [[$shape getTechLayer] getName] all level]} {
-            set top [expr {max($top, $level)}]
+          if {[$shape getTechLayer] != "NULL"} {
+            set top [expr {max($top, [psc_metal_level [$shape getTechLayer]])}]
           }
         }
       }
@@ -128,20 +174,11 @@ proc psc_short_guides {nets {forced {}}} {
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
-          if {[regexp {^M(\d)$} [[$shape getTechLayer] getName] all level]} {
-            set top [expr {max($top, $level)}]
-          }
+          set top [expr {max($top, [psc_metal_level [$shape getTechLayer]])}]
         }
       }
     }
-    for {set level 1} {$level <= $top} {incr level} {
-      set via [expr {$level < $top ? $level + 1 : $level - 1}]
-      set guide [odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M$via] \
-        [odb::new_Rect $x1 $y1 $x2 $y2] 0]
-      if {$level == 1} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
+    psc_box_guides $net $x1 $y1 $x2 $y2 $top
   }
   return [lmap net $unguided {$net getName}]
 }
