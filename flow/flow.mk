@@ -161,7 +161,8 @@ cluster-final: cluster-route
 # and the changed cells' nets routed again (flow/psc_cluster/post_route_fix.tcl), then the flow's final report and
 # GDS as the variant fix. A route that stops on DRT-1231 (a pin without access) or DRT-0206 (a net left open by the
 # detailed router's repair, _2193_ in cluster_fixc) leaves the net in 6_0_reroute.txt, and the next start routes that
-# net afresh on box guides.
+# net afresh on box guides. A route step that stops on its routed check (nets left without wires after two detailed
+# routes) can be finished from its 6_0_routed.odb with PSC_FIX_STEP=finish, which routes once more and fills.
 # The slew target sits below sign-off's 0.32 ns for the reroute of the changed nets; the hold step times setup with
 # data delays derated by the slow-to-fast ratio of a register-file path (1,121 ps at SS against 523 ps at FF in
 # cluster_fix_3, 2.14) with some margin; a rail farther than the reach from every M5 feed takes no cell

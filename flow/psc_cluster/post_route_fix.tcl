@@ -5,6 +5,7 @@
 #   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
 #   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
 #   route    both corners: legalize the changed cells, route their nets again, fill    -> 6_1_fill.odb
+#   finish   both corners: what route does after its detailed route, from 6_0_routed.odb  -> 6_1_fill.odb
 # hold has a session of its own, since with both corners loaded the control clock generated at its gate takes the
 # slow corner's latency at the fast corner too (flow/psc_cluster/hold.tcl). The fast corner alone sees no slow
 # setup, and in cluster_fix_3 it put up to five hold buffers (0.56 ns at SS) on register-file paths with 0.39 ns of
@@ -13,7 +14,7 @@
 # has room; hold is timed with the fast corner's delays as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(PSC_FIX_STEP)
-set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold route 6_0_recover} $step]
+set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold route 6_0_recover finish 6_0_routed} $step]
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
@@ -113,180 +114,199 @@ if {$step == "recover"} {
   exit
 }
 
-# route
-# changed cells against the source
-set before [dict create]
-set handle [open $::env(RESULTS_DIR)/6_0_cells_before.txt]
-foreach line [split [string trim [read $handle]] \n] {
-  dict set before [lindex $line 0] [lrange $line 1 end]
-}
-close $handle
-proc psc_changes {before} {
-  set changes [dict create added {} removed {} resized {} moved {}]
-  set after [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![psc_counted $inst]} {
-      continue
+if {$step == "route"} {
+  # route
+  # changed cells against the source
+  set before [dict create]
+  set handle [open $::env(RESULTS_DIR)/6_0_cells_before.txt]
+  foreach line [split [string trim [read $handle]] \n] {
+    dict set before [lindex $line 0] [lrange $line 1 end]
+  }
+  close $handle
+  proc psc_changes {before} {
+    set changes [dict create added {} removed {} resized {} moved {}]
+    set after [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![psc_counted $inst]} {
+        continue
+      }
+      set name [$inst getName]
+      set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      dict set after $name $state
+      if {![dict exists $before $name]} {
+        dict lappend changes added $name
+        continue
+      }
+      lassign [dict get $before $name] master location orient
+      if {$master != [lindex $state 0]} {
+        dict lappend changes resized $name
+      }
+      if {$location != [lindex $state 1] || $orient != [lindex $state 2]} {
+        dict lappend changes moved $name
+      }
     }
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    dict set after $name $state
-    if {![dict exists $before $name]} {
-      dict lappend changes added $name
-      continue
+    dict for {name state} $before {
+      if {![dict exists $after $name]} {
+        dict lappend changes removed $name
+      }
     }
-    lassign [dict get $before $name] master location orient
-    if {$master != [lindex $state 0]} {
-      dict lappend changes resized $name
-    }
-    if {$location != [lindex $state 1] || $orient != [lindex $state 2]} {
-      dict lappend changes moved $name
+    return $changes
+  }
+
+  # the changed nets are routed globally by FastRoute's incremental mode. CUGR over the whole design, with the other
+  # nets keeping their wires, left nets of new hold buffers without guides (GRT-0076, cluster_fix_1). The incremental
+  # router takes as changed only the nets that change in this session, so each net of an earlier step's change is
+  # connected again below.
+  source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
+  global_route -start_incremental
+
+  # only the added and resized cells may move
+  set changes [psc_changes $before]
+  set free [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+  set free_set [dict create]
+  foreach name $free {
+    dict set free_set $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $free_set [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  dict for {name state} $before {
-    if {![dict exists $after $name]} {
-      dict lappend changes removed $name
+  detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # nets to route again: every net on a cell that was added, resized or moved, and nets that lost a removed cell
+  set changes [psc_changes $before]
+  set touched [dict create]
+  foreach kind {added resized moved} {
+    foreach name [dict get $changes $kind] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
     }
   }
-  return $changes
-}
-
-# the changed nets are routed globally by FastRoute's incremental mode. CUGR over the whole design, with the other
-# nets keeping their wires, left nets of new hold buffers without guides (GRT-0076, cluster_fix_1). The incremental
-# router takes as changed only the nets that change in this session, so each net of an earlier step's change is
-# connected again below.
-source $::env(PSC_FLOW)/psc_cluster/route_layers.tcl
-global_route -start_incremental
-
-# only the added and resized cells may move
-set changes [psc_changes $before]
-set free [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
-set free_set [dict create]
-foreach name $free {
-  dict set free_set $name 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $free_set [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# nets to route again: every net on a cell that was added, resized or moved, and nets that lost a removed cell
-set changes [psc_changes $before]
-set touched [dict create]
-foreach kind {added resized moved} {
-  foreach name [dict get $changes $kind] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" && ![dict exists $touched [$net getName]]} {
+      # a net whose removed cell took a pin away keeps a wire to nowhere; one without pins is gone anyway
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         dict set touched [$net getName] $net
       }
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" && ![dict exists $touched [$net getName]]} {
-    # a net whose removed cell took a pin away keeps a wire to nowhere; one without pins is gone anyway
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      dict set touched [$net getName] $net
+  set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
+  set rerouted {}
+  if {[file exists $reroute_file]} {
+    set handle [open $reroute_file]
+    foreach name [split [string trim [read $handle]] \n] {
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        utl::error FLW 981 "net $name of $reroute_file not found"
+      }
+      dict set touched $name $net
+      lappend rerouted $net
     }
+    close $handle
   }
-}
-set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
-set rerouted {}
-if {[file exists $reroute_file]} {
-  set handle [open $reroute_file]
-  foreach name [split [string trim [read $handle]] \n] {
-    set net [$block findNet $name]
-    if {$net == "NULL"} {
-      utl::error FLW 981 "net $name of $reroute_file not found"
+  source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
+  psc_reconnect_nets [dict values $touched]
+
+  set handle [open ${reports}_changes.txt w]
+  set changed 0
+  foreach kind {added removed resized moved} {
+    incr changed [llength [dict get $changes $kind]]
+    puts $handle "$kind [llength [dict get $changes $kind]]"
+  }
+  puts $handle "changed $changed of [dict size $before] top cells, [dict size $touched] nets routed again"
+  foreach kind {added removed resized moved} {
+    foreach name [dict get $changes $kind] {
+      puts $handle "$kind $name"
     }
-    dict set touched $name $net
-    lappend rerouted $net
   }
   close $handle
-}
-source $::env(PSC_FLOW)/psc_cluster/short_guides.tcl
-psc_reconnect_nets [dict values $touched]
+  utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }] of [dict size $before] top cells; [dict size $touched] nets routed again"
 
-set handle [open ${reports}_changes.txt w]
-set changed 0
-foreach kind {added removed resized moved} {
-  incr changed [llength [dict get $changes $kind]]
-  puts $handle "$kind [llength [dict get $changes $kind]]"
-}
-puts $handle "changed $changed of [dict size $before] top cells, [dict size $touched] nets routed again"
-foreach kind {added removed resized moved} {
-  foreach name [dict get $changes $kind] {
-    puts $handle "$kind $name"
+  global_route -end_incremental
+  # changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
+  # buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
+  # a net of an earlier start's stop gets the box guides in place of the global route's
+  set unguided [psc_short_guides [dict values $touched] $rerouted]
+  utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets given box guides, $::psc_patched_pins pins\
+    patched to their nets' guides: [lrange $unguided 0 9]"
+  if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
+    orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
+    exit
   }
 }
-close $handle
-utl::info FLW 982 "[join [lmap kind {added removed resized moved} {format "%s %d" $kind [llength [dict get $changes $kind]]}] {, }] of [dict size $before] top cells; [dict size $touched] nets routed again"
 
-global_route -end_incremental
-# changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
-# buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
-# a net of an earlier start's stop gets the box guides in place of the global route's
-set unguided [psc_short_guides [dict values $touched] $rerouted]
-utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets given box guides, $::psc_patched_pins pins\
-  patched to their nets' guides: [lrange $unguided 0 9]"
-if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {
-  orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
-  exit
-}
+proc psc_fix_detailed_route {} {
+  set block [ord::get_db_block]
+  set reports $::psc_reports
+  set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
+  # the clock roots' rule of double spacing is lifted for the route and put back after it, as in the late change
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule != "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# the clock roots' rule of double spacing is lifted for the route and put back after it, as in the late change
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule != "NULL"} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
+  # on DRT-1231 the net is written down (on DRT-0206 make does it from the log), and make starts the step again in
+  # a new session
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc ${reports}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $output all inst_name pin_name]} {
+      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+      set handle [open $reroute_file a]
+      puts $handle [$net getName]
+      close $handle
+      utl::warn FLW 983 "[$net getName] added to $reroute_file"
+    }
+    # DRT-0206 (a net whose route the repair left open) names its net outside the logger; make reads it from the log
+    error $message
+  }
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
   }
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# on DRT-1231 the net is written down (on DRT-0206 make does it from the log), and make starts the step again in
-# a new session
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc ${reports}_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
-} message]
-set output [utl::teeStringEnd]
-if {$failed} {
-  if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $output all inst_name pin_name]} {
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    set handle [open $reroute_file a]
-    puts $handle [$net getName]
-    close $handle
-    utl::warn FLW 983 "[$net getName] added to $reroute_file"
-  }
-  # DRT-0206 (a net whose route the repair left open) names its net outside the logger; make reads it from the log
-  error $message
+# the detailed router ended with no violation and one net left without wires in cluster_fixc (_2192_, beside the
+# net of a DRT-0206 stop); a second call routes what the first left. The finish step makes that second call on the
+# routed database of a route step that stopped on the check.
+if {$step == "route"} {
+  psc_fix_detailed_route
+  # the routed database is written before the check, so that a miss can be read
+  orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
 }
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-# the routed database is written before the check, so that a miss can be read
-orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
 if {![design_is_routed -verbose]} {
-  utl::error FLW 984 "nets left unrouted after the fix"
+  utl::warn FLW 1006 "nets left unrouted after the detailed route; it runs once more"
+  psc_fix_detailed_route
+  orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 984 "nets left unrouted after the fix"
+  }
 }
 
 # fill and supply
