@@ -370,9 +370,9 @@ Open points
 .. |latency-cluster| replace:: [``make clock-tree PSC_STAGE=6_final``: mean of ``clock_top_registers_ps`` at SS]
 .. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
 .. |drop-top| replace:: [``make top-ir PSC_STAGE=6_final``: ``ir_top_drop_pct`` on VDD and VSS]
-.. |drop-total| replace:: [cluster sign-off, base: ``ir`` on VDD and VSS]
+.. |drop-total| replace:: 1.941% on VDD and 2.054% on VSS (cluster sign-off of the base, run ``psc_cluster_fixc``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
-.. |slack-base| replace:: [cluster sign-off, base: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
+.. |slack-base| replace:: -41 ps setup at SS on 4 endpoints and -9.5 ps hold at FF on 19 (cluster sign-off of the base, run ``psc_cluster_fixc``)
 .. |slack-eco| replace:: [cluster sign-off, eco: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: [cluster sign-off, base: verdict line]

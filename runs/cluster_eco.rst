@@ -168,14 +168,86 @@ unrouted::
    ERROR sdc          0 of 1 items passed, 4 s
            error run: extraction found no routed net
 
+Routed base
+===========
+
+The stage ran on copies of the first post-route fix's final database (``cluster_fix_3``), at 3 to 6 threads. No
+run reached the end of its detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Stop
+   * - ``cluster_eco_1``
+     - CUGR, whole design
+     - GRT-0076: ``Net eco_net_res_tdata_120__0 does not have route guides`` (two adjacent spares)
+   * - ``cluster_eco_3`` to ``_6``
+     - CUGR; the GRT-0076 stop taken, short touched nets given box guides
+     - DRT-0222: ``Pin spare_tie_INVx2_ASAP7_75t_R/L is not visited by any guide``; the change takes all eight spare
+       inverters, which leaves their tie net with the tie cell alone
+   * - ``cluster_eco_7``
+     - as above; the tie net left with its driver alone is taken off it
+     - stopped: 37,009 violations a fifth of the way through the first pass, 20 GB on 6 threads
+   * - ``cluster_eco_9``
+     - FastRoute's incremental mode, as in the post-route fix
+     - stopped: 82,222 violations halfway through the first pass
+   * - ``cluster_eco_10``
+     - as ``_9``, with the guides of every untouched net cleared, so that the router takes the touched nets alone
+     - stopped: 82,328 violations halfway through the first pass
+   * - ``cluster_eco_11``
+     - as ``_10``, stopped after the global route to read the guides
+     - 398 of the 400 touched nets given box guides
+
+The guides were the cause. Neither global route leaves the touched nets with fresh guides on the routed base (CUGR
+stops on GRT-0076 before it writes any, and the incremental FastRoute keeps each net's old ones), so 398 of the
+400 touched nets failed the stage's pin check and got a box over their pins on M1 to M5. For the 62 result nets that
+come down from the channel north of ``u_tile5`` to the notch, that box lies over the tile, which blocks M1 to M6, and
+the router drew them through it. The same check, with the same boxes, cost the post-route fix its second start
+(``runs/cluster_fix.rst``, section Route of the changed nets).
+
+The guide helper (``flow/psc_cluster/short_guides.tcl``) now keeps a net's own guides and patches each pin or port
+that they miss to the nearest guide, and a box for a net without any guides reaches M7 when the net is longer than
+20 um. The post-route fix's third start routed clean with it. The stage has not run on a routed base since, so
+whether the 62 channel nets now take M7 over the tile is not known. The stage's own count on ``cluster_fix_3``'s
+database, before the route (``FLW-0970``): 124 added, 451 removed, 0 resized, 57 moved, 632 of 63,187 top cells
+(1.00%).
+
+Job stream at 0.50 ns on the base
+=================================
+
+The base revision should already meet the re-plan's 0.50 ns input budget on the job stream. A probe (OpenSTA in
+OpenROAD, one corner loaded, the final database of ``cluster_fix_3`` with its SPEF and the re-plan's
+``psc_cluster_func.sdc`` from ``make eco-constraints``, read twice so that its port budgets follow the propagated
+tree) timed the paths from ``job_tvalid`` and ``job_tdata*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup from the job inputs
+     - Worst hold from the job inputs
+   * - SS
+     - -150.0 ps at ``u_job_dispatch.slot_data[0][2]/D`` (5 of the worst endpoints under -138 ps)
+     - +117.6 ps
+   * - FF
+     - +183.7 ps
+     - +25.7 ps at ``u_job_dispatch.slot_data[0][28]/D``
+
+So the base misses the 0.50 ns budget by 150 ps at SS. Each of these paths runs through two hold buffers
+(``HB4xp67``, about 0.11 ns each at SS): one from the tree stage's hold repair, one from the post-route fix's. With
+a minimum input delay of 0 ns the fast corner needs them, and its 25.7 ps of hold slack is less than one such
+buffer at FF, so taking one out would trade the setup miss for a hold miss. The rest of each path, from the port through
+its input buffer and wire to the slot register, takes about 0.31 ns at SS. This was not run on ``cluster_fixc`` or by sign-off.
+
 Not run
 =======
 
-- ``make cluster-eco`` on the base's final database, and with it the final report, the GDS, the timing of the
-  new budgets, the frozen check and the tile XOR on the ECO's GDS.
+- ``make cluster-eco`` to its end on a base's final database, and with it the final report, the GDS, the timing of
+  the new budgets, the frozen check and the tile XOR on the ECO's GDS. The runs above stopped in the detailed route.
 - The ``sdc`` check of the eco configuration on the base's constraints, and every other check of
   ``make signoff-cluster-eco``.
 - ``make views-cluster-eco``.
-- The detailed route of the touched nets among the base's existing wires. The trials routed them alone, so their
-  violation counts and memory are a lower bound for the real stage.
+- A detailed route of the touched nets among the base's existing wires that ends (see Routed base).
 - Timing of the new budgets on any ECO database.

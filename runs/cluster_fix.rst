@@ -115,3 +115,90 @@ Fix
      [INFO FLW-0989] 1 clock buffers added for 1 nets over 250 ps
 
 In ``cluster_fixc`` the setup step found 1,766 pins over 250 ps and left none.
+
+Route of the changed nets
+=========================
+
+The fix of this record (``cluster_fixc``) changed 1,886 of 62,059 top cells (1,593 added: 1,078 hold buffers, 479
+slew buffers, 31 load buffers, 4 rebuffers and the clock buffer; 193 resized; 100 moved, 32 of them off the unfed
+rails) and routed 3,275 nets again (``reports/.../6_0_fix_changes.txt``). FastRoute's incremental mode leaves most
+changed nets with the guides they had before the change, and those miss a pin wherever a cell moved or a new one
+joined. The route step then had three starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Guides of a changed net that misses a pin
+     - Detailed route
+   * - 1 (6 threads)
+     - replaced by its pins' box, on M1 to M4 (1,291 nets)
+     - 19,067, 897, 567 violations; stopped in the fourth pass on DRT-0206 (``checkConnectivity break, net
+       _2193_``)
+   * - 2 (12 threads)
+     - replaced by its pins' box, up to M7 for a net over 20 um (1,247 nets)
+     - 22,087, 902, 641, 495, 473, 464 violations, most of them shorts on M6 with ``u_tile2`` and ``u_tile3`` and
+       their supply pins (clock trunk nets ``psc_clkbal_*`` of the moved trunk buffers, tile outputs); stopped
+   * - 3 (12 threads)
+     - kept, with a patch from the missed pin to the nearest guide (1,782 pins); box guides only for the 346 nets
+       without any, and for ``_2193_``
+     - 9,874, 263, 150, 59, 1, 1, 1, 0 violations in 24.7 minutes (peak 30.1 GB); one net left without wires
+       (``_2192_``, beside ``_2193_``), so the routed check stopped the step
+
+A second detailed route on that database (the finish step, ``PSC_FIX_STEP=finish``) routed ``_2192_`` with no
+violation, and the final report and GDS followed. The script now makes that second call itself when the first
+leaves a net without wires, and make reads a DRT-0206 net from the log for the next start.
+
+The setup, hold and recovery steps ran as ``make cluster-fix PSC_CORES=6 PSC_CLUSTER_FIX_VARIANT=fixc``, the route
+step at 12 threads, and the results were copied into the variant ``fix`` that sign-off reads. The script changed
+between the starts as the table says; the committed script is that of the third start with the finish logic.
+
+.. code-block:: text
+
+   after slew, load and setup (slow fast): setup -56.7 ps, 4 endpoints; hold -183.3 ps, 1554 endpoints; slew 0, load 0
+   after hold (fast): setup 257.5 ps, 0 endpoints; hold 21.7 ps, 0 endpoints; slew 14, load 0
+   after recovery (slow fast): setup -49.5 ps, 66 endpoints; hold -183.3 ps, 1442 endpoints; slew 39, load 0
+
+Hold read with both corners loaded (the -183.3 ps) is not sign-off's figure, as in the first fix. The slew counts of
+the hold and recovery sessions are against the library's limits, not the 250 ps target.
+
+Sign-off
+========
+
+``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fixc`` on this database. The
+figures below were read from its log and its ``ir`` output while the run went on; the checks that had not ended
+when this record was written (drc, mutants, levels, goals and record) are not given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``cluster_fix_3``
+     - ``cluster_fixc``
+   * - setup at SS, func
+     - -0.171 ns, 50 endpoints
+     - -0.041 ns, 4 endpoints (``u_axil_regs/select_onehot[11]`` to ``gather_value[2][11]``)
+   * - hold at FF
+     - passes (+17.1 ps)
+     - -9.5 ps, 19 endpoints (scan inputs, ``u_payoff/u_fixed.fixed[6]`` to ``fixed_first[11]/SI``); -2.6 ps at TT
+       on 3
+   * - slew at SS
+     - 22 pins, worst 0.606 ns
+     - 31 pins, worst 0.568 ns at ``u_payoff/wire22348/A`` (a buffer of this fix's slew repair)
+   * - static drop
+     - VSS 59.1% at ``clkbuf_1_1_0_clk``
+     - VSS 2.054% at ``u_tile5``, VDD 1.941% at ``u_tile4`` (passes; limit 3%)
+   * - opens (routing, lvs) and parasitics
+     - none
+     - 1 net, ``net11508`` (``_4142_/B1`` to ``_4163_/A``), beside ``_2192_`` and ``_2193_``
+   * - rtl
+     - 198 registers, 87 tile inputs
+     - the same (``runs/cluster_names.rst``)
+   * - clocks, equiv, grid, power, gatesim, sdc, constrained, exceptions, macros, corners, placement, structure,
+       crossings, design, bench, coverage, size
+     - pass
+     - pass
+
+So the class fixes hold for ``ir`` and for the worst setup, while the reroute of this fix brought a new slew
+worst case, a hold miss on scan inputs at FF and one open net next to the nets that stopped its route. None of
+these three was read further, and the fix was not run again.

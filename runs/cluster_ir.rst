@@ -203,3 +203,23 @@ the next rebuild of the base.
 
    [INFO FLW-0992] 12 rail stretches farther than 10 um from an M5 feed, 32 cells on them: ...
    [INFO FLW-0994] 132 row blockages; 32 cells moved off unfed rails
+
+Result
+------
+
+Sign-off of the fix's database (run ``psc_cluster_fixc``, ``runs/cluster_fix.rst``) passed both rails; its
+pending row is removed. The figures are the largest drops in that run's ``ir/VSS.voltage.csv`` and
+``ir/VDD.voltage.csv`` against 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - ``cluster_fix_3``
+     - ``cluster_fixc``
+   * - VSS
+     - 59.147%, 414 mV at ``clkbuf_1_1_0_clk``
+     - 2.054%, 14.4 mV at ``u_tile5`` (405.540, 349.893)
+   * - VDD
+     - 1.941%, 13.6 mV at ``u_tile4``
+     - 1.941%, 13.6 mV at ``u_tile4`` (132.624, 553.317)

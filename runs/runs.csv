@@ -68,3 +68,7 @@ cluster_cts_10,psc_cluster,4_cts,-0.096,,-0.023,,,,,runs/cluster_grt.rst
 cluster_grt_16,psc_cluster,5_1_grt,-0.125,-9.453,,2,,,,runs/cluster_grt.rst
 cluster_route_4,psc_cluster,5_route,,,,,0,,,runs/cluster_route.rst
 cluster_fix_3,psc_cluster,6_final,-0.055,,0.020,,0,,,runs/cluster_route.rst
+cluster_fix_4,psc_cluster,6_0_hold,-0.176,,0.009,,,,,runs/cluster_fix.rst
+cluster_fix_5,psc_cluster,6_0_recover,-0.050,,0.022,,,,,runs/cluster_fix.rst
+cluster_fixb,psc_cluster,6_0_recover2,-0.091,,-0.056,,,,,runs/cluster_fix.rst
+cluster_fixc,psc_cluster,6_final,-0.050,,0.022,,0,,,runs/cluster_fix.rst

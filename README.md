@@ -13,16 +13,20 @@ The design is **not signed off**.
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
   +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
-- The cluster top (`psc_cluster`) of the current build runs to GDS. Each result bit and each output of the two
-  upper west tiles now runs on its own M7 lane over the west column instead of through the 12 um spine, so the
-  global route has 2 units of overflow (against 1,300 to 1,600 before, `cluster_grt_16`) and the detailed route ends
-  with no violation after 7 passes (`cluster_route_4`). Its post-route fix (`make cluster-fix`, `cluster_fix_3`)
-  repaired slew, setup and hold on the extracted parasitics (flow figures: setup -54.9 ps at SS on 4 endpoints, all
-  at `u_tile7/scan_en`; hold +20 ps at FF; 15 slew violations) and routed the changed nets with no violation
-  (`runs/cluster_grt.rst`, `runs/cluster_route.rst`, sections Fourth pass and Post-route fix). Sign-off has not
-  given a verdict on this database yet. Its synthesized netlist passes sign-off's size check (44,471 logic cells).
-- The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`), which have not
-  run on a routed base.
+- The cluster top (`psc_cluster`) runs to GDS. Each result bit and each output of the two upper west tiles runs on its
+  own M7 lane over the west column, so the global route has 2 units of overflow (`cluster_grt_16`) and the detailed
+  route ends with no violation after 7 passes (`cluster_route_4`). Its post-route fix (`make cluster-fix`) now moves
+  cells off the rails that run unfed along the tiles' edges, repairs slew to 250 ps on placement estimates under the
+  SPEF, buffers one long clock net, repairs hold at FF with setup derated to stand in for SS, and recovers setup with
+  the hold buffers kept (`cluster_fixc`, `runs/cluster_fix.rst`, `runs/cluster_ir.rst`). Sign-off of that database
+  (run `psc_cluster_fixc`) is given in `runs/cluster_fix.rst`, section Sign-off, and its open items in
+  `signoff/pending`: setup -0.041 ns at SS on 4 endpoints (against -0.171 ns on 50 before), hold -9.5 ps at FF on
+  19 scan-input endpoints, 31 slew pins, one net with partial parasitics, and the RTL check, which misjudges the
+  scan lockup latches (`runs/cluster_names.rst`). Its synthesized netlist passes sign-off's size check (44,471 logic
+  cells).
+- The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`). On the routed
+  base it changes 632 of 63,187 top cells (1.00%) up to its global route (`cluster_eco_4`); its detailed route has
+  not ended on a routed base (`runs/cluster_eco.rst`, section Routed base). Its sign-off was not run.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
@@ -39,7 +43,7 @@ against the locked limits by sign-off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +11.0 ps setup (SS), +13.1 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Core clock, cluster top | as above | current build: -2.81 ns setup at SS on global-route parasitics before repair (`cluster_grt_8`); earlier routed build: setup -1.618 ns at SS, hold -0.800 ns (hold not repaired then) | `runs/cluster_grt.rst`, `runs/cluster_route.rst` (third pass) |
+| Core clock, cluster top | as above | post-route fix database: setup -0.041 ns at SS on 4 endpoints, hold -9.5 ps at FF on 19 scan-input endpoints (sign-off run `psc_cluster_fixc`); first fix: setup -0.171 ns on 50 endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fixc` and `psc_cluster_fix` |
 | Tile utilization | 53% on the final database | 52.8% | `runs/tile_rebuild.rst`, `tests/check_floorplan.py` on the variant `fix` |
 | Tile outline | rectangle, about 3:1, at most 23,900 um2 | 260.928 x 90.720 um, 23,671 um2 | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
 | Cluster outline | L around the empty southeast quarter, channels at most 12 um | current build: 538.2 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, result registers in the top slot's north-east corner (`cluster_place_16`); the earlier routed build failed the own floorplan check on 65 logic cells in the channels | `runs/cluster_grt.rst`, `runs/cluster_route.rst` |
@@ -47,7 +51,7 @@ against the locked limits by sign-off.
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`), 0.41% on the earlier build; cluster 2.21% on VDD and 2.17% on VSS with the tiles (sign-off on the routed cluster with the grid of `flow/psc_cluster/pdn.tcl` rebuilt, limit 3%); top grid 1.98% on VDD and 1.95% on VSS in the own check, which draws each tile at its pins | `runs/tile_route.rst`, `runs/cluster_ir.rst` |
+| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`), 0.41% on the earlier build; cluster with the tiles: VSS 2.054% at `u_tile5`, VDD 1.941% at `u_tile4` (sign-off run `psc_cluster_fixc`, limit 3%; 59.1% on VSS before the fix moved cells off the unfed rails); top grid 1.98% on VDD and 1.95% on VSS in the own check on an earlier build, which draws each tile at its pins | `runs/tile_route.rst`, `runs/cluster_ir.rst` |
 | Flat timing across levels | met at SS and FF | earlier routed build: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
 | Clock balance across levels | 100 ps clock term | earlier routed build: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
@@ -56,7 +60,7 @@ against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; the routed top misses its result outputs by up to 1.594 ns at SS (45 of 206 output endpoints) | `constraints/`, `runs/cluster_route.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not yet run on the routed base; on a copy of the tree database the ECO changes 137 of 62,836 top cells (0.22%, sign-off's frozen check agrees) and the touched nets alone route with 103 violations, nearly all at the tiles' edges in the spine | `runs/cluster_eco.rst` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not signed off. On the routed base of the first fix the stage changes 632 of 63,187 top cells (1.00%) up to its global route, and its detailed route has not ended (`cluster_eco_1` to `_11`); the base misses the 0.50 ns job budget by 150 ps at SS (own probe, not sign-off) | `runs/cluster_eco.rst` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.

@@ -24,6 +24,7 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-route`, `cluster-route` | `5_route.odb`: global route, repair, antenna check, detailed route, fill cells |
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
+| `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster in sessions (setup, hold at FF, recovery, route), written as the variant `fix`; `PSC_CLUSTER_FIX_VARIANT` names another |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
 | `eco-constraints` | the late change's mode and flow SDCs in `build/eco/constraints/`, patched from `eco/` |
 | `cluster-eco` | the late change as an ECO on the routed cluster (`flow/eco.tcl`), written as the variant `eco` |
@@ -256,9 +257,13 @@ works as follows.
 4. Where a stretch of the new route is longer than the wire limit, a spare buffer or a new one is put in it. New and
    moved cells are legalized with every other cell locked, and the stage writes the changed-cell count
    (`reports/.../eco/6_0_eco_changes.txt`).
-5. The touched nets lose their wires. The global route (CUGR, the flow's arguments) covers the whole design, and the
-   detailed route routes only the nets without wires. The clock roots lose their double-spacing rule for the route,
-   as in the tile's post-route fix, and a start that stops on DRT-1231 is followed by a new one.
+5. The touched nets lose their wires. The global route is FastRoute's incremental mode (`PSC_ECO_GLOBAL_ROUTER`,
+   or CUGR over the whole design), the touched nets' guides are mended by `psc_cluster/short_guides.tcl` (a patch
+   from each pin that a net's guides miss to its nearest guide, a box for a net without guides, up to M7 beyond
+   `PSC_GUIDE_LONG_UM`), every other net loses its guides, and the detailed route takes the touched nets alone. The
+   clock roots lose their double-spacing rule for the route, as in the tile's post-route fix, and a start that stops
+   on DRT-1231 is followed by a new one. The stage has not yet ended its detailed route on a routed base
+   (`runs/cluster_eco.rst`, section Routed base).
 6. Fill, the final report and the GDS of the variant follow.
 
 | Setting | Default | Meaning |
@@ -306,7 +311,12 @@ are the coarse exponential's k estimate and polynomial tree (+3 and +7 ps). The 
 The tile runs to GDS, its post-route fix and its views, and signs off (`runs/tile_rebuild.rst`). The cluster runs
 to GDS: with the lanes over the west column its global route has 2 units of overflow and its detailed route ends
 with no violation (`runs/cluster_grt.rst`, `runs/cluster_route.rst`, section Fourth pass), and its post-route fix
-(`make cluster-fix`) repairs slew, setup and hold on the extracted parasitics and routes the changed nets again. The
+(`make cluster-fix`, `psc_cluster/post_route_fix.tcl`) moves cells off the rails that run unfed along the tiles'
+edges (`psc_cluster/rails.tcl`), repairs slew to 250 ps on placement estimates under the SPEF and buffers clock nets
+over it (`psc_cluster/clock_slew.tcl`), repairs setup, then hold at FF with setup timed on data delays derated by
+2.3, then setup again with the hold buffers kept, and routes the changed nets again (`runs/cluster_fix.rst`). Its
+database of `cluster_fixc` still misses setup by 41 ps at SS and hold by 9.5 ps at FF, has 31 slew pins and one open
+net (`signoff/pending`). The
 resizer cannot repair on CUGR's routes (RSZ-0074), so the repair before the route runs on placement estimates, and
 the repair on routed parasitics is the post-route fix's. The setup repair after the tree may remove lane buffers
 (48 in `cluster_cts_10`). ORFS redoes a stage when one of its hook files is newer than its result, even with the same
