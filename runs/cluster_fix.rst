@@ -202,3 +202,29 @@ when this record was written (drc, mutants, levels, goals and record) are not gi
 So the class fixes hold for ``ir`` and for the worst setup, while the reroute of this fix brought a new slew
 worst case, a hold miss on scan inputs at FF and one open net next to the nets that stopped its route. None of
 these three was read further, and the fix was not run again.
+
+Own checks
+==========
+
+``make checks PSC_CORES=4`` on the final databases (tile ``fix``, cluster ``fix`` = ``cluster_fixc``), in the order
+of ``PSC_OWN_CHECKS``. The checks after ``clock-tree`` had not ended when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slvt-share``
+     - pass: tile 16,420 of 61,353 cells SLVT (26.8%), top 0 of 63,652
+   * - ``physical-check``
+     - tile passes; cluster fails: one logic cell in a channel between tiles, ``clkload58`` (``CKINVDCx9p33``, a
+       load cell of the tree) at (262.494, 98.01), which the move off the unfed rails put there
+   * - ``top-ir``
+     - pass: top 1.762% (VDD) and 1.873% (VSS) against 2.4%, tile 0.451% and 0.486% against 0.6%, total 2.213% and
+       2.359% against 3%
+   * - ``flat-timing``
+     - pass: ``func`` setup +42 ps and hold +40 ps at SS, setup +334 ps and hold +12 ps at FF; ``shift`` hold +68 ps at
+       SS and +12 ps at FF
+   * - ``clock-tree``
+     - fails: clock terms of the crossings 99.8 to 131.5 ps at SS and 85.0 to 122.8 ps at FF against 100 ps; the top's
+       registers at 550 to 627 ps at SS, the tiles' at 565 to 672 ps (finding 7, not started)
