@@ -167,7 +167,7 @@ Sign-off
 
 ``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fixc`` on this database. The
 figures below were read from its log and its ``ir`` output while the run went on; the checks that had not ended
-when this record was written (drc, mutants, levels, goals and record) are not given here.
+when this record was written (drc, levels, goals and record) are not given here; mutants passed (2 of 2 items).
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ when this record was written (drc, mutants, levels, goals and record) are not gi
      - 198 registers, 87 tile inputs
      - the same (``runs/cluster_names.rst``)
    * - clocks, equiv, grid, power, gatesim, sdc, constrained, exceptions, macros, corners, placement, structure,
-       crossings, design, bench, coverage, size
+       crossings, design, bench, coverage, size, mutants
      - pass
      - pass
 
