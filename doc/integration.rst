@@ -375,7 +375,7 @@ Open points
 .. |slack-base| replace:: -41 ps setup at SS on 4 endpoints and -9.5 ps hold at FF on 19 (cluster sign-off of the base, run ``psc_cluster_fixc``)
 .. |slack-eco| replace:: [cluster sign-off, eco: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
-.. |signoff-base| replace:: [cluster sign-off, base: verdict line]
+.. |signoff-base| replace:: SIGNOFF FAIL, 22 checks passed (run ``psc_cluster_fixc``; open items in ``signoff/pending``)
 .. |signoff-eco| replace:: [cluster sign-off, eco: verdict line]
 .. |scan-inversion| replace:: [``make scan-shift`` at ``6_final``: the tracer's inversion count]
 .. |scan-tile| replace:: [``make scan-shift`` at ``6_final``: lengths of the tile's chains]

@@ -165,9 +165,14 @@ the hold and recovery sessions are against the library's limits, not the 250 ps 
 Sign-off
 ========
 
-``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fixc`` on this database. The
-figures below were read from its log and its ``ir`` output while the run went on; the checks that had not ended
-when this record was written (drc, levels, goals and record) are not given here; mutants passed (2 of 2 items).
+``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fixc`` on this database, with
+the pending rows of ``cluster_fix_3``. It wrote its 16 figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF FAIL psc_cluster (not signed off): 22 passed; failed: routing, ir, lvs, parasitics; open: rtl, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``ir`` failed only on its stale pending row (removed); routing, lvs and parasitics failed on the new open net, which
+now has its rows. drc (3 of 3 items, 3,993 s), mutants, levels and goals passed.
 
 .. list-table::
    :header-rows: 1

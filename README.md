@@ -19,8 +19,8 @@ The design is **not signed off**.
   cells off the rails that run unfed along the tiles' edges, repairs slew to 250 ps on placement estimates under the
   SPEF, buffers one long clock net, repairs hold at FF with setup derated to stand in for SS, and recovers setup with
   the hold buffers kept (`cluster_fixc`, `runs/cluster_fix.rst`, `runs/cluster_ir.rst`). Sign-off of that database
-  (run `psc_cluster_fixc`) is given in `runs/cluster_fix.rst`, section Sign-off, and its open items in
-  `signoff/pending`: setup -0.041 ns at SS on 4 endpoints (against -0.171 ns on 50 before), hold -9.5 ps at FF on
+  (run `psc_cluster_fixc`) ended SIGNOFF FAIL with 22 checks passed (`runs/cluster_fix.rst`, section Sign-off); its
+  open items are in `signoff/pending`: setup -0.041 ns at SS on 4 endpoints (against -0.171 ns on 50 before), hold -9.5 ps at FF on
   19 scan-input endpoints, 31 slew pins, one net with partial parasitics, and the RTL check, which misjudges the
   scan lockup latches (`runs/cluster_names.rst`). Its synthesized netlist passes sign-off's size check (44,471 logic
   cells).
