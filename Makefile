@@ -114,7 +114,7 @@ pictures:
 	openroad -python -exit flow/place_map.py $(PSC_TILE_PLACED) runs/psc_tile_place.png 900
 	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/base/4_cts.odb \
 		runs/psc_cluster_cts.png 600
-	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix/6_final.odb \
+	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_BASE_VARIANT)/6_final.odb \
 		runs/psc_cluster_route.png 600 $(PSC_BUILD)/psc_cluster/reports/asap7/psc_cluster/base/5_route_drc.rpt
 
 include flow/checks/scan.mk
@@ -127,7 +127,7 @@ PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef,
 	$(PSC_TILE_VIEWS)/psc_tile_slow.lib signoff/psc_cluster.power.toml
 
 checks: PSC_TILE_VARIANT = fix
-checks: PSC_CLUSTER_VARIANT = fix
+checks: PSC_CLUSTER_VARIANT = $(PSC_CLUSTER_BASE_VARIANT)
 checks:
 	missing=0; for file in $(PSC_FINAL_INPUTS); do \
 		test -f $$file || { echo "checks: no $$file"; missing=1; }; \

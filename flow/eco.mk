@@ -1,7 +1,7 @@
 # late change: constraints of the re-plan and the ECO on the routed cluster (variant eco)
 PSC_ECO_PATCHES = $(sort $(wildcard $(PSC_ROOT)/eco/*.sdc.patch))
 PSC_ECO_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_VARIANT)
-PSC_ECO_SOURCE ?= $(PSC_CLUSTER_FIX_RESULTS)/6_final
+PSC_ECO_SOURCE ?= $(PSC_CLUSTER_BASE_RESULTS)/6_final
 PSC_ECO_PORTS ?= ^res_
 PSC_ECO_PIN_START_UM ?= 1.0
 PSC_ECO_PIN_SPAN_UM ?= 100

@@ -630,10 +630,14 @@ foreach net [$block getNets] {
     incr guided
   }
 }
-# the spares' tie nets lose the spares that the change takes; their guides from CUGR missed the tie cell's pin for
-# the detailed router (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L, cluster_eco_4), so they get the box guides
-set tie_nets [lsearch -all -inline -glob [lmap net $touched_nets {$net getName}] spare_tie_*]
-set unguided [psc_short_guides $touched_nets [lmap name $tie_nets {$block findNet $name}]]
+# Every touched net gets box guides in place of the global route's, with the blocks cut out of them on the layers
+# that they block. FastRoute's incremental mode kept the base's guides of the moved result ports (res_tdata[66]
+# still ran to its old pin on the die's north edge in cluster_eco_gr16), and the patch from a new pin to the nearest
+# old guide then spanned u_tile2 and u_tile3 on M1 to M7; the spares' tie nets, which lose the spares that the
+# change takes, had guides from CUGR that missed the tie cell's pin (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L,
+# cluster_eco_4).
+set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron]]
+set unguided [psc_short_guides $touched_nets $touched_nets $keepouts]
 utl::info FLW 1001 "global route by $router[expr {$failed ? { stopped on GRT-0076} : {}}]; $guided nets with guides,\
   [llength $unguided] touched nets given box guides, $::psc_patched_pins pins patched to their nets' guides:\
   [lrange $unguided 0 9]"
@@ -715,9 +719,31 @@ if {$stop == "detailed_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_detailed_route.odb
   exit
 }
-if {![design_is_routed]} {
-  utl::error FLW 974 "nets left unrouted after the ECO"
+# nets left without wires, and nets whose wires miss a pin (flow/psc_cluster/open_pins.tcl), are routed once more
+source $::env(PSC_FLOW)/psc_cluster/open_pins.tcl
+set open [psc_open_pins [$block getNets]]
+if {![design_is_routed -verbose] || [llength $open]} {
+  utl::warn FLW 1009 "nets left unrouted after the detailed route, and [llength $open] pins that their nets' wires\
+    miss: [lrange $open 0 9]; it runs once more"
+  foreach name [lsort -unique [lmap pair $open {lindex $pair 0}]] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  foreach {net rule} $rules {
+    $net setNonDefaultRule NULL
+  }
+  detailed_route -output_drc ${reports}_drc_2.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 974 "nets left unrouted after the ECO"
+  }
+  set open [psc_open_pins [$block getNets]]
+  if {[llength $open]} {
+    utl::error FLW 1010 "[llength $open] pins that their nets' wires miss after the ECO: [lrange $open 0 9]"
+  }
 }
+utl::info FLW 1011 "every pin of every routed net is reached by its wire"
 
 # fill and supply
 filler_placement $::env(FILL_CELLS)

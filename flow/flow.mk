@@ -167,8 +167,18 @@ cluster-final: cluster-route
 # data delays derated by the slow-to-fast ratio of a register-file path (1,121 ps at SS against 523 ps at FF in
 # cluster_fix_3, 2.14) with some margin; a rail farther than the reach from every M5 feed takes no cell
 # (flow/psc_cluster/rails.tcl).
+# The fix runs in two rounds: the first (variant fix) from the routed base, the second (variant fix2) from the
+# first's final database and its extraction, since the first round's repairs are timed on placement estimates for
+# the nets that they change and sign-off of its database (cluster_fixc) read 31 slew pins and 19 hold endpoints on
+# those nets once routed. The second round's final database is the base revision's.
 PSC_CLUSTER_FIX_VARIANT ?= fix
+PSC_CLUSTER_FIX_SOURCE ?= $(call psc_results,psc_cluster)/6_final
 PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_FIX_VARIANT)
+PSC_CLUSTER_BASE_VARIANT = fix2
+PSC_CLUSTER_BASE_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_BASE_VARIANT)
+# channels between tiles from the floorplan record, in um, for the move of cells out of them (flow/psc_cluster/rails.tcl)
+psc_blocked_channels = $(shell python3 -c 'import json, sys; print(" ".join("{" + " ".join(str(v) for v in box) + "}" \
+	for box in json.load(open(sys.argv[1]))["blocked_channels"]))' $(PSC_BUILD)/psc_cluster/plan/floorplan.json)
 PSC_CLUSTER_FIX_SLEW_PS ?= 250
 PSC_CLUSTER_FIX_HOLD_SETUP_DERATE ?= 2.3
 PSC_RAIL_REACH_UM ?= 10
@@ -178,22 +188,30 @@ PSC_GUIDE_LONG_UM ?= 20
 psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl \
 	PSC_FIX_SLEW_PS=$(PSC_CLUSTER_FIX_SLEW_PS) PSC_FIX_HOLD_SETUP_DERATE=$(PSC_CLUSTER_FIX_HOLD_SETUP_DERATE) \
 	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
-	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM)
-.PHONY: cluster-fix
+	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)'
+.PHONY: cluster-fix cluster-fix-round
 cluster-fix:
+	$(MAKE) --no-print-directory cluster-fix-round
+	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_BASE_VARIANT) \
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix/6_final
+
+cluster-fix-round:
+	test -n "$(psc_blocked_channels)"
 	mkdir -p $(PSC_CLUSTER_FIX_RESULTS) && for kind in odb sdc spef; do \
-		cmp -s $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || \
-		cp $(call psc_results,psc_cluster)/6_final.$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || exit 1; \
+		cmp -s $(PSC_CLUSTER_FIX_SOURCE).$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || \
+		cp $(PSC_CLUSTER_FIX_SOURCE).$$kind $(PSC_CLUSTER_FIX_RESULTS)/6_0_source.$$kind || exit 1; \
 	done
 	rm -f $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb \
-		$(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb \
-		$(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt
+		$(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_rehold.odb \
+		$(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt
 	$(psc_cluster_fix) PSC_FIX_STEP=setup RUN_LOG_NAME_STEM=6_0_fix_setup run
 	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb
 	$(psc_cluster_fix) PSC_FIX_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_hold run
 	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb
 	$(psc_cluster_fix) PSC_FIX_STEP=recover RUN_LOG_NAME_STEM=6_0_fix_recover run
 	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb
+	$(psc_cluster_fix) PSC_FIX_STEP=rehold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_rehold run
+	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_rehold.odb
 	for start in 1 2 3 4; do \
 		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \
 			test -s $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb && break; \

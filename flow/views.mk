@@ -42,7 +42,7 @@ views-tile:
 	@$(call psc_handoff,psc_tile,base,$(PSC_TILE_FINAL_VARIANT),$(PSC_ROOT)/constraints,$(PSC_TILE_MACRO_LIBS))
 
 views-cluster-base:
-	@$(call psc_handoff,psc_cluster,base,fix,$(PSC_ROOT)/constraints,$(PSC_VIEWS)/psc_tile/base/psc_tile_CORNER.lib)
+	@$(call psc_handoff,psc_cluster,base,$(PSC_CLUSTER_BASE_VARIANT),$(PSC_ROOT)/constraints,$(PSC_VIEWS)/psc_tile/base/psc_tile_CORNER.lib)
 
 views-cluster-eco:
 	@$(call psc_handoff,psc_cluster,eco,$(PSC_CLUSTER_ECO_VARIANT),$(PSC_ECO_CONSTRAINTS),$(PSC_VIEWS)/psc_tile/base/psc_tile_CORNER.lib)

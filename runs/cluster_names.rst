@@ -201,3 +201,11 @@ where a chain crosses from one clock branch to another (runs/cluster_scan.rst).
 The item stays open in ``signoff/pending`` as a ``tool:`` row. What stands in for it: ``equiv`` on the final
 netlist against the synthesized one, and ``rtl`` on the databases up to ``3_2_place_iop``, both passing; and the
 scan shift simulation for the chains themselves. The lockup latches stay in the design.
+
+Tried again with signoff 1.6d
+-----------------------------
+
+The check ran once more on the second post-route fix's first round (``cluster_fixc``, ``signoff run
+signoff/psc_cluster.toml --only rtl --out build/signoff/rtl_retry16``, 137 s): 4 of 6 items passed, and the same two
+failed with the same figures (198 of 12,328 registers, 87 of 432 tile inputs; 385 registers of the final netlist
+without a partner, the lockup latches among them). The row stays a ``tool:`` row.

@@ -8,7 +8,7 @@ patience = 4
 variant = "eco"
 stage = "6_final"
 constraints = "build/eco/constraints"
-start = "build/psc_cluster/results/asap7/psc_cluster/fix/6_final.odb"
+start = "build/psc_cluster/results/asap7/psc_cluster/fix2/6_final.odb"
 
 [files]
 synth = "build/psc_cluster/results/asap7/psc_cluster/base/1_2_yosys.v"

@@ -4,6 +4,7 @@
 #   setup    both corners: cells off unfed rails, clock and signal slew, load, setup   6_0_source.odb -> 6_0_setup.odb
 #   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
 #   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
+#   rehold   the fast corner alone, as hold, after the recovery                       6_0_recover.odb -> 6_0_rehold.odb
 #   route    both corners: legalize the changed cells, route their nets again, fill    -> 6_1_fill.odb
 #   finish   both corners: what route does after its detailed route, from 6_0_routed.odb  -> 6_1_fill.odb
 # hold has a session of its own, since with both corners loaded the control clock generated at its gate takes the
@@ -14,7 +15,11 @@
 # has room; hold is timed with the fast corner's delays as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(PSC_FIX_STEP)
-set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold route 6_0_recover finish 6_0_routed} $step]
+# the recovery's resizing and moves can cost hold again, and with both corners loaded it cannot see hold at the fast
+# corner (sign-off of cluster_fixc: -9.5 ps at FF on 19 endpoints after +21.7 ps at the end of its hold step), so a
+# second hold session follows it
+set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold rehold 6_0_recover route 6_0_rehold
+                      finish 6_0_routed} $step]
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
@@ -61,6 +66,7 @@ if {$step == "setup"} {
   psc_figures "before"
   source $::env(PSC_FLOW)/psc_cluster/rails.tcl
   psc_clear_unfed_rails
+  psc_clear_channels
   # the moves leave the estimator's state behind the SPEF (EST-0104 in repair_design), so both are read again
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -78,7 +84,7 @@ if {$step == "setup"} {
   exit
 }
 
-if {$step == "hold"} {
+if {$step in {hold rehold}} {
   psc_figures "before hold"
   set derate $::env(PSC_FIX_HOLD_SETUP_DERATE)
   set_timing_derate -late -data $derate
@@ -89,7 +95,7 @@ if {$step == "hold"} {
   psc_figures "after hold, setup with data delays derated by $derate"
   unset_timing_derate
   psc_figures "after hold"
-  orfs_write_db $::env(RESULTS_DIR)/6_0_hold.odb
+  orfs_write_db $::env(RESULTS_DIR)/6_0_$step.odb
   exit
 }
 
@@ -295,19 +301,32 @@ proc psc_fix_detailed_route {} {
 # the detailed router ended with no violation and one net left without wires in cluster_fixc (_2192_, beside the
 # net of a DRT-0206 stop); a second call routes what the first left. The finish step makes that second call on the
 # routed database of a route step that stopped on the check.
+# A net whose wire misses one of its pins (net11508 in cluster_fixc, flow/psc_cluster/open_pins.tcl) loses its wire
+# and is routed by that second call too.
+source $::env(PSC_FLOW)/psc_cluster/open_pins.tcl
 if {$step == "route"} {
   psc_fix_detailed_route
   # the routed database is written before the check, so that a miss can be read
   orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
 }
-if {![design_is_routed -verbose]} {
-  utl::warn FLW 1006 "nets left unrouted after the detailed route; it runs once more"
+set open [psc_open_pins [$block getNets]]
+if {![design_is_routed -verbose] || [llength $open]} {
+  utl::warn FLW 1006 "nets left unrouted after the detailed route, and [llength $open] pins that their nets' wires\
+    miss: [lrange $open 0 9]; it runs once more"
+  foreach name [lsort -unique [lmap pair $open {lindex $pair 0}]] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
   psc_fix_detailed_route
   orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
   if {![design_is_routed -verbose]} {
     utl::error FLW 984 "nets left unrouted after the fix"
   }
+  set open [psc_open_pins [$block getNets]]
+  if {[llength $open]} {
+    utl::error FLW 1007 "[llength $open] pins that their nets' wires miss after the fix: [lrange $open 0 9]"
+  }
 }
+utl::info FLW 1008 "every pin of every routed net is reached by its wire"
 
 # fill and supply
 # global_connect skips cells marked dont_touch (the spares), so the mark is lifted for the call

@@ -188,3 +188,79 @@ proc psc_clear_unfed_rails {} {
   utl::info FLW 994 "$blockages row blockages; [llength $cells] cells moved off unfed rails"
   return [lmap inst $cells {$inst getName}]
 }
+
+# cells out of the channels between tiles
+# The channels carry soft blockages, which the global placer keeps free and the detailed placer ignores, so a cell
+# moved by the detailed placer can land in one: the move off the unfed rails put the tree load clkload58 into the
+# channel above u_tile0 in cluster_fixc (physical-check). The channels' boxes come from the floorplan record
+# (PSC_BLOCKED_CHANNELS, in um); the cells that the floorplan check counts there (all but buffers, inverters and hold
+# cells) are moved out by the detailed placer, with hard blockages over the channels for the call and every other
+# cell locked.
+proc psc_channel_cells {block boxes} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] == "CORE_WELLTAP"
+        || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMin] < $x1 && $x0 < [$cell xMax] && [$cell yMin] < $y1 && $y0 < [$cell yMax]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc psc_clear_channels {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach box $::env(PSC_BLOCKED_CHANNELS) {
+    lappend boxes [lmap value $box {expr {round($value * $units)}}]
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 995 "no channel boxes in PSC_BLOCKED_CHANNELS"
+  }
+  set cells [psc_channel_cells $block $boxes]
+  utl::info FLW 996 "[llength $cells] cells in the [llength $boxes] channels between tiles:\
+    [lrange [lmap inst $cells {$inst getName}] 0 9]"
+  if {![llength $cells]} {
+    return {}
+  }
+  set hard {}
+  foreach box $boxes {
+    lappend hard [odb::dbBlockage_create $block {*}$box]
+  }
+  set free [dict create]
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+      $inst setPlacementStatus PLACED
+    }
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  set left [psc_channel_cells $block $boxes]
+  if {[llength $left]} {
+    utl::error FLW 997 "[llength $left] cells still in the channels: [lrange [lmap inst $left {$inst getName}] 0 9]"
+  }
+  utl::info FLW 998 "[llength $cells] cells moved out of the channels"
+  return [lmap inst $cells {$inst getName}]
+}

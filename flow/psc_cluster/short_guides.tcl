@@ -27,7 +27,8 @@ proc psc_reconnect_nets {nets} {
 # buffers and chained spares, within a gcell or two), and the detailed router would leave them unrouted. Each such net
 # gets the guides that a full global route gives a short net: its pins' bounding box widened by one gcell, on M1 to
 # M4 (to M7 for a long net). A net with guides that miss one of its pins keeps them and gets a patch from that pin to
-# its nearest guide. Nets in the optional second list get the box guides in place of their own in any case.
+# its nearest guide. Nets in the optional second list get the box guides in place of their own in any case, and
+# the optional keep-outs (psc_block_keepouts) are cut out of the box guides.
 # Returns the names of the nets that got box guides; ::psc_patched_pins counts the patches.
 proc psc_snap {lines value direction} {
   set best [expr {$direction < 0 ? [lindex $lines 0] : [lindex $lines end]}]
@@ -41,24 +42,84 @@ proc psc_snap {lines value direction} {
   return $best
 }
 
-# guides of a box from x1 y1 to x2 y2 on M1 up to M<top>
-proc psc_box_guides {net x1 y1 x2 y2 top} {
+# rectangles {x1 y1 x2 y2} of a box less a keep-out
+proc psc_subtract {box keepout} {
+  lassign $box x1 y1 x2 y2
+  lassign $keepout k1 l1 k2 l2
+  if {$k1 >= $x2 || $k2 <= $x1 || $l1 >= $y2 || $l2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$k1 > $x1} {
+    lappend pieces [list $x1 $y1 $k1 $y2]
+  }
+  if {$k2 < $x2} {
+    lappend pieces [list $k2 $y1 $x2 $y2]
+  }
+  set m1 [expr {max($x1, $k1)}]
+  set m2 [expr {min($x2, $k2)}]
+  if {$l1 > $y1} {
+    lappend pieces [list $m1 $y1 $m2 $l1]
+  }
+  if {$l2 < $y2} {
+    lappend pieces [list $m1 $l2 $m2 $y2]
+  }
+  return $pieces
+}
+
+# guides of a box from x1 y1 to x2 y2 on M1 up to M<top>. Keep-outs {x1 y1 x2 y2 level} are cut out of the box on
+# M1 up to their level: a box over a tile on the layers that the tile blocks let the detailed router draw wires
+# through it (shorts with u_tile2 and u_tile3 in cluster_fixc's second start).
+proc psc_box_guides {net x1 y1 x2 y2 top {keepouts {}}} {
   set tech [[ord::get_db] getTech]
   for {set level 1} {$level <= $top} {incr level} {
     set via [expr {$level < $top ? $level + 1 : $level - 1}]
-    set guide [odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M$via] \
-      [odb::new_Rect $x1 $y1 $x2 $y2] 0]
-    if {$level == 1} {
-      $guide setIsConnectedToTerm 1
+    set pieces [list [list $x1 $y1 $x2 $y2]]
+    foreach keepout $keepouts {
+      if {[lindex $keepout 4] >= $level} {
+        set pieces [concat {*}[lmap piece $pieces {psc_subtract $piece [lrange $keepout 0 3]}]]
+      }
+    }
+    foreach piece $pieces {
+      set guide [odb::dbGuide_create $net [$tech findLayer M$level] [$tech findLayer M$via] \
+        [odb::new_Rect {*}$piece] 0]
+      if {$level == 1} {
+        $guide setIsConnectedToTerm 1
+      }
     }
   }
+}
+
+# keep-outs of the blocks (tiles and SRAMs): each block's outline less a margin that leaves its edge pins inside
+# the guides, up to the highest metal level of its obstructions
+proc psc_block_keepouts {margin} {
+  set keepouts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set level 0
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] != "NULL"} {
+        set level [expr {max($level, [psc_metal_level [$box getTechLayer]])}]
+      }
+    }
+    if {!$level} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}] $level]
+  }
+  return $keepouts
 }
 
 proc psc_metal_level {layer} {
   return [expr {[regexp {^M(\d)$} [$layer getName] all level] ? $level : 0}]
 }
 
-proc psc_short_guides {nets {forced {}}} {
+proc psc_short_guides {nets {forced {}} {keepouts {}}} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   if {$grid == "NULL"} {
@@ -178,7 +239,7 @@ proc psc_short_guides {nets {forced {}}} {
         }
       }
     }
-    psc_box_guides $net $x1 $y1 $x2 $y2 $top
+    psc_box_guides $net $x1 $y1 $x2 $y2 $top $keepouts
   }
   return [lmap net $unguided {$net getName}]
 }
