@@ -63,6 +63,7 @@ layout:
 	$(MAKE) --no-print-directory cluster-final
 	$(MAKE) --no-print-directory cluster-fix
 	$(MAKE) --no-print-directory cluster-eco
+	$(MAKE) --no-print-directory cluster-eco-fix
 
 # sign-off from a clean checkout: the whole build, then the sign-off of the tile and of both cluster revisions, and
 # the own checks

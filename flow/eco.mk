@@ -12,12 +12,13 @@ PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
 PSC_ECO_ROUTE_PASSES ?= 30
 PSC_ECO_GLOBAL_ROUTER ?= fastroute
 PSC_GUIDE_LONG_UM ?= 20
+PSC_ECO_FULL_ROUTE ?= 1
 psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_PIN_START_UM) \
 	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
 	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES) \
-	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM)
+	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_ECO_FULL_ROUTE=$(PSC_ECO_FULL_ROUTE)
 
-.PHONY: eco-constraints cluster-eco cluster-eco-trial signoff-cluster-eco tile-xor
+.PHONY: eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor
 
 # the committed constraints stay as the base was signed off with them; the re-plan's copies are patched from eco/
 eco-constraints:
@@ -47,6 +48,16 @@ cluster-eco: eco-constraints
 	done
 	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_VARIANT) do-6_report do-gds
 
+# timing of the late change: the post-route fix's closing step (flow/psc_cluster/close.tcl) on the ECO's final
+# database with the re-plan's constraints as the ECO wrote them, and its route (variant eco_fix, the ECO revision's
+# final database). It steps hold buffers down on the paths that miss the tighter budgets where the fast corner's
+# hold allows it, and routes nets over the slew limit again; the clock tree and the tiles stay as they are.
+PSC_CLUSTER_ECO_FIX_VARIANT = eco_fix
+PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FIX_VARIANT)
+cluster-eco-fix:
+	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_ECO_FIX_VARIANT) \
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS=close
+
 # the same edits on a copy of an unrouted database (variant eco_trial), global route, and a detailed route of the
 # touched nets alone, to try the stage before the base is routed
 PSC_ECO_TRIAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/eco_trial
@@ -67,7 +78,7 @@ signoff-cluster-eco: eco-constraints
 # every tile instance of the ECO's GDS against the tile's own GDS, layer by layer
 PYTHON_EXE ?= python3
 PSC_TILE_GDS_BASE ?= $(PSC_BUILD)/psc_tile/results/asap7/psc_tile/fix/6_final.gds
-PSC_ECO_GDS ?= $(PSC_ECO_RESULTS)/6_final.gds
+PSC_ECO_GDS ?= $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.gds
 PSC_TILE_COUNT ?= 8
 tile-xor:
 	$(PYTHON_EXE) $(PSC_ROOT)/flow/checks/tile_xor.py $(PSC_ECO_GDS) $(PSC_TILE_GDS_BASE) --cell psc_tile \

@@ -666,10 +666,24 @@ if {$stop == "global_route"} {
 # guides that the global route gives every net, its first pass stood at 82,222 violations halfway through on the
 # routed base (cluster_eco_9, stopped), since it routes again each net whose wires leave its new guides. A trial on
 # an unrouted database routes the touched nets alone in the same way.
-set keep [lsort [lmap net $touched_nets {$net getName}]]
-foreach net [$block getNets] {
-  if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
-    $net clearGuides
+# With PSC_ECO_FULL_ROUTE = 1 every net keeps its guides and loses its wires instead, and the detailed router routes
+# the whole design again: with only the touched nets routed among the base's wires, the first pass ended at 129,090
+# violations and the second stood at 104,596 at 80% (cluster_eco_16, on fix2, stopped).
+if {[info exists ::env(PSC_ECO_FULL_ROUTE)] && $::env(PSC_ECO_FULL_ROUTE)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1017 "$destroyed nets lose their wires for a detailed route of the whole design"
+} else {
+  set keep [lsort [lmap net $touched_nets {$net getName}]]
+  foreach net [$block getNets] {
+    if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
+      $net clearGuides
+    }
   }
 }
 

@@ -170,11 +170,12 @@ cluster-final: cluster-route
 # The fix runs in two rounds: the first (variant fix) from the routed base, the second (variant fix2) from the
 # first's final database and its extraction, since the first round's repairs are timed on placement estimates for
 # the nets that they change and sign-off of its database (cluster_fixc) read 31 slew pins and 19 hold endpoints on
-# those nets once routed. The second round's final database is the base revision's.
+# those nets once routed. A closing step (cluster-fix-close, variant fix3) follows; its final database is the base
+# revision's.
 PSC_CLUSTER_FIX_VARIANT ?= fix
 PSC_CLUSTER_FIX_SOURCE ?= $(call psc_results,psc_cluster)/6_final
 PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_FIX_VARIANT)
-PSC_CLUSTER_BASE_VARIANT = fix2
+PSC_CLUSTER_BASE_VARIANT = fix3
 PSC_CLUSTER_BASE_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_BASE_VARIANT)
 # channels between tiles from the floorplan record, in um, for the move of cells out of them (flow/psc_cluster/rails.tcl)
 psc_blocked_channels = $(shell python3 -c 'import json, sys; print(" ".join("{" + " ".join(str(v) for v in box) + "}" \
@@ -185,15 +186,28 @@ PSC_RAIL_REACH_UM ?= 10
 PSC_CLUSTER_FIX_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_L
 # box guides of nets that the global route leaves without reach M7 beyond this length (flow/psc_cluster/short_guides.tcl)
 PSC_GUIDE_LONG_UM ?= 20
+# steps of a round, the corners of the sessions that load both, and the closing step's hold margin and slew limit
+PSC_CLUSTER_FIX_STEPS ?= setup hold recover rehold
+CORNERS_BOTH = slow fast
+PSC_FIX_CLOSE_HOLD_MARGIN_PS ?= 10
+PSC_FIX_CLOSE_SLEW_PS ?= 300
 psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VARIANT) RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/post_route_fix.tcl \
 	PSC_FIX_SLEW_PS=$(PSC_CLUSTER_FIX_SLEW_PS) PSC_FIX_HOLD_SETUP_DERATE=$(PSC_CLUSTER_FIX_HOLD_SETUP_DERATE) \
 	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
-	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)'
+	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)' \
+	PSC_FIX_CLOSE_HOLD_MARGIN_PS=$(PSC_FIX_CLOSE_HOLD_MARGIN_PS) PSC_FIX_CLOSE_SLEW_PS=$(PSC_FIX_CLOSE_SLEW_PS)
 .PHONY: cluster-fix cluster-fix-round
 cluster-fix:
 	$(MAKE) --no-print-directory cluster-fix-round
-	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_BASE_VARIANT) \
+	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix2 \
 		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix/6_final
+	$(MAKE) --no-print-directory cluster-fix-close
+
+# the last round: hold buffers stepped down on paths that still miss setup, and nets over the slew limit routed again
+# over the tiles (flow/psc_cluster/close.tcl), from the second round's final database (variant fix3)
+cluster-fix-close:
+	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix3 PSC_CLUSTER_FIX_STEPS=close \
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix2/6_final
 
 cluster-fix-round:
 	test -n "$(psc_blocked_channels)"
@@ -204,14 +218,11 @@ cluster-fix-round:
 	rm -f $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb \
 		$(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_rehold.odb \
 		$(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb $(PSC_CLUSTER_FIX_RESULTS)/6_0_reroute.txt
-	$(psc_cluster_fix) PSC_FIX_STEP=setup RUN_LOG_NAME_STEM=6_0_fix_setup run
-	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_setup.odb
-	$(psc_cluster_fix) PSC_FIX_STEP=hold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_hold run
-	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_hold.odb
-	$(psc_cluster_fix) PSC_FIX_STEP=recover RUN_LOG_NAME_STEM=6_0_fix_recover run
-	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_recover.odb
-	$(psc_cluster_fix) PSC_FIX_STEP=rehold CORNERS=fast RUN_LOG_NAME_STEM=6_0_fix_rehold run
-	test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_rehold.odb
+	for step in $(PSC_CLUSTER_FIX_STEPS); do \
+		corners=$$(case $$step in hold|rehold) echo fast;; *) echo '$(CORNERS_BOTH)';; esac); \
+		$(psc_cluster_fix) PSC_FIX_STEP=$$step CORNERS="$$corners" RUN_LOG_NAME_STEM=6_0_fix_$$step run && \
+		test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_$$(case $$step in close) echo rehold;; *) echo $$step;; esac).odb || exit 1; \
+	done
 	for start in 1 2 3 4; do \
 		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \
 			test -s $(PSC_CLUSTER_FIX_RESULTS)/6_1_fill.odb && break; \

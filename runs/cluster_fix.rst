@@ -233,3 +233,70 @@ of ``PSC_OWN_CHECKS``. The checks after ``clock-tree`` had not ended when this r
    * - ``clock-tree``
      - fails: clock terms of the crossings 99.8 to 131.5 ps at SS and 85.0 to 122.8 ps at FF against 100 ps; the top's
        registers at 550 to 627 ps at SS, the tiles' at 565 to 672 ps (finding 7, not started)
+
+Second round and closing step
+=============================
+
+Reading of the misses on ``cluster_fixc``
+-----------------------------------------
+
+Each miss of the sign-off above was read on ``cluster_fixc``'s database with the flow's own SPEF and with sign-off's,
+in OpenSTA with one corner loaded (probe scripts, not part of the flow):
+
+- Hold at FF: both extractions give the same -9.5 ps on ``u_payoff/u_fixed.fixed[6]`` to ``fixed_first[11]/SI``.
+  The capture leaf ``clkbuf_leaf_196_clk`` arrives 60 ps after the launch leaf. The fix's hold step had ended at
+  +21.7 ps, timed on placement estimates for the nets that the fix itself changed, and the setup recovery that
+  followed it was not checked at FF.
+- Open net: ``net11508`` is a net of the fix's own buffering of ``_2192_``. Its wire reaches every pin but
+  ``_4142_/B1``: an M4 segment runs over the M1 pin with no via down. The detailed router's connectivity check
+  passed it.
+- Slew: ``u_payoff/net23703`` and ``net22345`` join buffers on both sides of ``u_tile2``. Their routes go round the
+  tile on M4 and M2 (168 um of M4 on the first, 150 um of M2 on the second) instead of over it on M7. The repair's
+  new nets had lost the M7 lanes of the base.
+
+Changes to the flow
+-------------------
+
+- Rounds: ``make cluster-fix`` runs a second round (variant ``fix2``) from the first round's final database and its
+  extraction, so that every net that the first round changed is timed on extracted wires.
+- A second hold session (``rehold``, the fast corner alone) follows the setup recovery.
+- The rail move's cells are taken out of the channels between tiles again (``psc_clear_channels`` in
+  ``flow/psc_cluster/rails.tcl``, the channels from the floorplan record). In the second round it moved
+  ``clkload58`` (``FLW-0996``).
+- After the detailed route an own check (``flow/psc_cluster/open_pins.tcl``) tests every pin of every routed net
+  against its net's wire boxes on the pin's layers. Run on ``cluster_fixc``'s database, it finds ``net11508`` at
+  ``_4142_/B1`` and nothing else (17 s), the net that sign-off found open. The nets that it finds lose their wires
+  and are routed by a second detailed route, and a pin still missed stops the step.
+- Closing step (``make cluster-fix-close``, variant ``fix3``, ``flow/psc_cluster/close.tcl``): on each path that
+  still misses setup at SS, each hold buffer is stepped down the ``HB4``, ``HB3``, ``HB2``, ``HB1`` ladder as long
+  as the hold slack through it stays at or above ``PSC_FIX_CLOSE_HOLD_MARGIN_PS`` = 10 ps. A step that breaks the
+  margin is taken back. Nets over ``PSC_FIX_CLOSE_SLEW_PS`` = 300 ps at a load are routed again on box guides, with
+  the blocks cut out of the guides on the layers that they block, so that only M7 is left over a tile. The same
+  guide cut is now used for every box guide of the route step and of the ECO.
+
+Runs
+----
+
+Both ran at ``PSC_CORES=12``. ``cluster_fix2`` is ``make cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix2
+PSC_CLUSTER_FIX_SOURCE=.../fix/6_final`` at commit ``05a03d3``. ``cluster_fix3`` is ``make cluster-fix-close`` from
+``fix2``. The flow's figures (``reports/.../6_0_fix.txt``; the flow SDC gives the job inputs the late change's
+0.50 ns, against sign-off's 0.40 ns, and hold read with both corners loaded is not sign-off's figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow's figures
+     - Cells changed, route
+   * - ``cluster_fix2``
+     - setup -51.2 ps on 162 endpoints before, +0.4 ps after the setup step, -106.6 ps on 41 after the hold step,
+       -100.0 ps on 33 after the recovery; fast hold +21.7 ps after both hold sessions; slew 1 over 250 ps
+     - 142 added, 48 removed, 24 resized, 9 moved of 63,652 top cells; 322 to 331 nets routed again. Starts 1 and 2
+       stopped on DRT-0206 (8 and 1 nets, written to ``6_0_reroute.txt``). Start 3 ended at 0 violations; the
+       open-pin check then found 21 pins on its nets (``net11508`` among them), the second detailed route ended at 0
+       violations, and every pin was reached
+   * - ``cluster_fix3``
+     - setup -119.1 ps on 100 endpoints before, -12.7 ps on 28 after 57 hold buffers were stepped down; 2 nets over
+       300 ps listed (``u_payoff/net22345``, ``net23703``)
+     - 57 resized of 63,746 top cells, 116 nets routed again; the detailed route ended at 0 violations after 2
+       passes, and every pin was reached. About 30 minutes

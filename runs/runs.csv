@@ -72,3 +72,5 @@ cluster_fix_4,psc_cluster,6_0_hold,-0.176,,0.009,,,,,runs/cluster_fix.rst
 cluster_fix_5,psc_cluster,6_0_recover,-0.050,,0.022,,,,,runs/cluster_fix.rst
 cluster_fixb,psc_cluster,6_0_recover2,-0.091,,-0.056,,,,,runs/cluster_fix.rst
 cluster_fixc,psc_cluster,6_final,-0.050,,0.022,,0,,,runs/cluster_fix.rst
+cluster_fix2,psc_cluster,6_final,-0.100,,0.022,,0,,,runs/cluster_fix.rst
+cluster_fix3,psc_cluster,6_final,-0.013,,,,0,,,runs/cluster_fix.rst

@@ -5,6 +5,8 @@
 #   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
 #   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
 #   rehold   the fast corner alone, as hold, after the recovery                       6_0_recover.odb -> 6_0_rehold.odb
+#   close    both corners: hold buffers stepped down on paths that miss setup, and
+#            nets over the slew limit listed for the route (flow/psc_cluster/close.tcl) 6_0_source.odb -> 6_0_rehold.odb
 #   route    both corners: legalize the changed cells, route their nets again, fill    -> 6_1_fill.odb
 #   finish   both corners: what route does after its detailed route, from 6_0_routed.odb  -> 6_1_fill.odb
 # hold has a session of its own, since with both corners loaded the control clock generated at its gate takes the
@@ -19,7 +21,7 @@ set step $::env(PSC_FIX_STEP)
 # corner (sign-off of cluster_fixc: -9.5 ps at FF on 19 endpoints after +21.7 ps at the end of its hold step), so a
 # second hold session follows it
 set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold rehold 6_0_recover route 6_0_rehold
-                      finish 6_0_routed} $step]
+                      finish 6_0_routed close 6_0_source} $step]
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
@@ -52,7 +54,7 @@ proc psc_figures {label} {
   close $handle
 }
 
-if {$step == "setup"} {
+if {$step in {setup close}} {
   file delete $reports.txt
   remove_fillers
   # cells before the fix, for the count of changed cells and the nets to route again
@@ -64,6 +66,25 @@ if {$step == "setup"} {
   }
   close $handle
   psc_figures "before"
+}
+
+if {$step == "close"} {
+  source $::env(PSC_FLOW)/psc_cluster/close.tcl
+  set swapped [psc_close_setup $::env(PSC_FIX_CLOSE_HOLD_MARGIN_PS)]
+  psc_figures "after $swapped hold buffers stepped down"
+  set nets [psc_close_slew_nets $::env(PSC_FIX_CLOSE_SLEW_PS) $::env(PSC_GUIDE_LONG_UM)]
+  set handle [open $::env(RESULTS_DIR)/6_0_reroute.txt a]
+  foreach name $nets {
+    puts $handle $name
+  }
+  close $handle
+  utl::info FLW 1016 "$swapped hold buffers stepped down, [llength $nets] nets over $::env(PSC_FIX_CLOSE_SLEW_PS) ps\
+    listed for the route: $nets"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_rehold.odb
+  exit
+}
+
+if {$step == "setup"} {
   source $::env(PSC_FLOW)/psc_cluster/rails.tcl
   psc_clear_unfed_rails
   psc_clear_channels
@@ -243,7 +264,7 @@ if {$step == "route"} {
   # changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
   # buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
   # a net of an earlier start's stop gets the box guides in place of the global route's
-  set unguided [psc_short_guides [dict values $touched] $rerouted]
+  set unguided [psc_short_guides [dict values $touched] $rerouted [psc_block_keepouts [$block getDbUnitsPerMicron]]]
   utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets given box guides, $::psc_patched_pins pins\
     patched to their nets' guides: [lrange $unguided 0 9]"
   if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {

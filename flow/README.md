@@ -24,7 +24,9 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-route`, `cluster-route` | `5_route.odb`: global route, repair, antenna check, detailed route, fill cells |
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
-| `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster in sessions (setup, hold at FF, recovery, route), written as the variant `fix`; `PSC_CLUSTER_FIX_VARIANT` names another |
+| `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster: a round in sessions (setup, hold at FF, recovery, hold at FF again, route) as the variant `fix`, a second round from its extraction as `fix2`, and the closing step (`cluster-fix-close`, `flow/psc_cluster/close.tcl`: hold buffers stepped down on paths that miss setup, nets over the slew limit routed again over the tiles) as `fix3`, the base revision's final database |
+| `cluster-fix-round` | one round; `PSC_CLUSTER_FIX_VARIANT`, `PSC_CLUSTER_FIX_SOURCE` and `PSC_CLUSTER_FIX_STEPS` choose its variant, source and sessions |
+| `cluster-eco-fix` | the closing step on the ECO's final database with the re-plan's constraints, as the variant `eco_fix`, the ECO revision's final database |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
 | `eco-constraints` | the late change's mode and flow SDCs in `build/eco/constraints/`, patched from `eco/` |
 | `cluster-eco` | the late change as an ECO on the routed cluster (`flow/eco.tcl`), written as the variant `eco` |
@@ -314,9 +316,11 @@ with no violation (`runs/cluster_grt.rst`, `runs/cluster_route.rst`, section Fou
 (`make cluster-fix`, `psc_cluster/post_route_fix.tcl`) moves cells off the rails that run unfed along the tiles'
 edges (`psc_cluster/rails.tcl`), repairs slew to 250 ps on placement estimates under the SPEF and buffers clock nets
 over it (`psc_cluster/clock_slew.tcl`), repairs setup, then hold at FF with setup timed on data delays derated by
-2.3, then setup again with the hold buffers kept, and routes the changed nets again (`runs/cluster_fix.rst`). Its
-database of `cluster_fixc` still misses setup by 41 ps at SS and hold by 9.5 ps at FF, has 31 slew pins and one open
-net (`signoff/pending`). The
+2.3, then setup again with the hold buffers kept, then hold at FF again, and routes the changed nets again; a
+second round repeats it on the first round's extraction, and a closing step steps hold buffers down and reroutes nets
+over the slew limit (`runs/cluster_fix.rst`, section Second round and closing step). After each detailed route an
+own check (`psc_cluster/open_pins.tcl`) finds pins that their nets' wires miss, and a second route takes them. The
+figures of the final database are in `runs/cluster_fix.rst` and the open items in `signoff/pending`. The
 resizer cannot repair on CUGR's routes (RSZ-0074), so the repair before the route runs on placement estimates, and
 the repair on routed parasitics is the post-route fix's. The setup repair after the tree may remove lane buffers
 (48 in `cluster_cts_10`). ORFS redoes a stage when one of its hook files is newer than its result, even with the same
