@@ -53,12 +53,16 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        final databases the terms are 98 to 145 ps at SS and 82 to 104 ps at FF, and ``make flat-timing`` fails on
        paths out of the tiles (setup -2.12 ns at SS, hold -0.74 ns) with hold not yet repaired at the top. In the
        rebuild the balance puts the tiles' registers at 652 to 669 ps and the top's ungated registers at 673 ps at
-       SS (``runs/cluster_grt.rst``). On the post-route fix's database of that build (``cluster_fixc``)
-       ``make checks`` ran ``flat-timing``, which passes: setup +42 ps and hold +40 ps at SS, setup +334 ps and
-       hold +12 ps at FF in ``func``, hold +68 ps at SS and +12 ps at FF in ``shift``. Sign-off of the same
-       database, which times the tiles by their views, reads setup -41 ps at SS and hold -9.5 ps at FF
-       (``runs/cluster_fix.rst``), and the difference between the two was not read. ``make clock-tree`` on that
-       database: see ``runs/cluster_fix.rst``. R3 stays open until the two agree.
+       SS (``runs/cluster_grt.rst``). On the base revision's final database (the post-route fix's closing step,
+       ``cluster_fix3``) ``make checks`` ran ``flat-timing``, which times only the paths that cross between the top
+       and a tile, flat, with both levels' netlists: it passes, setup +42 ps and hold +40 ps at SS, setup +333 ps and
+       hold +25 ps at FF in ``func``, hold +76 ps at SS and +25 ps at FF in ``shift``. Sign-off of the same database
+       (run ``psc_cluster_fix3``), which times all paths with the tiles by their views, passes too (setup +0.2 ps at
+       SS, hold +6.0 ps at FF); its worst paths lie inside the top, which is why its figures on the earlier
+       database (``cluster_fixc``) differed from the flat check's. ``make clock-tree`` on ``cluster_fix3`` still
+       fails: the crossing terms are 99.7 to 131.2 ps at SS against the 0.10 ns term, with the tiles' registers 10.6
+       to 40.7 ps after the top's mean (``runs/cluster_fix.rst``, section Own checks on the closing step). R3 stays
+       open on the clock term; the timing that it protects is met.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made

@@ -367,15 +367,15 @@ Open points
 .. |cluster-outline| replace:: [base views: SIZE in ``psc_cluster.lef``]
 .. |notch-span| replace:: [base views: the obstruction rectangles of ``psc_cluster.lef``]
 .. |notch-pin-span| replace:: [base views: y of the notch east pins in ``psc_cluster_pins.csv``]
-.. |latency-cluster| replace:: [``make clock-tree PSC_STAGE=6_final``: mean of ``clock_top_registers_ps`` at SS]
+.. |latency-cluster| replace:: 585.2 ps (mean of the top's registers, 550.0 to 627.2 ps; ``make checks`` on the base's final database, ``cluster_fix3``)
 .. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
-.. |drop-top| replace:: [``make top-ir PSC_STAGE=6_final``: ``ir_top_drop_pct`` on VDD and VSS]
-.. |drop-total| replace:: 1.941% on VDD and 2.054% on VSS (cluster sign-off of the base, run ``psc_cluster_fixc``)
+.. |drop-top| replace:: 1.762% on VDD and 1.873% on VSS (``make checks`` on the base's final database, ``cluster_fix3``)
+.. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_fix3``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
-.. |slack-base| replace:: -41 ps setup at SS on 4 endpoints and -9.5 ps hold at FF on 19 (cluster sign-off of the base, run ``psc_cluster_fixc``)
+.. |slack-base| replace:: +0.2 ps setup at SS and +6.0 ps hold at FF (cluster sign-off of the base, run ``psc_cluster_fix3``)
 .. |slack-eco| replace:: [cluster sign-off, eco: ``setup_slack_ns`` at SS, ``hold_slack_ns`` at FF]
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
-.. |signoff-base| replace:: SIGNOFF FAIL, 22 checks passed (run ``psc_cluster_fixc``; open items in ``signoff/pending``)
+.. |signoff-base| replace:: SIGNOFF FAIL (run ``psc_cluster_fix3``): slack, electrical, parasitics, routing and lvs failed only on pending rows of an earlier database, under which nothing failed (removed; the five pass in run ``fix3_rows``), and rtl is open as a ``tool:`` row (``signoff/pending``)
 .. |signoff-eco| replace:: [cluster sign-off, eco: verdict line]
 .. |scan-inversion| replace:: [``make scan-shift`` at ``6_final``: the tracer's inversion count]
 .. |scan-tile| replace:: [``make scan-shift`` at ``6_final``: lengths of the tile's chains]

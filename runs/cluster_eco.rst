@@ -214,6 +214,35 @@ whether the 62 channel nets now take M7 over the tile is not known. The stage's 
 database, before the route (``FLW-0970``): 124 added, 451 removed, 0 resized, 57 moved, 632 of 63,187 top cells
 (1.00%).
 
+Guides of the moved result nets
+-------------------------------
+
+The stage ran again up to its global route on the first round's database of the second post-route fix
+(``cluster_eco_gr16``, ``PSC_ECO_STOP=global_route``, 3 threads), and the guides of its 400 touched nets were read
+from the database. The incremental FastRoute had kept the base's guides of the moved ports: ``res_tdata[66]`` still
+ran to its old pin at the die's north edge (y 602.6 um), and the patch from its new pin on the notch edge to the
+nearest old guide was a box from x 146.5 to 282.2 um and y 303.8 to 505.0 um on M1 to M7, across ``u_tile2`` and
+``u_tile3``. Every touched net now gets box guides in place of the global route's, with each block cut out of them
+on the layers that it blocks (``psc_block_keepouts`` in ``flow/psc_cluster/short_guides.tcl``; the block's outline
+less 1 um). In the second trial, ``res_tdata[66]`` has one box of 20 x 36 um beside the notch, and ``res_tdata[10]``,
+which comes down from the channel north of ``u_tile5``, has M7 over the tile and M1 to M6 only in the 3.7 um strips
+at both ends.
+
+Detailed route of the touched nets on the second round's database
+------------------------------------------------------------------
+
+``make cluster-eco PSC_CORES=4`` on the second round's final database (``fix2``), with those guides
+(``cluster_eco_16``): 124 added, 451 removed, 0 resized, 57 moved, 632 of 63,746 top cells (0.99%, ``FLW-0970``).
+The detailed router's first pass, with only the touched nets routed among the base's wires and every other net's
+guides cleared, ended at 129,090 violations, and the second stood at 104,596 at 80% after 20 minutes (19 GB). The
+run was stopped. The violations came in jumps at 20%, 50%, 70% and 100% of the pass, in a few worker regions; no
+report of them was written before the stop, so their kind was not read.
+
+The stage now keeps every net's guides and takes every wire off (``PSC_ECO_FULL_ROUTE`` = 1, the default), so that
+the detailed router routes the whole design again, as the base's route did (1 h 40 min at 12 threads). That mode
+has not run. The base's final database has since become the closing step's (``fix3``,
+``runs/cluster_fix.rst``), and the stage has not run on it.
+
 Job stream at 0.50 ns on the base
 =================================
 
@@ -240,6 +269,25 @@ So the base misses the 0.50 ns budget by 150 ps at SS. Each of these paths runs 
 a minimum input delay of 0 ns the fast corner needs them, and its 25.7 ps of hold slack is less than one such
 buffer at FF, so taking one out would trade the setup miss for a hold miss. The rest of each path, from the port through
 its input buffer and wire to the slot register, takes about 0.31 ns at SS. This was not run on ``cluster_fixc`` or by sign-off.
+
+On the base's later databases, with the same probe and the re-plan's ``psc_cluster_func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Worst setup from the job inputs at SS
+     - Worst hold from the job inputs at FF
+   * - ``fix2`` (second round)
+     - -123.1 ps at ``u_job_dispatch.slot_data[1][25]/D``, four ``HB4xp67`` on the path (0.45 ns of its 0.51 ns)
+     - +27.4 ps at ``slot_data[0][31]/D``
+   * - ``fix3`` (closing step, hold buffers stepped down)
+     - -4.7 ps at ``slot_data[0][17]/D``
+     - +13.5 ps at ``slot_data[0][3]/D``
+
+The capture registers' clock arrives up to 100 ps after the input budget's reference pin at FF, and 62 ps before it
+at SS on the worst path (with OCV), so the job paths need about 100 ps of delay at FF and may take at most about
+390 ps at SS. The window is met on the closing step's database to within 4.7 ps at SS.
 
 Not run
 =======

@@ -300,3 +300,84 @@ PSC_CLUSTER_FIX_SOURCE=.../fix/6_final`` at commit ``05a03d3``. ``cluster_fix3``
        300 ps listed (``u_payoff/net22345``, ``net23703``)
      - 57 resized of 63,746 top cells, 116 nets routed again; the detailed route ended at 0 violations after 2
        passes, and every pin was reached. About 30 minutes
+
+Sign-off of the second round and of the closing step
+----------------------------------------------------
+
+``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fix2`` on ``fix2`` (the
+pending rows of ``cluster_fixc``) ended::
+
+   SIGNOFF FAIL psc_cluster (not signed off): 23 passed; failed: routing, lvs, parasitics; open: rtl, slack,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+routing, lvs and parasitics failed only on their pending rows, under which nothing failed any more: the open net was
+gone. drc passed (3 of 3 items, 4,057 s).
+
+``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fix3`` on ``fix3``, with the
+same pending rows. slack, electrical, parasitics, routing and lvs failed only on those rows (``nothing fails under
+the pending row ...: remove the row``); the rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``cluster_fixc``
+     - ``cluster_fix2``
+     - ``cluster_fix3``
+   * - setup at SS, func
+     - -0.041 ns, 4 endpoints
+     - -0.023 ns, 4 endpoints (``job_tdata[33]`` to ``u_job_dispatch.slot_data[1][25]``)
+     - +0.2 ps (``u_axil_regs/select_onehot[17]`` to ``gather_value[2][11]``)
+   * - hold at FF
+     - -9.5 ps, 19 endpoints
+     - passes (+19.1 ps, the run's ``hold_slack_ns``)
+     - passes; worst +6.0 ps in ``shift`` (``job_tdata[3]`` to ``slot_data[0][3]``), +13.5 ps in ``func``
+   * - slew at SS
+     - 31 pins, worst 0.568 ns
+     - 2 pins: ``u_payoff/wire22348/A`` 0.492 ns, ``wire7448/A`` 0.384 ns
+     - none; worst 0.272 ns at ``u_payoff/place9998/A``
+   * - opens and parasitics
+     - 1 net (``net11508``)
+     - none
+     - none
+   * - static drop
+     - VSS 2.054%, VDD 1.941%
+     - passes
+     - passes: VSS 2.05%, VDD 1.94%
+   * - rtl
+     - 198 registers, 87 tile inputs
+     - the same
+     - the same (``runs/cluster_names.rst``)
+
+The setup and hold figures of ``cluster_fix3`` are the worst slack lines of the run's ``setup.rpt`` and ``hold.rpt``
+for each mode and corner.
+
+Own checks on the closing step
+------------------------------
+
+``make checks`` on the final databases (tile ``fix``, cluster ``fix3``), in two runs side by side
+(``PSC_OWN_CHECKS="physical-check slvt-share top-ir clock-tree flat-timing" PSC_CORES=4`` and
+``PSC_OWN_CHECKS="scan-shift four-state" PSC_CORES=3``; four-state was then started alone with ``make
+four-state``). ``tile-xor`` needs the ECO revision's GDS, which was not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``physical-check``
+     - pass, both levels: the cluster's 6 channels between tiles hold no logic (``clkload58`` was moved out by
+       the second round), no cell, row, supply metal or wire of 63,466 routed nets in the notch, 63,746 cells
+       within 30 um of a tap, 4 chains hold all 11,888 scan flops
+   * - ``slvt-share``
+     - pass: tile 16,420 of 61,353 cells SLVT (26.8%, 23.2% of area), top 0
+   * - ``top-ir``
+     - pass: top 1.762% (VDD) and 1.873% (VSS) against 2.4%, tile 0.451% and 0.486% against 0.6%, total 2.213% and
+       2.359% against 3%
+   * - ``flat-timing``
+     - pass: ``func`` setup +42 ps and hold +40 ps at SS, setup +333 ps and hold +25 ps at FF; ``shift`` hold
+       +76 ps at SS and +25 ps at FF
+   * - ``clock-tree``
+     - fails: crossing terms 99.7 to 131.2 ps at SS (``u_tile7``) and 84.9 to 122.7 ps at FF against 100 ps; the
+       top's registers at 550.0 to 627.2 ps at SS (mean 585.2), the tiles' at 565.3 to 671.9 ps (finding 7, the
+       clock structure of the top, not started)

@@ -13,20 +13,21 @@ The design is **not signed off**.
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
   +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
-- The cluster top (`psc_cluster`) runs to GDS. Each result bit and each output of the two upper west tiles runs on its
-  own M7 lane over the west column, so the global route has 2 units of overflow (`cluster_grt_16`) and the detailed
-  route ends with no violation after 7 passes (`cluster_route_4`). Its post-route fix (`make cluster-fix`) now moves
-  cells off the rails that run unfed along the tiles' edges, repairs slew to 250 ps on placement estimates under the
-  SPEF, buffers one long clock net, repairs hold at FF with setup derated to stand in for SS, and recovers setup with
-  the hold buffers kept (`cluster_fixc`, `runs/cluster_fix.rst`, `runs/cluster_ir.rst`). Sign-off of that database
-  (run `psc_cluster_fixc`) ended SIGNOFF FAIL with 22 checks passed (`runs/cluster_fix.rst`, section Sign-off); its
-  open items are in `signoff/pending`: setup -0.041 ns at SS on 4 endpoints (against -0.171 ns on 50 before), hold -9.5 ps at FF on
-  19 scan-input endpoints, 31 slew pins, one net with partial parasitics, and the RTL check, which misjudges the
-  scan lockup latches (`runs/cluster_names.rst`). Its synthesized netlist passes sign-off's size check (44,471 logic
-  cells).
-- The late change has its ECO stage, constraints and sign-off configuration (`runs/cluster_eco.rst`). On the routed
-  base it changes 632 of 63,187 top cells (1.00%) up to its global route (`cluster_eco_4`); its detailed route has
-  not ended on a routed base (`runs/cluster_eco.rst`, section Routed base). Its sign-off was not run.
+- The cluster top (`psc_cluster`) runs to GDS and through its post-route fix (`make cluster-fix`): two rounds of
+  slew, setup and hold repair on extracted parasitics with the changed nets routed again (`cluster_fixc`,
+  `cluster_fix2`), and a closing step that steps hold buffers down on paths that still miss setup and routes nets
+  over the slew limit again over the tiles (`cluster_fix3`, `runs/cluster_fix.rst`, section Second round and
+  closing step). Sign-off of that database (run `psc_cluster_fix3`, commit `5b1f06f`): setup +0.2 ps at SS and
+  hold +6.0 ps at FF, no slew or load over its limit, no open net, static drop within 3%, drc passes. The run ended
+  SIGNOFF FAIL only on the pending rows of the earlier database, under which nothing failed any more (removed); with
+  them removed, those five checks pass (run `fix3_rows`). Still open: the RTL check, which misjudges the scan lockup
+  latches (`signoff/pending`, `runs/cluster_names.rst`), and the own clock-tree check, whose crossing terms reach
+  131.2 ps against 100 ps (finding 7 of the closure plan, the clock structure of the top; `signoff/pending`). Its
+  synthesized netlist passes sign-off's size check (44,471 logic cells).
+- The late change has its ECO stage, constraints, timing round and sign-off configuration (`runs/cluster_eco.rst`).
+  On the routed base it changes 632 of 63,746 top cells (0.99%) up to its global route (`cluster_eco_16`); its
+  detailed route among the base's wires did not converge (129,090 violations after the first pass), and the
+  whole-design route that replaces it has not run. The ECO revision is not built and not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
@@ -43,24 +44,24 @@ against the locked limits by sign-off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +11.0 ps setup (SS), +13.1 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Core clock, cluster top | as above | post-route fix database: setup -0.041 ns at SS on 4 endpoints, hold -9.5 ps at FF on 19 scan-input endpoints (sign-off run `psc_cluster_fixc`); first fix: setup -0.171 ns on 50 endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fixc` and `psc_cluster_fix` |
+| Core clock, cluster top | as above | base revision (closing step's database): setup +0.2 ps at SS, hold +6.0 ps at FF, both modes, sign-off extraction; second round: setup -23.1 ps at SS on 4 job-input endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fix3` and `psc_cluster_fix2` |
 | Tile utilization | 53% on the final database | 52.8% | `runs/tile_rebuild.rst`, `tests/check_floorplan.py` on the variant `fix` |
 | Tile outline | rectangle, about 3:1, at most 23,900 um2 | 260.928 x 90.720 um, 23,671 um2 | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | current build: 538.2 x 602.6 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, result registers in the top slot's north-east corner (`cluster_place_16`); the earlier routed build failed the own floorplan check on 65 logic cells in the channels | `runs/cluster_grt.rst`, `runs/cluster_route.rst` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 538.164 x 602.640 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, no logic in the channels between tiles (own floorplan check passes on `cluster_fix3`) | `runs/cluster_grt.rst`, `runs/cluster_fix.rst` |
 | Tile cells | about 27,000 (estimate) | 56,667 in synthesis at `STEP_II` = 3 (sign-off's count) | `runs/first_synthesis.rst`, sign-off run `tile_rebuild_fix2` |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`), 0.41% on the earlier build; cluster with the tiles: VSS 2.054% at `u_tile5`, VDD 1.941% at `u_tile4` (sign-off run `psc_cluster_fixc`, limit 3%; 59.1% on VSS before the fix moved cells off the unfed rails); top grid 1.98% on VDD and 1.95% on VSS in the own check on an earlier build, which draws each tile at its pins | `runs/tile_route.rst`, `runs/cluster_ir.rst` |
+| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database (run `psc_cluster_fix3`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `cluster_fix3`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/cluster_fix.rst` |
 | Flat timing across levels | met at SS and FF | earlier routed build: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
-| Clock balance across levels | 100 ps clock term | earlier routed build: tiles' registers 6 to 50 ps after the top's mean at SS; clock terms 98 to 145 ps (SS) and 82 to 104 ps (FF) | `runs/cluster_route.rst` (`make clock-tree PSC_STAGE=6_final`) |
+| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
 | Scan chains | every chain shifts | earlier builds: tile (placed and routed) and placed cluster, every chain passes; routed cluster, 36 chains pass. Not run on the current build | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
-| SLVT share | at most 35% of cells | tile 22.3% routed; top 0% (LVT and RVT only), routed | `runs/own_checks.rst`, `make slvt-share PSC_STAGE=6_final` |
+| SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
-| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | constrained; the routed top misses its result outputs by up to 1.594 ns at SS (45 of 206 output endpoints) | `constraints/`, `runs/cluster_route.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not signed off. On the routed base of the first fix the stage changes 632 of 63,187 top cells (1.00%) up to its global route, and its detailed route has not ended (`cluster_eco_1` to `_11`); the base misses the 0.50 ns job budget by 150 ps at SS (own probe, not sign-off) | `runs/cluster_eco.rst` |
+| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not built and not signed off. The stage changes 632 of 63,746 top cells (0.99%) up to its global route (`cluster_eco_16`), and its detailed route has not ended; the base's final database meets the 0.50 ns job budget to within 4.7 ps at SS (own probe, not sign-off) | `runs/cluster_eco.rst` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
