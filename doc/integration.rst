@@ -314,8 +314,8 @@ Scan
 ====
 
 The design is fully scanned with ``SDFHx1`` flops, which have only an inverted output, so each flop inverts the bit
-it passes on. Every chain of the delivered databases holds an even number of inversions and passes its pattern
-through uninverted (|scan-inversion|). Every clock gate passes the clock while ``test_mode`` is 1.
+it passes on. A chain with an odd number of inversions returns its pattern inverted (|scan-inversion|). Every clock
+gate passes the clock while ``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +377,9 @@ Open points
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: SIGNOFF FAIL (run ``psc_cluster_fix3``): slack, electrical, parasitics, routing and lvs failed only on pending rows of an earlier database, under which nothing failed (removed; the five pass in run ``fix3_rows``), and rtl is open as a ``tool:`` row (``signoff/pending``)
 .. |signoff-eco| replace:: [cluster sign-off, eco: verdict line]
-.. |scan-inversion| replace:: [``make scan-shift`` at ``6_final``: the tracer's inversion count]
-.. |scan-tile| replace:: [``make scan-shift`` at ``6_final``: lengths of the tile's chains]
-.. |scan-top| replace:: [``make scan-shift`` at ``6_final``: lengths of the top's chains]
+.. |scan-inversion| replace:: one of each tile's four chains inverts, 8 of the cluster's 36, and none of the top's four; ``make checks`` on the final databases
+.. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
+.. |scan-top| replace:: 2,972 (11,888 in the top's four chains, with 367 lockup latches; ``make checks`` on ``cluster_fix3``)
 .. |eco-job| replace:: [cluster sign-off, eco: ``job_*`` input slack at SS]
 .. |eco-res| replace:: [cluster sign-off, eco: ``res_*`` output slack at SS]
 .. |eco-changed| replace:: [ECO record: cells added, removed, resized and moved, against the top's cell count]

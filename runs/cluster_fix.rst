@@ -314,8 +314,17 @@ routing, lvs and parasitics failed only on their pending rows, under which nothi
 gone. drc passed (3 of 3 items, 4,057 s).
 
 ``signoff run signoff/psc_cluster.toml -j 7 --record --out build/signoff/psc_cluster_fix3`` on ``fix3``, with the
-same pending rows. slack, electrical, parasitics, routing and lvs failed only on those rows (``nothing fails under
-the pending row ...: remove the row``); the rows were removed.
+same pending rows. It wrote its 16 figures to ``runs/signoff.csv`` (``setup_slack_ns`` 0.000214, ``hold_slack_ns``
+0.00595) and ended::
+
+   SIGNOFF FAIL psc_cluster (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, electrical; open:
+   rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+slack, electrical, parasitics, routing and lvs failed only on those rows (``nothing fails under the pending row
+...: remove the row``). The rows were removed, and ``signoff run signoff/psc_cluster.toml --only
+slack,electrical,parasitics,routing,lvs -j 3 --out build/signoff/fix3_rows`` passed all five (30 of 30, 13 of 13,
+3 of 3, 6 of 6 and 7 of 7 items). drc (3 of 3 items, 4,127 s), mutants, levels and goals passed. The whole
+configuration was not run again with the rows removed; rtl stays open as a ``tool:`` row.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +390,8 @@ four-state``). ``tile-xor`` needs the ECO revision's GDS, which was not built.
      - fails: crossing terms 99.7 to 131.2 ps at SS (``u_tile7``) and 84.9 to 122.7 ps at FF against 100 ps; the
        top's registers at 550.0 to 627.2 ps at SS (mean 585.2), the tiles' at 565.3 to 671.9 ps (finding 7, the
        clock structure of the top, not started)
+   * - ``scan-shift``
+     - pass: tile 4 chains of 1,823 to 1,824 flops (2,080 shifts, 1,029 output bits compared); cluster 36 chains of
+       1,823 to 2,972 flops with 367 lockup latches, 8 inverting (3,228 shifts, 45,996 output bits compared)
+   * - ``four-state``
+     - pass: ``test=registers`` and ``test=resets``, BENCH PASS

@@ -22,8 +22,9 @@ The design is **not signed off**.
   SIGNOFF FAIL only on the pending rows of the earlier database, under which nothing failed any more (removed); with
   them removed, those five checks pass (run `fix3_rows`). Still open: the RTL check, which misjudges the scan lockup
   latches (`signoff/pending`, `runs/cluster_names.rst`), and the own clock-tree check, whose crossing terms reach
-  131.2 ps against 100 ps (finding 7 of the closure plan, the clock structure of the top; `signoff/pending`). Its
-  synthesized netlist passes sign-off's size check (44,471 logic cells).
+  131.2 ps against 100 ps (the clock structure of the top; `signoff/pending`). The other own checks pass on it:
+  floorplan, SLVT share, drop, flat timing across the levels, scan shift through every chain and the four-state run.
+  Its synthesized netlist passes sign-off's size check (44,471 logic cells).
 - The late change has its ECO stage, constraints, timing round and sign-off configuration (`runs/cluster_eco.rst`).
   On the routed base it changes 632 of 63,746 top cells (0.99%) up to its global route (`cluster_eco_16`); its
   detailed route among the base's wires did not converge (129,090 violations after the first pass), and the
@@ -53,11 +54,11 @@ against the locked limits by sign-off.
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
 | Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database (run `psc_cluster_fix3`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `cluster_fix3`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/cluster_fix.rst` |
-| Flat timing across levels | met at SS and FF | earlier routed build: setup -2.12 ns (SS) and -1.49 ns (FF) in `func`, hold -0.74 ns (SS) and -0.69 ns (FF) on paths out of the tiles; placed databases with an ideal top clock: +18.5 ps and +9.4 ps | `runs/cluster_route.rst`, `runs/own_checks.rst` |
+| Flat timing across levels | met at SS and FF | base's final database: `func` setup +42 ps and hold +40 ps at SS, setup +333 ps and hold +25 ps at FF; `shift` hold +76 ps at SS and +25 ps at FF (paths between the top and the tiles) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Clock balance across levels | 100 ps clock term | base's final database: crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | earlier builds: tile (placed and routed) and placed cluster, every chain passes; routed cluster, 36 chains pass. Not run on the current build | `runs/scan_shift.rst`, `runs/cluster_route.rst` |
+| Scan chains | every chain shifts | final databases: tile 4 chains, cluster 36 chains (367 lockup latches), every chain passes the shift simulation | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/scan_shift.rst` |
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
