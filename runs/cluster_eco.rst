@@ -239,9 +239,29 @@ run was stopped. The violations came in jumps at 20%, 50%, 70% and 100% of the p
 report of them was written before the stop, so their kind was not read.
 
 The stage now keeps every net's guides and takes every wire off (``PSC_ECO_FULL_ROUTE`` = 1, the default), so that
-the detailed router routes the whole design again, as the base's route did (1 h 40 min at 12 threads). That mode
-has not run. The base's final database has since become the closing step's (``fix3``,
-``runs/cluster_fix.rst``), and the stage has not run on it.
+the detailed router routes the whole design again, as the base's route did (1 h 40 min at 12 threads).
+
+Whole-design route on the closing step's database
+-------------------------------------------------
+
+``make cluster-eco PSC_CORES=12`` on the base's final database (``fix3``, ``runs/cluster_fix.rst``), in that mode
+(``cluster_eco_17``; 62,787 nets lost their wires, ``FLW-1017``). Violations after each pass of the detailed
+router: 119,759, 7,831, 8,040, 3,393, 2,525, 2,032, 1,834, 1,705, 1,347 and 1,130 after the tenth (the base's own
+route: 14,269 after the first, 0 after the seventh). The report of the tenth pass (``6_0_eco_drc.rpt-9.rpt``) holds
+694 shorts, 214 end-of-line keep-outs, 101 cut spacings and 70 metal spacings, in two places:
+
+- on M6 at x 250 to 260 um, y 300 to 310 um, beside the notch's inner corner, where the 131 new result pins stand on
+  M5 within 6.2 um (x 278.268 to 284.508 um);
+- on M4, M6 and M7 at x 270 to 280 um, y 370 to 400 um, in the spine beside ``u_tile5``, where the 62 result nets
+  from the channel north of the tile come down. 330 of the markers are shorts with a tile, such as
+  ``eco_net_res_tdata_56__1`` with ``u_tile5`` on M4 at x 276.036 um. The box guides' cut leaves the block's outer
+  1 um inside the guides on M1 to M6, so that a net can reach the block's edge pins, and nets that have no pin on the
+  block are routed into it there.
+
+The run was still in its eleventh pass (934 violations at 60%) when this record was written; whether it ends within
+its 30 passes is not known. Two changes follow from the report and have not been made: no margin on a block that
+the net has no pin on, and the new pins spread over more of the 100 um that the specification allows beside the
+inner corner.
 
 Job stream at 0.50 ns on the base
 =================================
