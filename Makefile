@@ -71,7 +71,7 @@ layout:
 # before the cluster's, whose levels check reads it.
 signoff:
 	$(MAKE) --no-print-directory layout
-	status=0; for part in signoff-tile signoff-cluster signoff-cluster-eco checks; do \
+	status=0; for part in signoff-tile signoff-cluster signoff-cluster-eco checks checks-eco; do \
 		$(MAKE) --no-print-directory $$part || status=1; \
 	done; exit $$status
 
@@ -122,7 +122,7 @@ include flow/checks/scan.mk
 
 # own checks on the final databases, with both levels' post-route fixes
 # the scripts time a database without its SPEF on estimates, so every input is required before the first check
-PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state tile-xor
+PSC_OWN_CHECKS = slvt-share physical-check top-ir flat-timing clock-tree scan-shift four-state
 PSC_FINAL_INPUTS = $(foreach level,psc_tile psc_cluster,$(foreach kind,odb spef, \
 	$(call psc_level_results,$(level))/6_final.$(kind)) $(call psc_work,$(level))/plan/floorplan.json) \
 	$(PSC_TILE_VIEWS)/psc_tile_slow.lib signoff/psc_cluster.power.toml

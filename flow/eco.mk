@@ -5,6 +5,7 @@ PSC_ECO_SOURCE ?= $(PSC_CLUSTER_BASE_RESULTS)/6_final
 PSC_ECO_PORTS ?= ^res_
 PSC_ECO_PIN_START_UM ?= 1.0
 PSC_ECO_PIN_SPAN_UM ?= 100
+PSC_ECO_PIN_PITCH_TRACKS ?= 10
 PSC_ECO_DETOUR_UM ?= 40
 PSC_ECO_GAP_SHARE ?= 0.5
 PSC_ECO_WIRE_UM ?= 100
@@ -14,11 +15,11 @@ PSC_ECO_GLOBAL_ROUTER ?= fastroute
 PSC_GUIDE_LONG_UM ?= 20
 PSC_ECO_FULL_ROUTE ?= 1
 psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_PIN_START_UM) \
-	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
+	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_PIN_PITCH_TRACKS=$(PSC_ECO_PIN_PITCH_TRACKS) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
 	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES) \
 	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_ECO_FULL_ROUTE=$(PSC_ECO_FULL_ROUTE)
 
-.PHONY: eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor
+.PHONY: eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor physical-check-eco checks-eco
 
 # the committed constraints stay as the base was signed off with them; the re-plan's copies are patched from eco/
 eco-constraints:
@@ -83,3 +84,28 @@ PSC_TILE_COUNT ?= 8
 tile-xor:
 	$(PYTHON_EXE) $(PSC_ROOT)/flow/checks/tile_xor.py $(PSC_ECO_GDS) $(PSC_TILE_GDS_BASE) --cell psc_tile \
 		--instances $(PSC_TILE_COUNT) --threads $(PSC_CORES) --report $(PSC_BUILD)/eco/tile_xor.txt
+
+# own checks on the ECO revision's final database (variant eco_fix), in a folder of their own: the floorplan and pin
+# sides against the base's record with the result ports on the new edge (flow/eco_plan.py), flat timing and the drop
+# across both levels with the re-plan's constraints, the scan shift through every chain, and the tiles' XOR
+PSC_ECO_CHECKS = $(PSC_BUILD)/checks/eco
+PSC_ECO_OWN_CHECKS = physical-check-eco flat-timing top-ir scan-shift tile-xor
+
+physical-check-eco:
+	mkdir -p $(PSC_ECO_CHECKS)
+	cd $(PSC_ROOT) && python3 flow/eco_plan.py $(PSC_CLUSTER_WORK)/plan/floorplan.json $(PSC_ECO_CHECKS)/floorplan.json \
+		$(PSC_ECO_PIN_SPAN_UM) '$(PSC_ECO_PORTS)' && \
+		python3 tests/check_floorplan.py psc_cluster $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.odb \
+		$(PSC_ECO_CHECKS)/floorplan.json 6_final
+
+checks-eco: eco-constraints
+	missing=0; for file in $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.odb $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.spef \
+		$(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.gds $(PSC_TILE_GDS_BASE); do \
+		test -f $$file || { echo "checks-eco: no $$file"; missing=1; }; \
+	done; exit $$missing
+	status=0; for check in $(PSC_ECO_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check PSC_STAGE=6_final PSC_TILE_VARIANT=fix \
+			PSC_CLUSTER_VARIANT=$(PSC_CLUSTER_ECO_FIX_VARIANT) PSC_CHECKS=$(PSC_ECO_CHECKS) PSC_SCAN=$(PSC_ECO_CHECKS)/scan \
+			PSC_TOP_CONSTRAINTS=$(PSC_ECO_CONSTRAINTS) PSC_CHECK_THREADS=$(PSC_CORES) PSC_SCAN_THREADS=$(PSC_CORES) \
+			&& echo "checks-eco: $$check PASS" || { echo "checks-eco: $$check FAIL"; status=1; }; \
+	done; exit $$status

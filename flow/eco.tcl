@@ -87,8 +87,10 @@ set direction [expr {$edge_end > $corner_x ? 1 : -1}]
 utl::info FLW 961 "notch south-facing edge at y [expr {$edge_y / double($dbu)}] um, inner corner at x [expr {$corner_x / double($dbu)}] um"
 
 # pins
-# a horizontal edge takes the flow's vertical pin layer, one pin on every track from the start offset on, in the
-# order that the ports had along their old edge
+# a horizontal edge takes the flow's vertical pin layer, one pin every PSC_ECO_PIN_PITCH_TRACKS tracks from the start
+# offset on, in the order that the ports had along their old edge. With a pin on every track (131 pins within
+# 6.2 um in cluster_eco_17) the vias down to them from M6 and M7 crowded the inner corner, where most of the
+# violations outside the spine sat after the twelfth pass.
 set layer [$tech findLayer $::env(IO_PLACER_V)]
 if {[$layer getDirection] != "VERTICAL"} {
   utl::error FLW 962 "[$layer getName] is not a vertical layer"
@@ -119,7 +121,7 @@ set pin_at {}
 set index 0
 foreach entry $ports {
   lassign $entry bterm old_x old_y length
-  set x [expr {$track_origin + ($first_track + $direction * $index) * $track_step}]
+  set x [expr {$track_origin + ($first_track + $direction * $index * $::env(PSC_ECO_PIN_PITCH_TRACKS)) * $track_step}]
   if {abs($x - $corner_x) > round($::env(PSC_ECO_PIN_SPAN_UM) * $dbu)} {
     utl::error FLW 964 "[$bterm getName] would stand [expr {abs($x - $corner_x) / double($dbu)}] um from the inner corner"
   }
@@ -136,7 +138,7 @@ foreach entry $ports {
   dict set pin_at [$bterm getName] [list $x [expr {$edge_y + $length / 2}]]
   incr index
 }
-utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {($x - ($index - 1) * $direction * $track_step) / double($dbu)}] to [expr {$x / double($dbu)}] um"
+utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {($x - ($index - 1) * $direction * $::env(PSC_ECO_PIN_PITCH_TRACKS) * $track_step) / double($dbu)}] to [expr {$x / double($dbu)}] um, [expr {$::env(PSC_ECO_PIN_PITCH_TRACKS) * $track_step / double($dbu)}] um apart"
 
 # gap above the edge
 # the macro that the edge faces leaves a gap between the die edge and its obstructions. Only part of the gap's
@@ -636,7 +638,7 @@ foreach net [$block getNets] {
 # old guide then spanned u_tile2 and u_tile3 on M1 to M7; the spares' tie nets, which lose the spares that the
 # change takes, had guides from CUGR that missed the tie cell's pin (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L,
 # cluster_eco_4).
-set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron]]
+set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1]
 set unguided [psc_short_guides $touched_nets $touched_nets $keepouts]
 utl::info FLW 1001 "global route by $router[expr {$failed ? { stopped on GRT-0076} : {}}]; $guided nets with guides,\
   [llength $unguided] touched nets given box guides, $::psc_patched_pins pins patched to their nets' guides:\

@@ -110,6 +110,7 @@ def run(design, odb_path, plan_path, stage):
 
     # pins
     pins = figure(plan, "pins")
+    moved_pins = []
     for pin in pins:
         term = block.findBTerm(pin["name"])
         require(term is not None, f"port {pin['name']} is missing")
@@ -125,6 +126,23 @@ def run(design, odb_path, plan_path, stage):
                     f"{pin['name']} at ({x}, {y}), not on the notch's east-facing edge")
         elif pin["side"] == "north":
             require(abs(y - die_box[3]) < EDGE_TOLERANCE, f"{pin['name']} at y {y}, not on the north edge")
+        elif pin["side"] == "notch_south":
+            # the late change's edge (flow/eco_plan.py): the pin stands on the notch's south-facing edge, within
+            # span_um of the inner corner, and is judged by its lower end, which lies on the edge
+            notch = figure(plan, "notch")
+            low_x, low_y = um(box.xMin()), um(box.yMin())
+            require(abs(low_y - notch[3]) < EDGE_TOLERANCE and low_x > notch[0] - EDGE_TOLERANCE
+                    and x - notch[0] <= pin["span_um"] + EDGE_TOLERANCE,
+                    f"{pin['name']} at ({low_x}, {low_y}), not on the notch's south-facing edge within "
+                    f"{pin['span_um']} um of the inner corner at x {notch[0]}")
+            moved_pins.append((low_x, pin["order"], pin["name"]))
+        else:
+            require(False, f"{pin['name']} has an unknown side {pin['side']}")
+    # the moved ports keep their base order along the new edge, from the inner corner outwards
+    by_position = [name for _, _, name in sorted(moved_pins)]
+    by_order = [name for _, _, name in sorted(moved_pins, key=lambda entry: entry[1])]
+    require(by_position == by_order, "the ports on the notch's south-facing edge are not in their base order: "
+            + ", ".join(f"{a} where {b}" for a, b in zip(by_position, by_order) if a != b)[:300])
     signal_ports = [term for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
     require(len(signal_ports) == len(pins), f"{len(signal_ports)} signal ports, {len(pins)} planned")
     passed("pins", f"{len(pins)} ports on their planned edges")

@@ -51,7 +51,9 @@ if {$top == $block} {
 # clocks
 # arrivals are nominal, so the derates of the SDC are taken off again and the OCV is counted in the clock term
 set ::clock_tree_built 1
-read_sdc constraints/${top}_func.sdc
+# PSC_TOP_CONSTRAINTS names the folder of the top's mode SDCs (the re-plan's copies for the ECO revision)
+set constraints [expr {[info exists ::env(PSC_TOP_CONSTRAINTS)] ? $::env(PSC_TOP_CONSTRAINTS) : "constraints"}]
+read_sdc $constraints/${top}_func.sdc
 set_propagated_clock [all_clocks]
 unset_timing_derate
 

@@ -50,7 +50,9 @@ report_parasitic_annotation
 if {$stage != "3_place"} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/${top}_${mode}.sdc
+# PSC_TOP_CONSTRAINTS names the folder of the top's mode SDCs (the re-plan's copies for the ECO revision)
+set constraints [expr {[info exists ::env(PSC_TOP_CONSTRAINTS)] ? $::env(PSC_TOP_CONSTRAINTS) : "constraints"}]
+read_sdc $constraints/${top}_${mode}.sdc
 if {$stage != "3_place"} {
   set_propagated_clock [all_clocks]
 }

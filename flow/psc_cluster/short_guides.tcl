@@ -70,12 +70,30 @@ proc psc_subtract {box keepout} {
 # guides of a box from x1 y1 to x2 y2 on M1 up to M<top>. Keep-outs {x1 y1 x2 y2 level} are cut out of the box on
 # M1 up to their level: a box over a tile on the layers that the tile blocks let the detailed router draw wires
 # through it (shorts with u_tile2 and u_tile3 in cluster_fixc's second start).
+# A keep-out of seven fields {x1 y1 x2 y2 level block margin} is a block's whole outline, less the margin only for a
+# net with a pin on that block (psc_block_keepouts with per_net set).
 proc psc_box_guides {net x1 y1 x2 y2 top {keepouts {}}} {
   set tech [[ord::get_db] getTech]
+  set own {}
+  foreach iterm [$net getITerms] {
+    lappend own [[$iterm getInst] getName]
+  }
+  set boxes {}
+  foreach keepout $keepouts {
+    if {[llength $keepout] == 7} {
+      lassign $keepout k1 l1 k2 l2 level inst_name margin
+      if {[lsearch -exact $own $inst_name] >= 0} {
+        set keepout [list [expr {$k1 + $margin}] [expr {$l1 + $margin}] [expr {$k2 - $margin}] [expr {$l2 - $margin}] $level]
+      } else {
+        set keepout [list $k1 $l1 $k2 $l2 $level]
+      }
+    }
+    lappend boxes $keepout
+  }
   for {set level 1} {$level <= $top} {incr level} {
     set via [expr {$level < $top ? $level + 1 : $level - 1}]
     set pieces [list [list $x1 $y1 $x2 $y2]]
-    foreach keepout $keepouts {
+    foreach keepout $boxes {
       if {[lindex $keepout 4] >= $level} {
         set pieces [concat {*}[lmap piece $pieces {psc_subtract $piece [lrange $keepout 0 3]}]]
       }
@@ -91,8 +109,10 @@ proc psc_box_guides {net x1 y1 x2 y2 top {keepouts {}}} {
 }
 
 # keep-outs of the blocks (tiles and SRAMs): each block's outline less a margin that leaves its edge pins inside
-# the guides, up to the highest metal level of its obstructions
-proc psc_block_keepouts {margin} {
+# the guides, up to the highest metal level of its obstructions. With per_net set, the margin is left only to nets
+# with a pin on the block: in the ECO's whole-design route (cluster_eco_17) result nets without a pin on u_tile5 ran
+# in its margin along the spine, and 330 of the 621 violations after the twelfth pass were shorts with the tile there.
+proc psc_block_keepouts {margin {per_net 0}} {
   set keepouts {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -109,6 +129,10 @@ proc psc_block_keepouts {margin} {
       continue
     }
     set box [$inst getBBox]
+    if {$per_net} {
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $level [$inst getName] $margin]
+      continue
+    }
     lappend keepouts [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
       [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}] $level]
   }
