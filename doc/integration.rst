@@ -44,8 +44,9 @@ revision's folder is replaced only once every view of it has been written.
      - ``flow/pin_order.py`` on the final database
 
 The variants come from make variables. The tile's views are written from its post-route fix stage
-(``PSC_TILE_FINAL_VARIANT``, default ``fix``) and the eco revision from the cluster's ECO stage
-(``PSC_CLUSTER_ECO_VARIANT``, default ``eco``), with its mode SDCs from ``PSC_ECO_CONSTRAINTS``. The cluster's
+(``PSC_TILE_FINAL_VARIANT``, default ``fix``), the base revision from the closing step of the cluster's post-route
+fix (``PSC_CLUSTER_BASE_VARIANT``, default ``fix3``) and the eco revision from the ECO's timing round (variant
+``eco_fix``), with its mode SDCs from ``make eco-constraints``. The cluster's
 Liberty views read the tile's views of the same corner from ``build/views/psc_tile/base/``.
 
 Outline and placement
@@ -357,16 +358,15 @@ Open points
 
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
-- The tile's views are written from its signed-off database. The cluster's views of both revisions have not yet
-  been written from a routed build of the current flow (``runs/cluster_grt.rst``), and the figures in brackets come
-  from those runs.
+- The tile's views are written from its signed-off database, and the base revision's from its final database
+  (``cluster_fix3``). Figures in brackets come from runs of the eco revision that have not been made.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
 .. |tile-outline| replace:: 260.928 x 90.720 um
-.. |cluster-outline| replace:: [base views: SIZE in ``psc_cluster.lef``]
-.. |notch-span| replace:: [base views: the obstruction rectangles of ``psc_cluster.lef``]
-.. |notch-pin-span| replace:: [base views: y of the notch east pins in ``psc_cluster_pins.csv``]
+.. |cluster-outline| replace:: 538.164 x 602.640 um (``SIZE`` in the base revision's ``psc_cluster.lef``, ``make views-cluster-base`` on ``cluster_fix3``)
+.. |notch-span| replace:: x = 277.236 to 538.164 um and y = 0 to 304.56 um, the part of the bounding box that the obstruction rectangles of the base revision's ``psc_cluster.lef`` leave free
+.. |notch-pin-span| replace:: y = 206.220 to 303.564 um (pin centres at x = 277.140 um in the base revision's ``psc_cluster_pins.csv``)
 .. |latency-cluster| replace:: 585.2 ps (mean of the top's registers, 550.0 to 627.2 ps; ``make checks`` on the base's final database, ``cluster_fix3``)
 .. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
 .. |drop-top| replace:: 1.762% on VDD and 1.873% on VSS (``make checks`` on the base's final database, ``cluster_fix3``)

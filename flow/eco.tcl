@@ -639,6 +639,12 @@ foreach net [$block getNets] {
 # change takes, had guides from CUGR that missed the tie cell's pin (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L,
 # cluster_eco_4).
 set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1]
+# the notch lies outside the die and carries the database's obstructions on every layer; a box from a result
+# register to a pin beyond the inner corner covers part of it, and in cluster_eco_18 the result
+# nets were routed into it (1,146 of the 1,269 violations after the ninth pass were shorts with its obstructions on
+# M2, V2 and M3), so it is cut out of every touched net's boxes on every layer
+lappend keepouts [list [expr {min($corner_x, $edge_end)}] [$die yMin] [expr {max($corner_x, $edge_end)}] $edge_y \
+  [psc_metal_level [$tech findLayer $::env(MAX_ROUTING_LAYER)]]]
 set unguided [psc_short_guides $touched_nets $touched_nets $keepouts]
 utl::info FLW 1001 "global route by $router[expr {$failed ? { stopped on GRT-0076} : {}}]; $guided nets with guides,\
   [llength $unguided] touched nets given box guides, $::psc_patched_pins pins patched to their nets' guides:\

@@ -209,3 +209,12 @@ The check ran once more on the second post-route fix's first round (``cluster_fi
 signoff/psc_cluster.toml --only rtl --out build/signoff/rtl_retry16``, 137 s): 4 of 6 items passed, and the same two
 failed with the same figures (198 of 12,328 registers, 87 of 432 tile inputs; 385 registers of the final netlist
 without a partner, the lockup latches among them). The row stays a ``tool:`` row.
+
+On the base's final database, signoff 1.6d, once more
+-----------------------------------------------------
+
+The check ran again on the base revision's final database (``cluster_fix3``, ``signoff run signoff/psc_cluster.toml
+--only rtl --out build/signoff/rtl_retry_1223 -j 2``, 199 s, signoff 1.6d): 4 of 6 items passed, and the same two
+failed with the same figures (198 of 12,328 registers' next states, 87 of 432 tile inputs; 164 registers of the RTL
+and 385 of the final netlist without a partner, the latter beginning with ``scan_lockup_32_0``). The row stays a
+``tool:`` row.

@@ -93,10 +93,11 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, bench coverage, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged, and the late change as an ECO on the routed cluster (`make cluster-eco`, variant `eco`) |
-| `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` and `make checks`, each run even when another fails; fails if any of them fails |
+| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged and its post-route fix (`make cluster-fix`: two rounds and the closing step, variant `fix3`), and the late change as an ECO on the routed cluster with its timing round (`make cluster-eco`, `make cluster-eco-fix`, variants `eco` and `eco_fix`) |
+| `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco`, `make checks` and `make checks-eco`, each run even when another fails; fails if any of them fails |
 | `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` | sign-off of one level on its built databases, the tile on its variant `fix`, the cluster's eco revision with the late change's constraints (`signoff/psc_cluster_eco.toml`) |
-| `make checks` | the own checks on the final databases (the tile's variant `fix`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share, clock tree and the XOR of the eco GDS's tiles against the tile's GDS; a missing database, SPEF, plan or view fails it before the first check |
+| `make checks` | the own checks on the base revision's final databases (the tile's variant `fix`, the cluster's `fix3`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
+| `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_fix`): floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
 | `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
@@ -113,8 +114,8 @@ under `build/views/`. The tile has one revision, which both revisions of the clu
 | Folder | Written by | From the database of |
 |---|---|---|
 | `build/views/psc_tile/base/` | `make views-tile` | the tile's post-route fix stage (`PSC_TILE_FINAL_VARIANT`, default `fix`) |
-| `build/views/psc_cluster/base/` | `make views-cluster-base` | the cluster's final stage (variant `base`) |
-| `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the cluster's ECO stage (`PSC_CLUSTER_ECO_VARIANT`, default `eco`), with the mode SDCs in `PSC_ECO_CONSTRAINTS` |
+| `build/views/psc_cluster/base/` | `make views-cluster-base` | the base revision's final database, the closing step of the post-route fix (`PSC_CLUSTER_BASE_VARIANT`, default `fix3`) |
+| `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the ECO revision's final database, the ECO's timing round (variant `eco_fix`), with the re-plan's mode SDCs from `make eco-constraints` |
 
 | View | File in each folder |
 |---|---|
@@ -122,7 +123,7 @@ under `build/views/`. The tile has one revision, which both revisions of the clu
 | abstract | `<design>.lef` |
 | timing at SS, TT and FF | `<design>_slow.lib`, `<design>_typical.lib`, `<design>_fast.lib` |
 | gate netlist | `<design>.v` |
-| parasitics by corner | `<design>_slow.spef`, `<design>_typical.spef`, `<design>_fast.spef` |
+| parasitics by corner | `<design>_slow.spef`, `<design>_typical.spef`, `<design>_fast.spef`; the flow extracts with the kit's one set of rules, so the three files are the same extraction under each corner's name |
 | constraints by mode | `<design>_func.sdc`, `<design>_shift.sdc` |
 | pin order | `<design>_pins.csv` |
 
