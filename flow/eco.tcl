@@ -641,7 +641,7 @@ foreach net [$block getNets] {
 set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1]
 # the notch lies outside the die and carries the database's obstructions on every layer; a box from a result
 # register to a pin beyond the inner corner covers part of it, and in cluster_eco_18 the result
-# nets were routed into it (1,146 of the 1,269 violations after the ninth pass were shorts with its obstructions on
+# nets were routed into it (1,146 of the 1,269 violations after the tenth pass were shorts with its obstructions on
 # M2, V2 and M3), so it is cut out of every touched net's boxes on every layer
 lappend keepouts [list [expr {min($corner_x, $edge_end)}] [$die yMin] [expr {max($corner_x, $edge_end)}] $edge_y \
   [psc_metal_level [$tech findLayer $::env(MAX_ROUTING_LAYER)]]]

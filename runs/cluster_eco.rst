@@ -258,10 +258,39 @@ route: 14,269 after the first, 0 after the seventh). The report of the tenth pas
   1 um inside the guides on M1 to M6, so that a net can reach the block's edge pins, and nets that have no pin on the
   block are routed into it there.
 
-The run was still in its eleventh pass (934 violations at 60%) when this record was written; whether it ends within
-its 30 passes is not known. Two changes follow from the report and have not been made: no margin on a block that
-the net has no pin on, and the new pins spread over more of the 100 um that the specification allows beside the
-inner corner.
+The passes after the tenth gave 770, 718 and 621 violations. The run died with the session in its fourteenth pass
+(621 at 20%), so its end is not known. Two changes follow from the report: no margin on a block that the net has no
+pin on, and the new pins spread over more of the 100 um that the specification allows beside the inner corner.
+
+Pins spread, margins for own blocks only
+----------------------------------------
+
+Both changes were made (``PSC_ECO_PIN_PITCH_TRACKS`` = 10: one pin every ten M5 tracks, 0.48 um apart; and
+``psc_block_keepouts`` with ``per_net`` set, which leaves a block's 1 um margin in the guides only of nets with a pin
+on that block). ``make cluster-eco PSC_CORES=13`` on ``fix3`` (``cluster_eco_18``): the 131 pins stand from x =
+278.268 to 340.668 um (``FLW-0965``); 147 added, 451 removed, 0 resized, 57 moved, 655 of 63,746 top cells (1.03%;
+23 more repeaters than before, for the longer runs to the pins further out). Violations after each pass: 45,947,
+4,481, 2,661, 1,682, 1,586, 1,524, 1,483, 1,448, 1,318 and 1,269 after the tenth. The first pass ended at less than
+half the earlier figure, and the markers beside ``u_tile5`` and at the inner corner were gone. The tenth pass's
+report held 1,146 shorts on M2, V2 and M3 with obstructions at x 270 to 310 um, y 270 to 304 um, inside the notch:
+result nets such as ``res_tdata[100]`` ran through it at (286.38, 295.56) um. The box from a result register
+(about x 250 um, y 288 um) to a pin further along the edge covers a corner of the notch, where the database holds
+obstructions on every layer, and nothing cut the notch out of the boxes. The run was stopped in its eleventh pass,
+since the count had fallen by 4% a pass over the last five and these shorts sat in the guides themselves.
+
+The notch is now cut out of every touched net's box guides on every layer up to the top routing layer
+(``flow/eco.tcl``).
+
+Notch cut out of the guides
+---------------------------
+
+``make cluster-eco PSC_CORES=13`` on ``fix3`` with that cut (``cluster_eco_19``; the same 655 changed cells).
+Violations after each pass: 41,226, 2,993, 1,021, 160, 147, 143, 136, 132, 123, 123, 116, 103, 102, 90 and 90 after
+the fifteenth, 50 minutes in. In the sixteenth pass, at 30.6 GB, the detailed router stopped with
+``vector<bool>::_M_fill_insert`` (a length error inside the router), and the stage failed. A sign-off run of the
+base (``-j 2``) ran beside it and ended without a verdict about ten minutes before, during its drc check, with
+6 GB of the machine's 47 GB free at the last reading; what ended it was not found, and it is not counted. Whether the stop repeats at 13 threads was not tried: the next start
+(``cluster_eco_20``) runs at 14 threads, with nothing beside it.
 
 Job stream at 0.50 ns on the base
 =================================
