@@ -10,7 +10,9 @@ PSC_ECO_DETOUR_UM ?= 40
 PSC_ECO_GAP_SHARE ?= 0.5
 PSC_ECO_WIRE_UM ?= 100
 PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
-PSC_ECO_ROUTE_PASSES ?= 30
+# the router stopped with a length error in the fifteenth pass of the whole-design route, its first guides-tiles
+# pass (iteration 14), at 13 and at 14 threads (cluster_eco_19, cluster_eco_20)
+PSC_ECO_ROUTE_PASSES ?= 13
 PSC_ECO_GLOBAL_ROUTER ?= fastroute
 PSC_GUIDE_LONG_UM ?= 20
 PSC_ECO_FULL_ROUTE ?= 1

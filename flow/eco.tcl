@@ -737,6 +737,49 @@ if {$failed} {
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
+# nets left with violations
+# The whole-design route of cluster_eco_19 and cluster_eco_20 stood at 90 violations after its fourteenth pass, 34
+# of them on clknet_4_15_0_clk_fix22041, whose guides from the base run over u_tile2 on M6 (shorts with the tile
+# and its VSS straps), and the router stopped with a length error in the fifteenth, at 13 and 14 threads. The route
+# therefore ends after PSC_ECO_ROUTE_PASSES passes, and every signal net that the final report names loses its
+# wires and gets box guides with the blocks cut out (the touched nets' guides), for a second route.
+set marked {}
+if {[file exists ${reports}_drc.rpt]} {
+  set handle [open ${reports}_drc.rpt]
+  set unfound {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    # a name is looked up as the report writes it (as the database holds it), then without backslashes
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net == "NULL"} {
+      lappend unfound $name
+    } elseif {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend marked $net
+    }
+  }
+  close $handle
+  if {[llength $unfound]} {
+    utl::error FLW 1020 "nets of ${reports}_drc.rpt not found: [lrange [lsort -unique $unfound] 0 9]"
+  }
+} else {
+  utl::error FLW 1018 "no report ${reports}_drc.rpt from the detailed route"
+}
+set marked [lsort -unique $marked]
+if {[llength $marked]} {
+  utl::warn FLW 1019 "[llength $marked] nets with violations after the detailed route lose their wires and are\
+    routed again on box guides: [lrange [lmap net $marked {$net getName}] 0 9]"
+  psc_destroy_wires $marked
+  psc_short_guides $marked $marked $keepouts
+  foreach {net rule} $rules {
+    $net setNonDefaultRule NULL
+  }
+  detailed_route -output_drc ${reports}_drc_marked.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
 if {$stop == "detailed_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_detailed_route.odb
   exit

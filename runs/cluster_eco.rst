@@ -285,12 +285,20 @@ Notch cut out of the guides
 ---------------------------
 
 ``make cluster-eco PSC_CORES=13`` on ``fix3`` with that cut (``cluster_eco_19``; the same 655 changed cells).
-Violations after each pass: 41,226, 2,993, 1,021, 160, 147, 143, 136, 132, 123, 123, 116, 103, 102, 90 and 90 after
-the fifteenth, 50 minutes in. In the sixteenth pass, at 30.6 GB, the detailed router stopped with
-``vector<bool>::_M_fill_insert`` (a length error inside the router), and the stage failed. A sign-off run of the
+Violations after each pass: 41,226, 2,993, 1,021, 160, 147, 143, 136, 132, 123, 123, 116, 103, 102 and 90 after
+the fourteenth, 50 minutes in. In the fifteenth pass, the router's first guides-tiles pass (iteration 14), at
+30.6 GB, the detailed router stopped with ``vector<bool>::_M_fill_insert`` (a length error inside the router), and
+the stage failed. A sign-off run of the
 base (``-j 2``) ran beside it and ended without a verdict about ten minutes before, during its drc check, with
-6 GB of the machine's 47 GB free at the last reading; what ended it was not found, and it is not counted. Whether the stop repeats at 13 threads was not tried: the next start
-(``cluster_eco_20``) runs at 14 threads, with nothing beside it.
+6 GB of the machine's 47 GB free at the last reading; what ended it was not found, and it is not counted. The next start (``cluster_eco_20``, 14 threads, nothing beside it) gave the same
+figure after every pass and stopped with the same error at the same point of the fifteenth.
+
+The fourteenth pass's report (``6_0_eco_drc.rpt-13.rpt``) holds 90 markers: 34 on ``clknet_4_15_0_clk_fix22041``,
+a clock net of the post-route fix whose guides from the base run over ``u_tile2`` on M6 (shorts with the tile and
+its VSS straps at x 150 to 180 um, y 314 to 391 um), and the rest shorts and spacings on M4 to M7 of single nets
+beside ``u_tile2``, ``u_tile4`` and ``u_tile5``. The route now ends after 13 passes (``PSC_ECO_ROUTE_PASSES``, before
+the pass that stops), and every signal net that the final report names then loses its wires and gets box guides
+with the blocks cut out, for a second route (``flow/eco.tcl``).
 
 Job stream at 0.50 ns on the base
 =================================
