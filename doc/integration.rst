@@ -106,8 +106,11 @@ those edges.
        positions are in the pin-order view
    * - ``psc_cluster``, eco
      - ``res_*`` (131)
-     - notch south, within the 100 um of that edge nearest the inner corner
-     - as written by the ECO stage, in the base revision's order
+     - notch south, within the 100 um of that edge nearest the inner corner: x = 278.268 to 340.668 um at
+       y = 304.56 um, ``res_tdata[127]`` to ``res_tdata[0]``, then ``res_tlast``, ``res_tvalid`` and
+       ``res_tready``, from the inner corner eastwards (the base revision's order from west to east)
+     - M5, 0.48 um apart (the ECO stage's run ``cluster_eco_21``); the eco revision's pin-order view was not
+       written
 
 Supply
 ======
@@ -382,5 +385,5 @@ Open points
 .. |scan-top| replace:: 2,972 (11,888 in the top's four chains, with 367 lockup latches; ``make checks`` on ``cluster_fix3``)
 .. |eco-job| replace:: [cluster sign-off, eco: ``job_*`` input slack at SS]
 .. |eco-res| replace:: [cluster sign-off, eco: ``res_*`` output slack at SS]
-.. |eco-changed| replace:: [ECO record: cells added, removed, resized and moved, against the top's cell count]
-.. |eco-xor| replace:: [tile XOR of the eco GDS against the base tile GDS]
+.. |eco-changed| replace:: 147 added, 451 removed, 0 resized and 57 moved, 655 of the base's 63,746 top cells (1.03%; the ECO stage's count, run ``cluster_eco_21``; sign-off's ``frozen`` check passes on it)
+.. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the GDS of run ``cluster_eco_21``

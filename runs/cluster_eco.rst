@@ -8,10 +8,11 @@ tree and the tiles frozen and at most 5% of the top's cells added or moved (Hyss
 late change). ``make cluster-eco`` (``flow/eco.tcl``) makes it on the routed base and writes the variant ``eco``.
 The flow's README describes the stage and its settings.
 
-The routed base did not exist while the stage was written. The stage was therefore tried on unrouted copies of the
-rebuilt cluster with ``make cluster-eco-trial``, which makes the same edits, runs the same global route, and then
-detail-routes the touched nets alone, with every other net unrouted and left out. ``make cluster-eco`` itself has not
-run.
+The routed base did not exist while the stage was written. The stage was therefore tried first on unrouted copies of
+the rebuilt cluster with ``make cluster-eco-trial``, which makes the same edits, runs the same global route, and then
+detail-routes the touched nets alone, with every other net unrouted and left out. ``make cluster-eco`` then ran on
+the routed base's databases (sections Routed base to ECO to GDS); the first run to reach the GDS is
+``cluster_eco_21``.
 
 Trials
 ======
@@ -299,6 +300,40 @@ its VSS straps at x 150 to 180 um, y 314 to 391 um), and the rest shorts and spa
 beside ``u_tile2``, ``u_tile4`` and ``u_tile5``. The route now ends after 13 passes (``PSC_ECO_ROUTE_PASSES``, before
 the pass that stops), and every signal net that the final report names then loses its wires and gets box guides
 with the blocks cut out, for a second route (``flow/eco.tcl``).
+
+ECO to GDS
+----------
+
+``make cluster-eco PSC_CORES=14`` on the base's final database (``fix3``), with the route ending after 13 passes and
+the reported nets routed again (``cluster_eco_21``, 75 minutes):
+
+- pins: the 131 ``res_*`` pins on M5 from x = 278.268 to 340.668 um, 0.48 um apart, on the notch's south-facing
+  edge at y = 304.56 um (``FLW-0965``), in the base's order;
+- cells: 147 added, 451 removed, 0 resized, 57 moved, 655 of 63,746 top cells (1.03%, ``FLW-0970``);
+- route: the same figure after each of the first 14 passes as ``cluster_eco_20`` (90 after the fourteenth); the 29
+  signal nets that the report named were routed again on box guides (``FLW-1019``), and the second route ended at
+  144 violations after its fourteenth pass (3,425, 441, 229, then down to 144); the open-pin check found every pin
+  reached (``FLW-1011``); fill, final report and GDS followed.
+
+The 144 markers of the second route's report (``6_0_eco_drc_marked.rpt``): 110 shorts, 16 metal spacings, 10 cut
+spacings and 8 end-of-line spacings, 81 of them on M6. 34 lie on ``clknet_4_15_0_clk_fix22041``, which runs over
+``u_tile2`` on M6 and shorts with the tile's VSS straps there even on box guides. A likely cause, not checked: the
+boxes are cut up to the highest layer of the tile's obstructions, and the tile's M6 straps are pins, not
+obstructions, so M6 over the tile stays in the guides. The rest sit along the tiles' spine edges (38 with
+``u_tile4``, 22 with ``u_tile5``, 12 with ``u_tile3``) and on the result nets ``res_tdata[14]``, ``[16]`` and
+``[17]`` beside the inner corner. The picture below shows them as black squares.
+
+.. image:: psc_cluster_eco_route.png
+
+Own checks on this database, run by hand with the variant ``eco`` (``make checks-eco`` runs them on ``eco_fix``,
+which was not built):
+
+- floorplan and pin sides against the ECO's record from ``flow/eco_plan.py`` (``tests/check_floorplan.py``): PASS,
+  444 ports on their planned edges, the 131 result ports on the south-facing edge within 100 um of the inner corner
+  in the base's order, nothing in the notch. The same check fails on the base's final database (``res_tready`` at
+  (212.992, 602.448) um, not on that edge).
+- tile XOR (``make tile-xor`` on the ECO's GDS): PASS, each of the eight tiles 45 layers equal to the tile's GDS. On
+  the base's GDS it passes as well (4 minutes). ``tests/test_tile_xor.py`` shows it failing on an altered copy.
 
 Job stream at 0.50 ns on the base
 =================================

@@ -52,6 +52,21 @@ name = "scan_*"
 input_ns = [0.0, 0.20]
 output_ns = [0.0, 0.20]
 
+# budgets of the late change (Hyssop-PSC specification, section The late change). The first entry that matches a
+# port binds, so they stand ahead of the shift mode's functional budgets below. With the base's constraints
+# (-D constraints=constraints) the sdc check passed in both modes while they stood after those entries (run
+# eco_base_constraints), and fails in shift with them here (run eco_base_constraints2: job inputs at 0.40 ns against
+# at least 0.50, result outputs at 0.45 against at least 0.55). In func the locked limits' entries for job_* and
+# res_* (0.40 and 0.45 ns) come first and bind, so there the check does not hold the SDC to these budgets; the
+# re-plan's SDC carries them (eco/), and slack is timed against them.
+[[timing.port]]
+name = ["job_tvalid", "job_tdata*"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["res_tvalid", "res_tdata*", "res_tlast"]
+output_ns = [0.0, 0.55]
+
 # in shift the functional ports keep their functional budgets
 [[timing.port]]
 name = "job_*"
@@ -70,16 +85,6 @@ name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 0.90]
 output_ns = [0.0, 0.90]
-
-# budgets of the late change (Hyssop-PSC specification, section The late change), in both modes; they tighten the
-# entries above
-[[timing.port]]
-name = ["job_tvalid", "job_tdata*"]
-input_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = ["res_tvalid", "res_tdata*", "res_tlast"]
-output_ns = [0.0, 0.55]
 
 # inputs that the interface ignores
 [[allow]]

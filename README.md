@@ -25,10 +25,15 @@ The design is **not signed off**.
   131.2 ps against 100 ps (the clock structure of the top; `signoff/pending`). The other own checks pass on it:
   floorplan, SLVT share, drop, flat timing across the levels, scan shift through every chain and the four-state run.
   Its synthesized netlist passes sign-off's size check (44,471 logic cells).
-- The late change has its ECO stage, constraints, timing round and sign-off configuration (`runs/cluster_eco.rst`).
-  On the routed base it changes 632 of 63,746 top cells (0.99%) up to its global route (`cluster_eco_16`); its
-  detailed route among the base's wires did not converge (129,090 violations after the first pass), and the
-  whole-design route that replaces it has not run. The ECO revision is not built and not signed off.
+- The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_21`,
+  `runs/cluster_eco.rst`, section ECO to GDS): 147 cells added, 451 removed, 57 moved, 655 of 63,746 top cells
+  (1.03%); the 131 result pins on M5 on the notch's south-facing edge from x = 278.268 to 340.668 um in the base's
+  order; the eight tiles in its GDS equal to the tile's GDS on all 45 layers (own XOR). Its sign-off on that database
+  (run `psc_cluster_eco21`, variant `eco`) fails: setup -60 ps at SS (`res_tready` to the result clock gate), the
+  result outputs -107 ps against the 0.55 ns budget (39 of 206 endpoints), 6 pins over the slew limit (worst
+  0.364 ns), 2 shorts between result nets (lvs) and 64 routing violations (routing; 144 in the router's count);
+  frozen, equiv, ir and the rest pass, and rtl fails as on the base. The ECO's timing round (`make cluster-eco-fix`,
+  variant `eco_fix`) has not run, so the ECO revision is not built to its end and is not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
@@ -62,7 +67,7 @@ against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | not built and not signed off. The stage changes 632 of 63,746 top cells (0.99%) up to its global route (`cluster_eco_16`), and its detailed route has not ended; the base's final database meets the 0.50 ns job budget to within 4.7 ps at SS (own probe, not sign-off) | `runs/cluster_eco.rst` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO stage to GDS: 655 of 63,746 top cells changed (1.03%), pins on the new edge in the base's order (own floorplan check passes), tiles' GDS equal to the base tile's (own XOR passes), frozen check passes; not signed off: setup -60 ps, result outputs -107 ps, 6 slew pins, 2 shorts, 64 routing violations; timing round not run | `runs/cluster_eco.rst`, run `cluster_eco_21`, sign-off run `psc_cluster_eco21` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
