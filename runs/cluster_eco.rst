@@ -332,8 +332,73 @@ which was not built):
   444 ports on their planned edges, the 131 result ports on the south-facing edge within 100 um of the inner corner
   in the base's order, nothing in the notch. The same check fails on the base's final database (``res_tready`` at
   (212.992, 602.448) um, not on that edge).
+- flat timing across both levels with the re-plan's constraints (``make flat-timing``, variant ``eco``): ``func``
+  setup +41 ps and hold +34 ps at SS, setup +330 ps and hold +20 ps at FF; ``shift`` hold +69 ps at SS and +20 ps
+  at FF. The scan shift was still running when this record was written; the static drop was not run.
 - tile XOR (``make tile-xor`` on the ECO's GDS): PASS, each of the eight tiles 45 layers equal to the tile's GDS. On
   the base's GDS it passes as well (4 minutes). ``tests/test_tile_xor.py`` shows it failing on an altered copy.
+
+Sign-off of the ECO stage's database
+------------------------------------
+
+``signoff run signoff/psc_cluster_eco.toml -j 8 --record -D variant=eco --out build/signoff/psc_cluster_eco21``
+(the configuration names the timing round's variant ``eco_fix``, which was not built; ``-D variant=eco`` points it at
+the ECO stage's database). The lines of the failed checks:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst eco_repeater_74/A 0.3636 ns (at most 0.32), _2489_/Y 0.3558 ns (at most 0.32)
+   FAIL  slack        28 of 30 items passed
+         fail setup/func/SS: -0.060081 ns (at least 0), res_tready to u_res_out.u_data_gate.u_icg/ENA; 16 of 24704 endpoints miss
+         fail output_setup/func/SS: -0.10692 ns (at least 0), u_res_out.res_tdata[25]$_SDFF_PN0_/QN to res_tdata[25]; 39 of 206 endpoints miss
+   FAIL  lvs          6 of 7 items passed
+         fail shorts: 2 shorts: res_tdata[37] to res_tdata[38], res_tdata[16] to res_tdata[17]
+   FAIL  routing      4 of 17 items passed
+         64 violations: shorts of cfg_busy[4] with u_tile4 on M2 to M6 at (261.4, 519.8) um, of res_tdata[16] and
+         res_tdata[17] on M7 at (331.2, 355.5) um, spacings of res_tdata[14] to VDD on M7, cut spacings on V6 at the
+         result nets near (332, 313) um, spacings of single nets with u_tile2 and u_tile4 at their edges
+   FAIL  rtl          4 of 6 items passed   (the same 198 registers and 87 tile inputs as on the base)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M7.S.1: 4 of 'Min. horizontal spacing between M7 : 32nm' at (331.25, 355.25) in psc_cluster, ... and 1 more
+   SIGNOFF FAIL psc_cluster_eco (not signed off): 24 passed; failed: rtl, routing, drc, lvs, slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes 7 of 7 items with no change to ports, clock tree, logic, outline, pins or pin order beyond the 131
+``res_*`` pins that its ``except`` allows. Its figures: 147 cells added, 452 removed, 0 resized, 57 moved (the
+stage's own count gives 451 removed), 30,731 nets routed again; added and moved together are 204 of the base's
+63,746 top cells (0.32%), and all changed cells 656 (1.03%). Hold is +4.6 ps at FF. ``equiv``, ``ir``, ``sdc``,
+``constrained``, ``clocks``, ``parasitics``, ``corners``, ``gatesim``, ``bench``, ``mutants``, ``levels``, ``goals``
+and the other checks pass: 24 in all.
+
+Causes as read from the paths and the route, not yet acted on: the result outputs now run from the registers near
+the inner corner either along the gap under ``u_tile5`` (up to 63 um beside the pins) or up the spine, over the
+channel north of ``u_tile5`` and down over the tile on M7, and the stage sized no cell for it; ``res_tready`` comes in
+at the new edge and reaches the result clock gate's enable. The timing round written for this (``make
+cluster-eco-fix``, the post-route fix's closing step) steps hold buffers down and routes slow nets again, but does
+not repair setup on the outputs; a setup round of the post-route fix on the ECO's extraction is the next step. The
+two shorts and most routing violations are between result nets beside the pins and on the M7 descent over
+``u_tile5``, and at the tiles' edges in the spine.
+
+Budgets in the configuration
+----------------------------
+
+The configuration should fail on the base's constraints. ``signoff run signoff/psc_cluster_eco.toml --only sdc -j 2
+-D variant=eco -D constraints=constraints --out build/signoff/eco_base_constraints`` passed (20 of 20 items): the
+base's SDC, with 0.40 ns on the job inputs, met the configuration. The late change's entries stood after the shift
+mode's functional entries, and the first entry that matches binds. They now stand ahead of them; the same run with
+``--out build/signoff/eco_base_constraints2`` (``-j 4``) fails:
+
+.. code-block:: text
+
+   FAIL  sdc          18 of 20 items passed
+         fail input_delay/shift: job_tdata[0], job_tdata[16], job_tdata[17] and 54 more: [0, 0.4] ns against the mean clock arrival at SS (min at most 0, max at least 0.5)
+         fail output_delay/shift: res_tdata[0], res_tdata[100], res_tdata[101] and 127 more: [0, 0.45] ns against the mean clock arrival at SS (min at most 0, max at least 0.55)
+
+In ``func`` it still passes: the locked limits' entries for ``job_*`` and ``res_*`` (0.40 and 0.45 ns, ``modes =
+["func"]``) come first in the included file and bind. The configuration therefore holds the SDC to the late change's
+budgets in ``shift`` only. In ``func`` the re-plan's SDC (``eco/``) carries 0.50 and 0.55 ns, and sign-off's slack
+is timed against what the SDC gives, but a looser SDC would not be caught there. It is not a row of ``signoff/pending``, since nothing fails under it;
+the README lists it among the open points.
 
 Job stream at 0.50 ns on the base
 =================================
@@ -384,10 +449,9 @@ at SS on the worst path (with OCV), so the job paths need about 100 ps of delay 
 Not run
 =======
 
-- ``make cluster-eco`` to its end on a base's final database, and with it the final report, the GDS, the timing of
-  the new budgets, the frozen check and the tile XOR on the ECO's GDS. The runs above stopped in the detailed route.
-- The ``sdc`` check of the eco configuration on the base's constraints, and every other check of
-  ``make signoff-cluster-eco``.
+- ``make cluster-eco-fix`` (the ECO's timing round, variant ``eco_fix``), and with it the ECO revision's final
+  database; ``make signoff-cluster-eco`` and ``make checks-eco`` on it.
+- Of the own checks on the ECO stage's database: flat timing, static drop and the scan shift (floorplan and tile XOR
+  ran, above).
 - ``make views-cluster-eco``.
 - A detailed route of the touched nets among the base's existing wires that ends (see Routed base).
-- Timing of the new budgets on any ECO database.

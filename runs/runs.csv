@@ -74,3 +74,4 @@ cluster_fixb,psc_cluster,6_0_recover2,-0.091,,-0.056,,,,,runs/cluster_fix.rst
 cluster_fixc,psc_cluster,6_final,-0.050,,0.022,,0,,,runs/cluster_fix.rst
 cluster_fix2,psc_cluster,6_final,-0.100,,0.022,,0,,,runs/cluster_fix.rst
 cluster_fix3,psc_cluster,6_final,-0.013,,,,0,,,runs/cluster_fix.rst
+cluster_eco_21,psc_cluster,6_final,-0.107,,0.005,,144,,,runs/cluster_eco.rst

@@ -31,9 +31,15 @@ The design is **not signed off**.
   order; the eight tiles in its GDS equal to the tile's GDS on all 45 layers (own XOR). Its sign-off on that database
   (run `psc_cluster_eco21`, variant `eco`) fails: setup -60 ps at SS (`res_tready` to the result clock gate), the
   result outputs -107 ps against the 0.55 ns budget (39 of 206 endpoints), 6 pins over the slew limit (worst
-  0.364 ns), 2 shorts between result nets (lvs) and 64 routing violations (routing; 144 in the router's count);
-  frozen, equiv, ir and the rest pass, and rtl fails as on the base. The ECO's timing round (`make cluster-eco-fix`,
-  variant `eco_fix`) has not run, so the ECO revision is not built to its end and is not signed off.
+  0.364 ns), 2 shorts between result nets (lvs), 64 routing violations (routing; 144 in the router's count) and 4
+  M7 spacing markers (drc), with hold +4.6 ps at FF; frozen, equiv, ir and 21 more pass (24 in all), and rtl fails
+  as on the base. Sign-off's frozen figures: 147 added, 452 removed, 0 resized, 57 moved, so 204 of 63,746 top
+  cells (0.32%) added or moved. The ECO's timing round (`make cluster-eco-fix`,
+  variant `eco_fix`) has not run, so the ECO revision is not built to its end and is not signed off. Its sign-off
+  configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
+  the locked limits' entries for `job_*` and `res_*` (0.40 and 0.45 ns) match first and bind; there the re-plan's
+  SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
+  Budgets in the configuration).
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
@@ -67,7 +73,7 @@ against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO stage to GDS: 655 of 63,746 top cells changed (1.03%), pins on the new edge in the base's order (own floorplan check passes), tiles' GDS equal to the base tile's (own XOR passes), frozen check passes; not signed off: setup -60 ps, result outputs -107 ps, 6 slew pins, 2 shorts, 64 routing violations; timing round not run | `runs/cluster_eco.rst`, run `cluster_eco_21`, sign-off run `psc_cluster_eco21` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO stage to GDS: 147 added, 452 removed, 0 resized, 57 moved (sign-off's frozen figures), 204 of 63,746 top cells (0.32%) added or moved, pins on the new edge in the base's order (own floorplan check passes), tiles' GDS equal to the base tile's (own XOR passes), frozen check passes; not signed off: setup -60 ps, result outputs -107 ps, 6 slew pins, 2 shorts, 64 routing violations, 4 drc markers; timing round not run | `runs/cluster_eco.rst`, run `cluster_eco_21`, sign-off run `psc_cluster_eco21` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
