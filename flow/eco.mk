@@ -51,15 +51,19 @@ cluster-eco: eco-constraints
 	done
 	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_VARIANT) do-6_report do-gds
 
-# timing of the late change: the post-route fix's closing step (flow/psc_cluster/close.tcl) on the ECO's final
-# database with the re-plan's constraints as the ECO wrote them, and its route (variant eco_fix, the ECO revision's
-# final database). It steps hold buffers down on the paths that miss the tighter budgets where the fast corner's
-# hold allows it, and routes nets over the slew limit again; the clock tree and the tiles stay as they are.
+# timing of the late change: a round of the post-route fix on the ECO's final database and extraction, with the
+# re-plan's constraints as the ECO wrote them (variant eco_fix, the ECO revision's final database). Its setup step
+# (eco_setup) repairs slew, load and setup alone, with no cell moved off a rail or a channel and no clock buffer;
+# hold follows with the fast corner alone, setup once more with the hold buffers kept, hold again, and the route of
+# the changed cells' nets. The clock tree and the tiles stay as they are. The closing step alone (close), which
+# only steps hold buffers down and routes slow nets again, would not repair the result outputs' setup
+# (runs/cluster_eco.rst, Sign-off of the ECO stage's database).
 PSC_CLUSTER_ECO_FIX_VARIANT = eco_fix
+PSC_CLUSTER_ECO_FIX_STEPS ?= eco_setup hold recover rehold
 PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FIX_VARIANT)
 cluster-eco-fix:
 	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_ECO_FIX_VARIANT) \
-		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS=close
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS='$(PSC_CLUSTER_ECO_FIX_STEPS)'
 
 # the same edits on a copy of an unrouted database (variant eco_trial), global route, and a detailed route of the
 # touched nets alone, to try the stage before the base is routed

@@ -638,7 +638,8 @@ foreach net [$block getNets] {
 # old guide then spanned u_tile2 and u_tile3 on M1 to M7; the spares' tie nets, which lose the spares that the
 # change takes, had guides from CUGR that missed the tie cell's pin (DRT-0222 on spare_tie_INVx2_ASAP7_75t_R/L,
 # cluster_eco_4).
-set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1]
+# the blocks' supply pins count as well, so that M6 over a tile, where its straps lie, is cut out (cluster_eco_21)
+set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1 1]
 # the notch lies outside the die and carries the database's obstructions on every layer; a box from a result
 # register to a pin beyond the inner corner covers part of it, and in cluster_eco_18 the result
 # nets were routed into it (1,146 of the 1,269 violations after the tenth pass were shorts with its obstructions on

@@ -221,7 +221,7 @@ cluster-fix-round:
 	for step in $(PSC_CLUSTER_FIX_STEPS); do \
 		corners=$$(case $$step in hold|rehold) echo fast;; *) echo '$(CORNERS_BOTH)';; esac); \
 		$(psc_cluster_fix) PSC_FIX_STEP=$$step CORNERS="$$corners" RUN_LOG_NAME_STEM=6_0_fix_$$step run && \
-		test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_$$(case $$step in close) echo rehold;; *) echo $$step;; esac).odb || exit 1; \
+		test -s $(PSC_CLUSTER_FIX_RESULTS)/6_0_$$(case $$step in close) echo rehold;; eco_setup) echo setup;; *) echo $$step;; esac).odb || exit 1; \
 	done
 	for start in 1 2 3 4; do \
 		$(psc_cluster_fix) PSC_FIX_STEP=route RUN_LOG_NAME_STEM=6_0_fix_route_$$start run && \

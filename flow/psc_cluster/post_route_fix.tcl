@@ -5,6 +5,7 @@
 #   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
 #   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
 #   rehold   the fast corner alone, as hold, after the recovery                       6_0_recover.odb -> 6_0_rehold.odb
+#   eco_setup  both corners: slew, load and setup alone, for the late change   6_0_source.odb -> 6_0_setup.odb
 #   close    both corners: hold buffers stepped down on paths that miss setup, and
 #            nets over the slew limit listed for the route (flow/psc_cluster/close.tcl) 6_0_source.odb -> 6_0_rehold.odb
 #   route    both corners: legalize the changed cells, route their nets again, fill    -> 6_1_fill.odb
@@ -21,7 +22,7 @@ set step $::env(PSC_FIX_STEP)
 # corner (sign-off of cluster_fixc: -9.5 ps at FF on 19 endpoints after +21.7 ps at the end of its hold step), so a
 # second hold session follows it
 set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold rehold 6_0_recover route 6_0_rehold
-                      finish 6_0_routed close 6_0_source} $step]
+                      finish 6_0_routed close 6_0_source eco_setup 6_0_source} $step]
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
@@ -54,7 +55,7 @@ proc psc_figures {label} {
   close $handle
 }
 
-if {$step in {setup close}} {
+if {$step in {setup close eco_setup}} {
   file delete $reports.txt
   remove_fillers
   # cells before the fix, for the count of changed cells and the nets to route again
@@ -98,6 +99,22 @@ if {$step == "setup"} {
   # sign-off's slew limit is 0.32 ns; the target below it leaves room for the reroute of the changed nets
   set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
   psc_figures "after cells off unfed rails and clock buffers, at a $::env(PSC_FIX_SLEW_PS) ps slew target"
+  repair_design_helper
+  repair_timing_helper -setup
+  psc_figures "after slew, load and setup"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_setup.odb
+  exit
+}
+
+# the late change's round (make cluster-eco-fix) repairs slew, load and setup on the ECO's extraction, with the
+# re-plan's port budgets, and leaves out what the setup step does besides: cells moved off unfed rails and out of the
+# channels, and clock buffers, since the clock tree and the unchanged cells' places are frozen. The ECO stage's
+# database missed the result outputs by 106.9 ps and res_tready to the result clock gate by 60.1 ps at SS, with 6
+# pins over the slew limit on the new result routes (sign-off run psc_cluster_eco21). repair_design and
+# repair_timing leave the clock nets alone.
+if {$step == "eco_setup"} {
+  set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
+  psc_figures "at a $::env(PSC_FIX_SLEW_PS) ps slew target"
   repair_design_helper
   repair_timing_helper -setup
   psc_figures "after slew, load and setup"

@@ -109,10 +109,12 @@ proc psc_box_guides {net x1 y1 x2 y2 top {keepouts {}}} {
 }
 
 # keep-outs of the blocks (tiles and SRAMs): each block's outline less a margin that leaves its edge pins inside
-# the guides, up to the highest metal level of its obstructions. With per_net set, the margin is left only to nets
+# the guides, up to the highest metal level of its obstructions, or of its supply pins with supply set: the tile's M6
+# straps are pins, not obstructions, and a clock net on box guides over u_tile2 on M6 kept 34 of the 144 violations
+# of the ECO's second route (cluster_eco_21, clknet_4_15_0_clk_fix22041 against the tile's VSS straps). With per_net set, the margin is left only to nets
 # with a pin on the block: in the ECO's whole-design route (cluster_eco_17) result nets without a pin on u_tile5 ran
 # in its margin along the spine, and 330 of the 621 violations after the twelfth pass were shorts with the tile there.
-proc psc_block_keepouts {margin {per_net 0}} {
+proc psc_block_keepouts {margin {per_net 0} {supply 0}} {
   set keepouts {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -123,6 +125,20 @@ proc psc_block_keepouts {margin {per_net 0}} {
     foreach box [$master getObstructions] {
       if {[$box getTechLayer] != "NULL"} {
         set level [expr {max($level, [psc_metal_level [$box getTechLayer]])}]
+      }
+    }
+    if {$supply} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] != "NULL"} {
+              set level [expr {max($level, [psc_metal_level [$box getTechLayer]])}]
+            }
+          }
+        }
       }
     }
     if {!$level} {
