@@ -75,3 +75,5 @@ cluster_fixc,psc_cluster,6_final,-0.050,,0.022,,0,,,runs/cluster_fix.rst
 cluster_fix2,psc_cluster,6_final,-0.100,,0.022,,0,,,runs/cluster_fix.rst
 cluster_fix3,psc_cluster,6_final,-0.013,,,,0,,,runs/cluster_fix.rst
 cluster_eco_21,psc_cluster,6_final,-0.107,,0.005,,144,,,runs/cluster_eco.rst
+cluster_cts_11,psc_cluster,4_1_cts,-0.096,,,,,,,runs/cluster_clock.rst
+cluster_cts_lift,psc_cluster,4_1_cts,-0.103,,,,,,,runs/cluster_clock.rst

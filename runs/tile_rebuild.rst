@@ -93,3 +93,12 @@ Margins and open points
 - The views were written from this database (``make tile-views``) after the cluster's runs of this session, which
   used the views of the same build before the clock buffers (``runs/cluster_grt.rst``). Their Liberty files differ
   in the clock pin's capacitance and in arcs by about 0.1 ps, and the abstract is identical.
+
+Built again from an empty build folder
+======================================
+
+``make tile-final tile-fix tile-views PSC_CORES=8`` from an empty build folder (54, 18 and 2 minutes), then
+``signoff run signoff/psc_tile.toml -j 3 --record --out build/signoff/psc_tile_1224`` (33 minutes, beside the
+cluster's placement and tree): SIGNOFF PASS, 28 checks passed. Its figures equal those above: setup +11.0 ps at SS
+(0.010996 ns), hold +13.1 ps at FF (0.013086 ns), 56,667 cells in synthesis, 8,444.02 um2 of cells, 23,671.4 um2 of
+die and 295,800.9 um of wire. At a fixed count of 8 threads the tile's build repeats.
