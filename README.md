@@ -12,7 +12,8 @@ The design is **not signed off**.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
-  +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`).
+  +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`). Built
+  again from an empty build folder at 8 threads, it gave SIGNOFF PASS with the same figures (run `psc_tile_1224`).
 - The cluster top (`psc_cluster`) runs to GDS and through its post-route fix (`make cluster-fix`): two rounds of
   slew, setup and hold repair on extracted parasitics with the changed nets routed again (`cluster_fixc`,
   `cluster_fix2`), and a closing step that steps hold buffers down on paths that still miss setup and routes nets
@@ -35,7 +36,9 @@ The design is **not signed off**.
   M7 spacing markers (drc), with hold +4.6 ps at FF; frozen, equiv, ir and 21 more pass (24 in all), and rtl fails
   as on the base. Sign-off's frozen figures: 147 added, 452 removed, 0 resized, 57 moved, so 204 of 63,746 top
   cells (0.32%) added or moved. The ECO's timing round (`make cluster-eco-fix`,
-  variant `eco_fix`) has not run, so the ECO revision is not built to its end and is not signed off. Its sign-off
+  variant `eco_fix`) is now a round of the post-route fix with a setup step of its own (`eco_setup`: slew, load
+  and setup on the ECO's extraction, no clock buffer, no cell moved off a rail), then hold, recovery and hold again
+  and the route. It has not run, so the ECO revision is not built to its end and is not signed off. Its sign-off
   configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
   the locked limits' entries for `job_*` and `res_*` (0.40 and 0.45 ns) match first and bind; there the re-plan's
   SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
@@ -66,7 +69,7 @@ against the locked limits by sign-off.
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
 | Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database (run `psc_cluster_fix3`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `cluster_fix3`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/cluster_fix.rst` |
 | Flat timing across levels | met at SS and FF | base's final database: `func` setup +42 ps and hold +40 ps at SS, setup +333 ps and hold +25 ps at FF; `shift` hold +76 ps at SS and +25 ps at FF (paths between the top and the tiles) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
-| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
+| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails. At the tree of a rebuild, 164.9 to 181.5 ps, and a higher lift cap changed nothing (the balancer's chain estimate is 80 ps short) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/cluster_clock.rst` (`cluster_cts_11`, `cluster_cts_lift`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
 | Scan chains | every chain shifts | final databases: tile 4 chains, cluster 36 chains (367 lockup latches), every chain passes the shift simulation | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/scan_shift.rst` |
