@@ -395,3 +395,35 @@ four-state``). ``tile-xor`` needs the ECO revision's GDS, which was not built.
        1,823 to 2,972 flops with 367 lockup latches, 8 inverting (3,228 shifts, 45,996 output bits compared)
    * - ``four-state``
      - pass: ``test=registers`` and ``test=resets``, BENCH PASS
+
+Built again from an empty build folder
+======================================
+
+The cluster was built again from synthesis on the tile of the repeat build (``runs/tile_rebuild.rst``), with
+``make cluster-final PSC_CORES=12`` and then ``make cluster-fix PSC_CORES=12``, all stages at 12 threads. Synthesis
+to the tree took 13 minutes, global routing 6, the detailed route 1 hour 40 minutes (7 passes: 14,269, 1,388, 721,
+61, 2, 2, 0 violations; 34.2 GB peak), the final report 7. The routed base repeats the earlier one: the first round's
+starting figures are the same as in ``cluster_fix_1`` (setup -54.9 ps on 90 endpoints with both corners, 579 pins
+over the 250 ps slew target).
+
+The rounds of the post-route fix ran all their steps at 12 threads, where the earlier ones ran their setup, hold and
+recovery steps at 6 threads (``cluster_fixc``); their results differ a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells changed (this build)
+     - Cells changed (earlier build)
+     - Flow's figures after the round's last step, this build
+   * - first (``fix``)
+     - 1,599 added, 0 removed, 193 resized, 102 moved of 62,059; 3,285 nets routed again; route ended at 0
+       violations after 5 passes, then one net whose wire missed a pin (``net11508``, as in ``cluster_fixc``) was
+       routed again
+     - 1,593 added, 1,886 changed in all (``cluster_fixc``)
+     - setup -49.5 ps on 66 endpoints with both corners after the recovery; hold +21.7 ps at FF alone
+   * - second (``fix2``)
+     - 144 added, 50 removed, 26 resized, 6 moved of 63,658; 329 nets routed again; the first start stopped on
+       DRT-0206, and its nets went to the next start
+     - 142 added, 48 removed, 24 resized, 9 moved of 63,652 (``cluster_fix2``)
+     - setup -100.1 ps on 32 endpoints with both corners after the recovery; hold +21.7 ps at FF alone
