@@ -21,7 +21,7 @@ psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_P
 	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES) \
 	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_ECO_FULL_ROUTE=$(PSC_ECO_FULL_ROUTE)
 
-.PHONY: eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor physical-check-eco checks-eco
+.PHONY: port-budgets eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor physical-check-eco checks-eco
 
 # the committed constraints stay as the base was signed off with them; the re-plan's copies are patched from eco/
 eco-constraints:
@@ -95,7 +95,13 @@ tile-xor:
 # sides against the base's record with the result ports on the new edge (flow/eco_plan.py), flat timing and the drop
 # across both levels with the re-plan's constraints, the scan shift through every chain, and the tiles' XOR
 PSC_ECO_CHECKS = $(PSC_BUILD)/checks/eco
-PSC_ECO_OWN_CHECKS = physical-check-eco flat-timing top-ir scan-shift tile-xor
+PSC_ECO_OWN_CHECKS = port-budgets physical-check-eco flat-timing top-ir scan-shift tile-xor
+
+# the re-plan's budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs), which sign-off's configuration
+# does not hold in func, where the locked limits' entries bind first (flow/checks/port_budgets.py)
+port-budgets: eco-constraints
+	python3 $(PSC_ROOT)/flow/checks/port_budgets.py $(PSC_ECO_CONSTRAINTS)/psc_cluster_func.sdc \
+		$(PSC_ECO_CONSTRAINTS)/psc_cluster_shift.sdc $(PSC_ECO_CONSTRAINTS)/psc_cluster_flow.sdc
 
 physical-check-eco:
 	mkdir -p $(PSC_ECO_CHECKS)
