@@ -10,9 +10,13 @@ PSC_ECO_DETOUR_UM ?= 40
 PSC_ECO_GAP_SHARE ?= 0.5
 PSC_ECO_WIRE_UM ?= 100
 PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
-# the router stopped with a length error in the fifteenth pass of the whole-design route, its first guides-tiles
-# pass (iteration 14), at 13 and at 14 threads (cluster_eco_19, cluster_eco_20)
-PSC_ECO_ROUTE_PASSES ?= 13
+# the last pass of the whole-design route (-droute_end_iter, which counts from pass 0: with 1 the router ran passes 0
+# and 1 on the tile). The router's first guides-tiles pass stopped with a length error as its fifteenth pass
+# (iteration 14) at 13 and at 14 threads (cluster_eco_19, cluster_eco_20); with the tiles' supply layers kept out of
+# the box guides the route stood at 98 violations after 4 passes, and its fifth, the first guides-tiles pass, grew
+# from 24 to 49 GB and was killed for memory (cluster_eco_22). The route therefore ends after pass 3, and the nets
+# that its report names are routed again on box guides.
+PSC_ECO_ROUTE_PASSES ?= 3
 PSC_ECO_GLOBAL_ROUTER ?= fastroute
 PSC_GUIDE_LONG_UM ?= 20
 PSC_ECO_FULL_ROUTE ?= 1

@@ -446,6 +446,27 @@ The capture registers' clock arrives up to 100 ps after the input budget's refer
 at SS on the worst path (with OCV), so the job paths need about 100 ps of delay at FF and may take at most about
 390 ps at SS. The window is met on the closing step's database to within 4.7 ps at SS.
 
+Route ended before the guides-tiles pass
+========================================
+
+On the rebuilt base (``fix3`` of the build from an empty folder, sign-off run ``psc_cluster_1224``) the ECO ran with
+the tiles' supply-pin layers kept out of its box guides. ``cluster_eco_22`` (``make cluster-eco PSC_CORES=14``):
+the same edits as ``cluster_eco_21`` (147 added, 451 removed, 57 moved, 655 of 63,752 top cells, 1.03%), and the
+whole-design route stood at 40,820, 2,614, 908 and 98 violations after passes 0 to 3, against 90 after 14 passes
+before. Its fifth pass, the router's first guides-tiles pass, grew from 24 GB to 49 GB and the process was killed
+for memory. A probe on the tile's global-route database (``detailed_route -droute_end_iter 1``, 4 threads) ran
+passes 0 and 1 and stopped, so the option names the last pass. ``PSC_ECO_ROUTE_PASSES`` is now 3.
+
+``cluster_eco_23`` (``make cluster-eco PSC_CORES=8``, 1 hour 35 minutes): the same edits, the same four passes
+(40,820, 2,614, 908, 98), then the 49 nets of the route's report lost their wires and were routed again on box
+guides: 3,718, 443, 240 and 213 violations after four passes, every pin reached. So the second route leaves more
+than the first, and the ECO stage's database is not clean; sign-off did not run on it.
+
+The ECO's timing round (``make cluster-eco-fix``) stopped in its first step, 72 s in, with EST-0104 (inconsistent
+parasitics state) in repair_design: removing the fillers leaves the estimator behind the SPEF, as in the base's
+setup step. The step now reads the placement estimate and the SPEF again before its repair, as the setup step does;
+that change has not run.
+
 Not run
 =======
 

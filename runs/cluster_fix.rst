@@ -423,7 +423,58 @@ recovery steps at 6 threads (``cluster_fixc``); their results differ a little:
      - 1,593 added, 1,886 changed in all (``cluster_fixc``)
      - setup -49.5 ps on 66 endpoints with both corners after the recovery; hold +21.7 ps at FF alone
    * - second (``fix2``)
-     - 144 added, 50 removed, 26 resized, 6 moved of 63,658; 329 nets routed again; the first start stopped on
-       DRT-0206, and its nets went to the next start
+     - 144 added, 50 removed, 26 resized, 6 moved of 63,658; 329 nets routed again; starts 1 to 3 stopped on
+       DRT-0206 (after 3, 3 and 4 passes; 7, 1 and 1 nets named, which the next start routed afresh with box
+       guides); start 4 (338 nets) reached 0 violations after 4 passes in 26 minutes, then one net whose wire
+       missed 14 pins (``u_axil_regs/net10517``) lost its wire and was routed again: 0 violations after 4 passes
+       and 22 minutes, every pin reached. The session was cut after the database of start 4's route was written,
+       and the finish step (``PSC_FIX_STEP=finish``, the same code from that database on) did the second call
      - 142 added, 48 removed, 24 resized, 9 moved of 63,652 (``cluster_fix2``)
      - setup -100.1 ps on 32 endpoints with both corners after the recovery; hold +21.7 ps at FF alone
+   * - closing step (``fix3``)
+     - 0 added, 0 removed, 58 resized (hold buffers stepped down), 0 moved of 63,752; 2 nets over 300 ps listed
+       (``u_payoff/net22345``, ``u_payoff/net23712``); 118 nets routed again, 0 violations after 2 passes (29,
+       0) in 21 minutes, every pin reached; 34 minutes for the step with its report and GDS
+     - 57 resized of 63,746; 2 nets listed (``u_payoff/net22345``, ``net23703``); 116 nets routed again
+     - setup -118.9 ps on 118 endpoints before, -21.0 ps on 41 endpoints after the step-down, both corners (the
+       earlier build: -119.1 ps on 100, then -12.7 ps on 28)
+
+Sign-off of the rebuilt base
+----------------------------
+
+``signoff run signoff/psc_cluster.toml -j 6 --record --out build/signoff/psc_cluster_1224`` on the closing step's
+database of this build (``fix3``), beside other runs, in 90 minutes (drc 5,400 s). It wrote its figures to
+``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN psc_cluster (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's reports)
+     - This build (``psc_cluster_1224``)
+     - Earlier build (``psc_cluster_fix3``)
+   * - worst setup, SS
+     - +6.4 ps (``func``; ``shift`` +295.0 ps)
+     - +0.2 ps
+   * - worst hold, FF
+     - +6.2 ps (``shift``; ``func`` +13.1 ps)
+     - +6.0 ps
+   * - worst hold, SS
+     - +32.6 ps
+     -
+   * - static drop (ir)
+     - VDD 1.94%, VSS 2.05%, against 3%
+     - within 3%
+   * - slew, load, routing, lvs, drc
+     - pass (13 of 13, 6 of 6, 7 of 7 and 3 of 3 items; drc on 659 of 3,294 windows)
+     - pass
+   * - wire length
+     - 587,962 um
+     - 587,944 um
+
+rtl stays open with the same 198 of 12,328 registers and 87 of 432 tile inputs as on the earlier build, with the 385
+lockup latches of the final netlist among the registers without a partner (the ``tool:`` row of ``signoff/pending``;
+``runs/cluster_names.rst``). Every other check passes, so this database is the base revision's, built from the
+committed files.

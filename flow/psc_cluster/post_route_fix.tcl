@@ -113,6 +113,12 @@ if {$step == "setup"} {
 # pins over the slew limit on the new result routes (sign-off run psc_cluster_eco21). repair_design and
 # repair_timing leave the clock nets alone.
 if {$step == "eco_setup"} {
+  # the fillers' removal leaves the estimator's state behind the SPEF (EST-0104 in repair_design on the ECO's
+  # database, cluster_eco_23), so both are read again, as in the setup step
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+  }
   set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
   psc_figures "at a $::env(PSC_FIX_SLEW_PS) ps slew target"
   repair_design_helper

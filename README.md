@@ -26,6 +26,11 @@ The design is **not signed off**.
   131.2 ps against 100 ps (the clock structure of the top; `signoff/pending`). The other own checks pass on it:
   floorplan, SLVT share, drop, flat timing across the levels, scan shift through every chain and the four-state run.
   Its synthesized netlist passes sign-off's size check (44,471 logic cells).
+- Built again from an empty build folder at 12 threads (`make cluster-final cluster-fix`), the base revision's final
+  database gives SIGNOFF OPEN with 28 checks passed and only rtl open (run `psc_cluster_1224`, the `tool:` row of
+  `signoff/pending`): setup +6.4 ps at SS, hold +6.2 ps at FF, static drop 1.94% (VDD) and 2.05% (VSS), slew,
+  load, routing, lvs and drc pass (`runs/cluster_fix.rst`, section Sign-off of the rebuilt base). The own checks on
+  it (`make checks`) were running when this was written; slvt-share and physical-check passed.
 - The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_21`,
   `runs/cluster_eco.rst`, section ECO to GDS): 147 cells added, 451 removed, 57 moved, 655 of 63,746 top cells
   (1.03%); the 131 result pins on M5 on the notch's south-facing edge from x = 278.268 to 340.668 um in the base's
@@ -38,7 +43,7 @@ The design is **not signed off**.
   cells (0.32%) added or moved. The ECO's timing round (`make cluster-eco-fix`,
   variant `eco_fix`) is now a round of the post-route fix with a setup step of its own (`eco_setup`: slew, load
   and setup on the ECO's extraction, no clock buffer, no cell moved off a rail), then hold, recovery and hold again
-  and the route. It has not run, so the ECO revision is not built to its end and is not signed off. Its sign-off
+  and the route. On the rebuilt base the ECO stage ran with its route ended after pass 3 (the router's guides-tiles pass took 49 GB and was killed, `cluster_eco_22`): 213 route violations remain after the second route of 49 nets (`cluster_eco_23`, `runs/cluster_eco.rst`, section Route ended before the guides-tiles pass). The timing round stopped in its first step on EST-0104; the step is corrected and has not run again, so the ECO revision is not built to its end and is not signed off. Its sign-off
   configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
   the locked limits' entries for `job_*` and `res_*` (0.40 and 0.45 ns) match first and bind; there the re-plan's
   SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
@@ -59,7 +64,7 @@ against the locked limits by sign-off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +11.0 ps setup (SS), +13.1 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Core clock, cluster top | as above | base revision (closing step's database): setup +0.2 ps at SS, hold +6.0 ps at FF, both modes, sign-off extraction; second round: setup -23.1 ps at SS on 4 job-input endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fix3` and `psc_cluster_fix2` |
+| Core clock, cluster top | as above | base revision (closing step's database), rebuilt: setup +6.4 ps at SS, hold +6.2 ps at FF (sign-off run `psc_cluster_1224`); earlier build: setup +0.2 ps at SS, hold +6.0 ps at FF, both modes, sign-off extraction; second round: setup -23.1 ps at SS on 4 job-input endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fix3` and `psc_cluster_fix2` |
 | Tile utilization | 53% on the final database | 52.8% | `runs/tile_rebuild.rst`, `tests/check_floorplan.py` on the variant `fix` |
 | Tile outline | rectangle, about 3:1, at most 23,900 um2 | 260.928 x 90.720 um, 23,671 um2 | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
 | Cluster outline | L around the empty southeast quarter, channels at most 12 um | 538.164 x 602.640 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, no logic in the channels between tiles (own floorplan check passes on `cluster_fix3`) | `runs/cluster_grt.rst`, `runs/cluster_fix.rst` |
@@ -111,7 +116,7 @@ the project's sign-off.
 | `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco`, `make checks` and `make checks-eco`, each run even when another fails; fails if any of them fails |
 | `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` | sign-off of one level on its built databases, the tile on its variant `fix`, the cluster's eco revision with the late change's constraints (`signoff/psc_cluster_eco.toml`) |
 | `make checks` | the own checks on the base revision's final databases (the tile's variant `fix`, the cluster's `fix3`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
-| `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_fix`): floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
+| `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_fix`): the re-plan's port budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs, which sign-off's configuration holds only in `shift`; `make port-budgets`), floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
 | `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
