@@ -478,3 +478,15 @@ rtl stays open with the same 198 of 12,328 registers and 87 of 432 tile inputs a
 lockup latches of the final netlist among the registers without a partner (the ``tool:`` row of ``signoff/pending``;
 ``runs/cluster_names.rst``). Every other check passes, so this database is the base revision's, built from the
 committed files.
+
+``make checks PSC_CORES=2`` on the same database: slvt-share, physical-check, top-ir, flat-timing, scan-shift and
+four-state pass; clock-tree fails. Figures from its output:
+
+- drop: top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359%, against 2.4%, 0.6% and
+  3%.
+- flat timing across the levels (``func``): setup +47 ps and hold +44 ps at SS, setup +339 ps and hold +12 ps at FF;
+  ``shift``: hold +68 ps at SS and +12 ps at FF.
+- scan shift: 36 chains of 1,823 to 2,972 flops (11,888 scan flops, 367 lockup latches), every chain passes.
+- clock tree: crossing clock terms 101.9 to 132.4 ps at SS and 85.0 to 123.7 ps at FF against 100 ps; the tiles'
+  registers 12.7 to 41.8 ps after the top's mean at SS (finding 7, the clock structure of the top,
+  ``runs/cluster_clock.rst``).

@@ -30,7 +30,7 @@ The design is **not signed off**.
   database gives SIGNOFF OPEN with 28 checks passed and only rtl open (run `psc_cluster_1224`, the `tool:` row of
   `signoff/pending`): setup +6.4 ps at SS, hold +6.2 ps at FF, static drop 1.94% (VDD) and 2.05% (VSS), slew,
   load, routing, lvs and drc pass (`runs/cluster_fix.rst`, section Sign-off of the rebuilt base). The own checks on
-  it (`make checks`) were running when this was written; slvt-share and physical-check passed.
+  it (`make checks`) pass but for clock-tree, whose crossing terms reach 132.4 ps at SS against 100 ps.
 - The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_21`,
   `runs/cluster_eco.rst`, section ECO to GDS): 147 cells added, 451 removed, 57 moved, 655 of 63,746 top cells
   (1.03%); the 131 result pins on M5 on the notch's south-facing edge from x = 278.268 to 340.668 um in the base's
