@@ -6,24 +6,38 @@ PSC_ECO_PORTS ?= ^res_
 PSC_ECO_PIN_START_UM ?= 1.0
 PSC_ECO_PIN_SPAN_UM ?= 100
 PSC_ECO_PIN_PITCH_TRACKS ?= 10
+PSC_ECO_PIN_STRAP_CLEARANCE_UM ?= 0.3
+PSC_ECO_BLOCK_CLEARANCE_UM ?= 0.3
 PSC_ECO_DETOUR_UM ?= 40
+# share of the gap's horizontal tracks under the facing macro given to result nets (its nominal tracks, supply
+# straps and the block clearance not counted off). At 0.5 (69 of the 131 nets) the gap held almost none of the
+# route's violations after its third pass (cluster_eco_24). At 0.7 (96 nets) 88 of the 91 violations left after
+# the third pass were between result nets in the gap within 20 um of the inner corner (cluster_eco_25): the gap's
+# 2.16 um hold about 100 tracks on M2, M4 and M6 once the M6 straps and the clearance are taken off.
 PSC_ECO_GAP_SHARE ?= 0.5
 PSC_ECO_WIRE_UM ?= 100
 PSC_ECO_BUFFER ?= BUFx4f_ASAP7_75t_R
-# the last pass of the whole-design route (-droute_end_iter, which counts from pass 0: with 1 the router ran passes 0
-# and 1 on the tile). The router's first guides-tiles pass stopped with a length error as its fifteenth pass
-# (iteration 14) at 13 and at 14 threads (cluster_eco_19, cluster_eco_20); with the tiles' supply layers kept out of
-# the box guides the route stood at 98 violations after 4 passes, and its fifth, the first guides-tiles pass, grew
-# from 24 to 49 GB and was killed for memory (cluster_eco_22). The route therefore ends after pass 3, and the nets
-# that its report names are routed again on box guides.
-PSC_ECO_ROUTE_PASSES ?= 3
+# the last pass of the ECO's detailed route (-droute_end_iter, which counts from pass 0: with 1 the router ran passes
+# 0 and 1 on the tile). The router's guides-tiles pass, which it starts once fewer than about a hundred violations
+# are left, grew to 49 GB and was killed for memory each time: as the fifth pass of the whole-design route at 98
+# violations (cluster_eco_22), and as the fourth of the touched-net route at 67 (cluster_eco_24); earlier it stopped
+# with a length error (cluster_eco_19, _20). The route therefore ends after pass 2, and the nets that its report
+# names lose their wires and are routed once more in a second call of the same length.
+PSC_ECO_ROUTE_PASSES ?= 2
+# the touched nets alone are routed among the base's wires, with every other net keeping its guides
+# (flow/eco.tcl); the whole-design route (PSC_ECO_FULL_ROUTE = 1) stood at 98 violations after four passes
+# (cluster_eco_22, _23), the touched-net route at 67 after three (cluster_eco_24)
+PSC_ECO_ROUTE_PASSES ?= 2
 PSC_ECO_GLOBAL_ROUTER ?= fastroute
 PSC_GUIDE_LONG_UM ?= 20
-PSC_ECO_FULL_ROUTE ?= 1
+PSC_ECO_FULL_ROUTE ?= 0
+PSC_ECO_KEEP_GUIDES ?= 1
+PSC_ECO_MARKED_GUIDES ?= own
 psc_eco_vars = PSC_ECO_PORTS='$(PSC_ECO_PORTS)' PSC_ECO_PIN_START_UM=$(PSC_ECO_PIN_START_UM) \
-	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_PIN_PITCH_TRACKS=$(PSC_ECO_PIN_PITCH_TRACKS) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
+	PSC_ECO_PIN_SPAN_UM=$(PSC_ECO_PIN_SPAN_UM) PSC_ECO_PIN_PITCH_TRACKS=$(PSC_ECO_PIN_PITCH_TRACKS) PSC_ECO_PIN_STRAP_CLEARANCE_UM=$(PSC_ECO_PIN_STRAP_CLEARANCE_UM) PSC_ECO_BLOCK_CLEARANCE_UM=$(PSC_ECO_BLOCK_CLEARANCE_UM) PSC_ECO_DETOUR_UM=$(PSC_ECO_DETOUR_UM) PSC_ECO_GAP_SHARE=$(PSC_ECO_GAP_SHARE) PSC_ECO_WIRE_UM=$(PSC_ECO_WIRE_UM) \
 	PSC_ECO_BUFFER=$(PSC_ECO_BUFFER) PSC_ECO_ROUTE_PASSES=$(PSC_ECO_ROUTE_PASSES) \
-	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_ECO_FULL_ROUTE=$(PSC_ECO_FULL_ROUTE)
+	PSC_ECO_GLOBAL_ROUTER=$(PSC_ECO_GLOBAL_ROUTER) PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_ECO_FULL_ROUTE=$(PSC_ECO_FULL_ROUTE) \
+	PSC_ECO_KEEP_GUIDES=$(PSC_ECO_KEEP_GUIDES) PSC_ECO_MARKED_GUIDES=$(PSC_ECO_MARKED_GUIDES)
 
 .PHONY: port-budgets eco-constraints cluster-eco cluster-eco-fix cluster-eco-trial signoff-cluster-eco tile-xor physical-check-eco checks-eco
 
@@ -57,17 +71,21 @@ cluster-eco: eco-constraints
 
 # timing of the late change: a round of the post-route fix on the ECO's final database and extraction, with the
 # re-plan's constraints as the ECO wrote them (variant eco_fix, the ECO revision's final database). Its setup step
-# (eco_setup) repairs slew, load and setup alone, with no cell moved off a rail or a channel and no clock buffer;
-# hold follows with the fast corner alone, setup once more with the hold buffers kept, hold again, and the route of
-# the changed cells' nets. The clock tree and the tiles stay as they are. The closing step alone (close), which
-# only steps hold buffers down and routes slow nets again, would not repair the result outputs' setup
-# (runs/cluster_eco.rst, Sign-off of the ECO stage's database).
+# (eco_setup) repairs slew, load and setup alone, with no cell moved off a rail or a channel, no clock buffer, no
+# buffer removed and no hold buffer resized; the route of the changed cells' nets follows. The clock tree and the
+# tiles stay as they are. No hold step follows by default: on the ECO stage's database of cluster_eco_23 the setup
+# step left hold at FF at +10.5 ps with no endpoint missing, and the hold step, with the flow's 20 ps margin, then
+# buffered the job stream and cost 110.2 ps of setup at SS that the recovery did not win back (trials in
+# runs/cluster_eco.rst, ECO timing round). The route ends after PSC_ECO_FIX_ROUTE_PASSES passes, before the
+# router's guides-tiles pass (see PSC_ECO_ROUTE_PASSES).
 PSC_CLUSTER_ECO_FIX_VARIANT = eco_fix
-PSC_CLUSTER_ECO_FIX_STEPS ?= eco_setup hold recover rehold
+PSC_CLUSTER_ECO_FIX_STEPS ?= eco_setup
+PSC_ECO_FIX_ROUTE_PASSES ?= 2
 PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FIX_VARIANT)
 cluster-eco-fix:
 	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_ECO_FIX_VARIANT) \
-		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS='$(PSC_CLUSTER_ECO_FIX_STEPS)'
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS='$(PSC_CLUSTER_ECO_FIX_STEPS)' \
+		DETAILED_ROUTE_END_ITERATION=$(PSC_ECO_FIX_ROUTE_PASSES)
 
 # the same edits on a copy of an unrouted database (variant eco_trial), global route, and a detailed route of the
 # touched nets alone, to try the stage before the base is routed

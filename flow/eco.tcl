@@ -117,11 +117,63 @@ if {$direction < 0} {
   set ports [lreverse $ports]
 }
 set half_width [expr {[$layer getWidth] / 2}]
+# A slot is skipped where a vertical supply strap on the pin layer or above, up to the top routing layer, crosses the edge within
+# PSC_ECO_PIN_STRAP_CLEARANCE_UM of the pin: the top's M7 straps stand in pairs every 10.5 um over the edge, and
+# with pins under them (res_tdata[14] at x 332.496 um under the VDD strap from 332.339 to 332.883 um) the nets that
+# come down on M7 could not reach their pins; shorts and spacings with the straps and the tile's M6 below them were
+# left on res_tdata[14], [16], [17], [37] and [38] (cluster_eco_23, and the touched-net route of cluster_eco_24).
+set clearance [expr {round($::env(PSC_ECO_PIN_STRAP_CLEARANCE_UM) * $dbu)}]
+# straps that reach within 5 um above the edge (the top's M7 straps start at the M6 straps in the gap, 0.37 um above
+# it) over the span that the pins may take
+set band [expr {5 * $dbu}]
+set span_low [expr {min($corner_x, $corner_x + $direction * round($::env(PSC_ECO_PIN_SPAN_UM) * $dbu))}]
+set span_high [expr {max($corner_x, $corner_x + $direction * round($::env(PSC_ECO_PIN_SPAN_UM) * $dbu))}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] == "NULL"} {
+        continue
+      }
+      set strap_layer [$box getTechLayer]
+      if {[$strap_layer getType] == "ROUTING" && [$strap_layer getDirection] == "VERTICAL"
+          && [$strap_layer getRoutingLevel] >= [$layer getRoutingLevel]
+          && [$strap_layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+          && [$box yMin] < $edge_y + $band && [$box yMax] > $edge_y
+          && [$box xMax] > $span_low && [$box xMin] < $span_high} {
+        lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+}
 set pin_at {}
 set index 0
+set slot 0
+set skipped 0
+set first_x ""
 foreach entry $ports {
   lassign $entry bterm old_x old_y length
-  set x [expr {$track_origin + ($first_track + $direction * $index * $::env(PSC_ECO_PIN_PITCH_TRACKS)) * $track_step}]
+  while {1} {
+    set x [expr {$track_origin + ($first_track + $direction * $slot * $::env(PSC_ECO_PIN_PITCH_TRACKS)) * $track_step}]
+    incr slot
+    set free 1
+    foreach strap $straps {
+      if {$x + $half_width > [lindex $strap 0] && $x - $half_width < [lindex $strap 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+    incr skipped
+  }
+  if {$first_x == ""} {
+    set first_x $x
+  }
   if {abs($x - $corner_x) > round($::env(PSC_ECO_PIN_SPAN_UM) * $dbu)} {
     utl::error FLW 964 "[$bterm getName] would stand [expr {abs($x - $corner_x) / double($dbu)}] um from the inner corner"
   }
@@ -138,7 +190,9 @@ foreach entry $ports {
   dict set pin_at [$bterm getName] [list $x [expr {$edge_y + $length / 2}]]
   incr index
 }
-utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {($x - ($index - 1) * $direction * $::env(PSC_ECO_PIN_PITCH_TRACKS) * $track_step) / double($dbu)}] to [expr {$x / double($dbu)}] um, [expr {$::env(PSC_ECO_PIN_PITCH_TRACKS) * $track_step / double($dbu)}] um apart"
+utl::info FLW 965 "$index pins of $port_pattern on [$layer getName] from x [expr {$first_x / double($dbu)}] to\
+  [expr {$x / double($dbu)}] um, [expr {$::env(PSC_ECO_PIN_PITCH_TRACKS) * $track_step / double($dbu)}] um apart;\
+  $skipped slots skipped within [expr {$clearance / double($dbu)}] um of [llength $straps] vertical supply straps"
 
 # gap above the edge
 # the macro that the edge faces leaves a gap between the die edge and its obstructions. Only part of the gap's
@@ -640,6 +694,10 @@ foreach net [$block getNets] {
 # cluster_eco_4).
 # the blocks' supply pins count as well, so that M6 over a tile, where its straps lie, is cut out (cluster_eco_21)
 set keepouts [psc_block_keepouts [$block getDbUnitsPerMicron] 1 1]
+# and a net without a pin on a block keeps PSC_ECO_BLOCK_CLEARANCE_UM off its outline: on the touched-net route of
+# cluster_eco_24, 21 of the 67 violations after its third pass were result nets in the spine whose M6 and M4 wires
+# ended 25 nm from u_tile5's west edge (end-of-line spacings with the tile), inside box guides that reached the edge
+set ::psc_block_clearance [expr {round($::env(PSC_ECO_BLOCK_CLEARANCE_UM) * $dbu)}]
 # the notch lies outside the die and carries the database's obstructions on every layer; a box from a result
 # register to a pin beyond the inner corner covers part of it, and in cluster_eco_18 the result
 # nets were routed into it (1,146 of the 1,269 violations after the tenth pass were shorts with its obstructions on
@@ -671,13 +729,15 @@ if {$stop == "global_route"} {
   orfs_write_db $::env(RESULTS_DIR)/6_0_global_route.odb
   exit
 }
-# the detailed router takes only the touched nets: every other net loses its guides and keeps its wires. With the
-# guides that the global route gives every net, its first pass stood at 82,222 violations halfway through on the
-# routed base (cluster_eco_9, stopped), since it routes again each net whose wires leave its new guides. A trial on
-# an unrouted database routes the touched nets alone in the same way.
+# With PSC_ECO_FULL_ROUTE = 0 the detailed router takes only the touched nets, which have lost their wires; every other
+# net keeps its wires. PSC_ECO_KEEP_GUIDES = 1 leaves those nets their guides from the base's global route, as the
+# post-route fix does, whose routes of changed nets among the base's wires ended clean (runs/cluster_fix.rst);
+# with 0 they lose them. The earlier trials of this mode ran before the notch was cut out of the box guides and
+# before the pins were spread: with the guides kept, the first pass stood at 82,222 violations halfway through
+# (cluster_eco_9, stopped), and with them cleared at 82,328 (cluster_eco_10) and, on fix2, at 129,090 after the
+# first pass and 104,596 at 80% of the second (cluster_eco_16, stopped), in a few worker regions.
 # With PSC_ECO_FULL_ROUTE = 1 every net keeps its guides and loses its wires instead, and the detailed router routes
-# the whole design again: with only the touched nets routed among the base's wires, the first pass ended at 129,090
-# violations and the second stood at 104,596 at 80% (cluster_eco_16, on fix2, stopped).
+# the whole design again (cluster_eco_17 to _23).
 if {[info exists ::env(PSC_ECO_FULL_ROUTE)] && $::env(PSC_ECO_FULL_ROUTE)} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -687,13 +747,16 @@ if {[info exists ::env(PSC_ECO_FULL_ROUTE)] && $::env(PSC_ECO_FULL_ROUTE)} {
     }
   }
   utl::info FLW 1017 "$destroyed nets lose their wires for a detailed route of the whole design"
-} else {
+} elseif {![info exists ::env(PSC_ECO_KEEP_GUIDES)] || !$::env(PSC_ECO_KEEP_GUIDES)} {
   set keep [lsort [lmap net $touched_nets {$net getName}]]
   foreach net [$block getNets] {
     if {[lsearch -exact -sorted $keep [$net getName]] < 0} {
       $net clearGuides
     }
   }
+  utl::info FLW 1021 "[llength $touched_nets] touched nets routed among the base's wires, every other net without guides"
+} else {
+  utl::info FLW 1022 "[llength $touched_nets] touched nets routed among the base's wires, every other net with its guides"
 }
 
 # the clock roots' rule of double spacing is lifted for the route and put back after it, as in the post-route fix
@@ -768,11 +831,18 @@ if {[file exists ${reports}_drc.rpt]} {
   utl::error FLW 1018 "no report ${reports}_drc.rpt from the detailed route"
 }
 set marked [lsort -unique $marked]
+# On box guides the second route left more than the first (98 before, 213 after, cluster_eco_23);
+# PSC_ECO_MARKED_GUIDES = own keeps each net's own guides for it (a touched net's are box guides anyway), and box
+# gives every marked net box guides.
+set marked_guides [expr {[info exists ::env(PSC_ECO_MARKED_GUIDES)] ? $::env(PSC_ECO_MARKED_GUIDES) : "box"}]
+if {$marked_guides ni {box own}} {
+  utl::error FLW 1023 "PSC_ECO_MARKED_GUIDES is $marked_guides, not box or own"
+}
 if {[llength $marked]} {
   utl::warn FLW 1019 "[llength $marked] nets with violations after the detailed route lose their wires and are\
-    routed again on box guides: [lrange [lmap net $marked {$net getName}] 0 9]"
+    routed again on $marked_guides guides: [lrange [lmap net $marked {$net getName}] 0 9]"
   psc_destroy_wires $marked
-  psc_short_guides $marked $marked $keepouts
+  psc_short_guides $marked [expr {$marked_guides == "box" ? $marked : {}}] $keepouts
   foreach {net rule} $rules {
     $net setNonDefaultRule NULL
   }

@@ -467,6 +467,115 @@ parasitics state) in repair_design: removing the fillers leaves the estimator be
 setup step. The step now reads the placement estimate and the SPEF again before its repair, as the setup step does;
 that change has not run.
 
+Touched nets routed among the base's wires
+==========================================
+
+The specification asks for an incremental route of the touched nets only. The stage now routes them among the
+base's wires, with every other net keeping its wires and its guides from the base's global route, as the post-route
+fix does (``PSC_ECO_FULL_ROUTE`` = 0, ``PSC_ECO_KEEP_GUIDES`` = 1). The earlier trials of this mode
+(``cluster_eco_9``, ``_10``, ``_16``) ran before the notch was cut out of the box guides and before the pins were
+spread.
+
+``cluster_eco_24`` (``make cluster-eco PSC_CORES=8`` in this mode, on the rebuilt base; the same 655 changed cells,
+1.03%): 31,183, 999 and 67 violations after passes 0 to 2, against 40,820, 2,614 and 908 for the whole-design
+route. Pass 3 was the router's first guides-tiles pass, and the process was killed for memory at 49 GB (maximum
+resident size 49,001,840 kB). The report after pass 2 held 67 markers:
+
+- shorts and spacings of ``res_tdata[14]``, ``[16]``, ``[17]``, ``[37]`` and ``[38]``, which come down over
+  ``u_tile5`` on M7, with each other, with the top's M7 supply straps and, where they drop to M6 at y 309.7 um, with
+  the tile and its M6 straps;
+- 21 end-of-line and metal spacings of result nets in the spine whose M6 and M4 wires end 25 nm from ``u_tile5``'s
+  west edge (x 275.076 um);
+- 8 spacings between result wires and the notch's obstructions at the pins, and 7 markers at ``u_tile2``'s east
+  edge.
+
+The supply straps were read from the database: the top's M7 straps stand in pairs every 10.5 um over the edge
+(VSS from x 278.766 to 279.310 um, VDD from 279.854 to 280.398 um, and so on), down to two M6 straps that run the
+die's width inside the 2.16 um gap (VSS from y 304.929 to 305.217 um, VDD from 305.313 to 305.601 um). With one pin
+every 0.48 um, some pins stood under an M7 strap: ``res_tdata[14]`` at x 332.496 um lies under the VDD strap from
+332.339 to 332.883 um, so its net could not come down on M7 to it.
+
+Changes (``flow/eco.tcl``, ``flow/psc_cluster/short_guides.tcl``, ``flow/eco.mk``):
+
+- a pin slot within 0.3 um of a vertical supply strap on the pin layer up to the top routing layer is skipped
+  (``PSC_ECO_PIN_STRAP_CLEARANCE_UM``): 38 slots, and the 131 pins now stand from x 278.268 to 358.908 um, 81.7 um
+  from the inner corner (``FLW-0965``). The first version also counted the M9 straps and stopped with ``FLW-0964``
+  (a pin 102.3 um from the corner); the straps are now taken up to the top routing layer only;
+- a net's box guides keep 0.3 um off each block that it has no pin on (``PSC_ECO_BLOCK_CLEARANCE_UM``);
+- the route ends after pass 2 (``PSC_ECO_ROUTE_PASSES``), and the nets that its report names lose their wires and
+  are routed again on their own guides (``PSC_ECO_MARKED_GUIDES`` = ``own``); on box guides the second route had
+  left 213 violations after 98 (``cluster_eco_23``).
+
+A start with these changes and half of the gap's tracks given to result nets was stopped by hand in its first pass,
+to give the gap more of the nets; it is not counted. ``cluster_eco_25`` (``PSC_CORES=12``, ``PSC_ECO_GAP_SHARE`` =
+0.7: 96 nets through the gap, 35 from the channel; 124 added, 451 removed, 57 moved, 632 of 63,752 top cells,
+0.99%): 18,559, 91 and 91 violations after passes 0 to 2. None was left at the tiles' edges or under the straps;
+85 of the 91 lay in the gap within 18 um of the inner corner (x 276.9 to 295.3 um, y 304.4 to 305.6 um), where all
+96 nets enter it, 80 of them between result nets and 5 with the notch's obstructions; 4 more were spacings with
+the notch's obstructions at the pins and 2 lay west of the corner. The 45 reported nets were routed again, and the second call stood at 7,972
+violations after its pass 0; the run was stopped in its pass 1. With the M6 straps and the clearance taken off,
+the gap holds about 100 horizontal tracks on M2, M4 and M6, so 96 nets fill it; the share is 0.5 again.
+
+``cluster_eco_26`` (``make cluster-eco PSC_CORES=12`` with the variant named ``eco_inc`` on the command line and the
+settings that are now the defaults: gap share 0.5, 69 nets through the gap and 62 from the channel; 171 added, 451
+removed, 0 resized, 57 moved, 679 of 63,752 top cells, 1.07%, ``FLW-0970``; 70 minutes): 15,945, 924 and 44
+violations after passes 0 to 2, the fewest that any ECO route has left. The 19 nets of its report were routed again
+on their own guides: 1,050, 84 and 61 after the second call's three passes, every pin reached (``FLW-1011``). As on
+box guides (``cluster_eco_23``: 98, then 213), the second route leaves more than the first. Of the 61 markers of
+its report (``6_0_eco_drc_marked.rpt``):
+
+- 34 are metal spacings and end-of-line spacings on M6 between result nets and ``u_tile5``'s west edge: their M6
+  wires end at x 275.051 um, 25 nm from the tile's obstruction, outside their guides, which end 0.3 um from it;
+  the shapes were not read, but the pattern fits the M6 enclosure of a via from the M7 track nearest the edge;
+- 13 lie in the spine west of it (shorts and spacings of result nets with other nets and with the M3 rails' supply
+  wires at x 272.5 to 273.7 um), 10 in the gap at the pins (spacings with the notch's obstructions at the edge), and
+  4 elsewhere.
+
+This database is the ECO stage's result (the variant ``eco`` in the build folder).
+
+ECO timing round
+================
+
+The timing round's steps were run by hand, one session each at 4 threads, on the ECO stage's final database of
+``cluster_eco_23`` with its SPEF, as the variant ``eco_fix_t`` (the commands of ``make cluster-eco-fix`` without its
+route). Figures are the steps' own (``reports/.../6_0_fix.txt``): both corners loaded for the setup steps, the fast
+corner alone for the hold steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup step
+     - Setup at SS after it
+     - Hold at FF before the hold step
+     - Setup at SS after hold and recovery
+   * - with buffer removal
+     - -102.1 ps (118 endpoints) to -34.5 ps (1)
+     - -24.2 ps (19)
+     - -109.8 ps (55)
+   * - no buffer removal
+     - -34.5 ps (1)
+     - -10.6 ps (4)
+     - -109.8 ps (68)
+   * - no buffer removal, hold buffers kept as they are
+     - -34.5 ps (12)
+     - +10.5 ps (0)
+     - -109.8 ps (63)
+
+The first setup step removed 12 buffers (``RSZ-0059``), among them hold buffers of the job stream. The job stream's
+window at the re-plan's 0.50 ns is narrow: about 100 ps of delay are needed at FF and at most about 390 ps fit at SS
+(section Job stream at 0.50 ns on the base). A probe of the rehold step's database (OpenSTA, both corners, the
+source SPEF with placement estimates for the changed nets) put the worst setup at
+``u_job_dispatch.slot_data[1][17]/D``, -110.3 ps, with 40 job-stream endpoints under -43 ps: the hold step had put
+a hold buffer (about 110 ps at SS) on each. With the hold buffers kept as they are, the setup step left hold at FF
+at +10.5 ps with no endpoint missing, but the hold step's 20 ps margin still buffered the job stream. The timing
+round is therefore the setup step alone, in its third form, followed by the route of the changed cells' nets
+(``PSC_CLUSTER_ECO_FIX_STEPS`` = ``eco_setup``); hold at FF is left to sign-off to confirm. The route ends after
+pass 2 (``PSC_ECO_FIX_ROUTE_PASSES``), as the ECO's own route does.
+
+The worst setup endpoints left after the setup step were result outputs that come down from the channel north of
+``u_tile5`` (``res_tlast``, and ``res_tdata[0]`` to ``[7]`` in the probe of the setup step's database), and job-stream
+endpoints within 4 ps.
+
 Not run
 =======
 
@@ -475,4 +584,4 @@ Not run
 - Of the own checks on the ECO stage's database: flat timing, static drop and the scan shift (floorplan and tile XOR
   ran, above).
 - ``make views-cluster-eco``.
-- A detailed route of the touched nets among the base's existing wires that ends (see Routed base).
+- A detailed route of the ECO that ends with no violation.

@@ -80,3 +80,6 @@ cluster_cts_lift,psc_cluster,4_1_cts,-0.103,,,,,,,runs/cluster_clock.rst
 cluster_fix3_1224,psc_cluster,6_final,0.006,,0.006,,0,,,runs/cluster_fix.rst
 cluster_eco_22,psc_cluster,6_0_detailed_route,,,,,98,,,runs/cluster_eco.rst
 cluster_eco_23,psc_cluster,6_final,,,,,213,,,runs/cluster_eco.rst
+cluster_eco_24,psc_cluster,6_0_detailed_route,,,,,67,,,runs/cluster_eco.rst
+cluster_eco_25,psc_cluster,6_0_detailed_route,,,,,91,,,runs/cluster_eco.rst
+cluster_eco_26,psc_cluster,6_final,,,,,61,,,runs/cluster_eco.rst

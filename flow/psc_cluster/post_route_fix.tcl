@@ -122,7 +122,23 @@ if {$step == "eco_setup"} {
   set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
   psc_figures "at a $::env(PSC_FIX_SLEW_PS) ps slew target"
   repair_design_helper
-  repair_timing_helper -setup
+  # no buffer is removed and no hold buffer is resized. With removal, the repair took 12 buffers out, among them
+  # hold buffers of the job stream, whose window at the re-plan's 0.50 ns is narrow (about 100 ps of delay needed
+  # at FF, at most about 390 ps at SS); the hold step put them back on 19 endpoints, and the job stream then missed
+  # setup by 110.3 ps at SS (trial on the ECO stage's database of cluster_eco_23, probe of its rehold step).
+  # Without removal but with the hold buffers free, the resizing still left 4 hold misses at FF (-10.6 ps), and the
+  # hold step's buffers then cost 110.2 ps of SS setup again (second trial).
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing_helper -setup -skip_buffer_removal
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   psc_figures "after slew, load and setup"
   orfs_write_db $::env(RESULTS_DIR)/6_0_setup.odb
   exit

@@ -85,7 +85,10 @@ proc psc_box_guides {net x1 y1 x2 y2 top {keepouts {}}} {
       if {[lsearch -exact $own $inst_name] >= 0} {
         set keepout [list [expr {$k1 + $margin}] [expr {$l1 + $margin}] [expr {$k2 - $margin}] [expr {$l2 - $margin}] $level]
       } else {
-        set keepout [list $k1 $l1 $k2 $l2 $level]
+        # the block's outline widened by ::psc_block_clearance (database units, 0 unless set) for a net without a
+        # pin on it, so that its wires keep off the block's edge
+        set clear [expr {[info exists ::psc_block_clearance] ? $::psc_block_clearance : 0}]
+        set keepout [list [expr {$k1 - $clear}] [expr {$l1 - $clear}] [expr {$k2 + $clear}] [expr {$l2 + $clear}] $level]
       }
     }
     lappend boxes $keepout

@@ -26,7 +26,7 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
 | `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster: a round in sessions (setup, hold at FF, recovery, hold at FF again, route) as the variant `fix`, a second round from its extraction as `fix2`, and the closing step (`cluster-fix-close`, `flow/psc_cluster/close.tcl`: hold buffers stepped down on paths that miss setup, nets over the slew limit routed again over the tiles) as `fix3`, the base revision's final database |
 | `cluster-fix-round` | one round; `PSC_CLUSTER_FIX_VARIANT`, `PSC_CLUSTER_FIX_SOURCE` and `PSC_CLUSTER_FIX_STEPS` choose its variant, source and sessions |
-| `cluster-eco-fix` | the closing step on the ECO's final database with the re-plan's constraints, as the variant `eco_fix`, the ECO revision's final database |
+| `cluster-eco-fix` | the ECO's timing round on the ECO's final database with the re-plan's constraints (the post-route fix's `eco_setup` step and its route, `PSC_CLUSTER_ECO_FIX_STEPS`), as the variant `eco_fix`, the ECO revision's final database |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
 | `eco-constraints` | the late change's mode and flow SDCs in `build/eco/constraints/`, patched from `eco/` |
 | `cluster-eco` | the late change as an ECO on the routed cluster (`flow/eco.tcl`), written as the variant `eco` |
@@ -247,7 +247,9 @@ works as follows.
 
 1. The notch's south-facing edge is the south-facing edge of the die outline that is not its bottom, and its inner
    corner is the end away from the bounding box. The `res_*` pins move there on the flow's vertical pin layer
-   (`IO_PLACER_V`, M5), one to each track from 1 um beyond the corner, in their order along the north edge.
+   (`IO_PLACER_V`, M5), one every `PSC_ECO_PIN_PITCH_TRACKS` tracks from 1 um beyond the corner, in their order
+   along the north edge; a slot within `PSC_ECO_PIN_STRAP_CLEARANCE_UM` of a vertical supply strap (the top's M7
+   straps over the edge) is skipped, so that a net can come down on M7 to its pin.
 2. Each result port's chain of buffers and inverters is cut down to the cells on the new route. A cell stays if
    passing it lengthens the route from the register (for `res_tready`, to its loads) by at most the detour allowance.
    A removed odd number of inverters is made up by a spare inverter, and the cell next to the port must be a buffer,
@@ -260,23 +262,31 @@ works as follows.
    moved cells are legalized with every other cell locked, and the stage writes the changed-cell count
    (`reports/.../eco/6_0_eco_changes.txt`).
 5. The touched nets lose their wires. The global route is FastRoute's incremental mode (`PSC_ECO_GLOBAL_ROUTER`,
-   or CUGR over the whole design), the touched nets' guides are mended by `psc_cluster/short_guides.tcl` (a patch
-   from each pin that a net's guides miss to its nearest guide, a box for a net without guides, up to M7 beyond
-   `PSC_GUIDE_LONG_UM`), every other net loses its guides, and the detailed route takes the touched nets alone. The
-   clock roots lose their double-spacing rule for the route, as in the tile's post-route fix, and a start that stops
-   on DRT-1231 is followed by a new one. The stage has not yet ended its detailed route on a routed base
-   (`runs/cluster_eco.rst`, section Routed base).
+   or CUGR over the whole design), and every touched net gets box guides (`psc_cluster/short_guides.tcl`) with the
+   notch cut out on every layer and each block cut out on the layers that it blocks, less a 1 um margin for a net
+   with a pin on the block and widened by `PSC_ECO_BLOCK_CLEARANCE_UM` for any other net. Every other net keeps its
+   wires and its guides from the base (`PSC_ECO_FULL_ROUTE` = 0, `PSC_ECO_KEEP_GUIDES` = 1), and the detailed route
+   takes the touched nets among them; with `PSC_ECO_FULL_ROUTE` = 1 it routes the whole design again instead. The
+   route ends after pass `PSC_ECO_ROUTE_PASSES`, before the router's guides-tiles pass, which grew to 49 GB each
+   time it started (`runs/cluster_eco.rst`); the nets that the route's report names then lose their wires and are
+   routed once more on their own guides (`PSC_ECO_MARKED_GUIDES`). The clock roots lose their double-spacing rule for
+   the route, as in the tile's post-route fix, and a start that stops on DRT-1231 is followed by a new one.
 6. Fill, the final report and the GDS of the variant follow.
 
 | Setting | Default | Meaning |
 |---|---|---|
 | `PSC_ECO_PORTS` | `^res_` | ports that move |
 | `PSC_ECO_PIN_START_UM`, `PSC_ECO_PIN_SPAN_UM` | 1.0, 100 | the first pin's distance from the inner corner, and the farthest a pin may stand |
+| `PSC_ECO_PIN_PITCH_TRACKS` | 10 | tracks from one pin to the next |
+| `PSC_ECO_PIN_STRAP_CLEARANCE_UM` | 0.3 | least distance from a pin to a vertical supply strap over the edge |
+| `PSC_ECO_BLOCK_CLEARANCE_UM` | 0.3 | distance that a net's box guides keep from a block it has no pin on |
 | `PSC_ECO_DETOUR_UM` | 40 | detour allowance for a chain cell to stay |
 | `PSC_ECO_GAP_SHARE` | 0.5 | share of the gap's horizontal tracks given to result nets |
 | `PSC_ECO_WIRE_UM` | 100 | longest stretch of the new route without a buffer |
 | `PSC_ECO_BUFFER` | `BUFx4f_ASAP7_75t_R` | master of new buffers |
-| `PSC_ECO_ROUTE_PASSES` | 30 | detailed-route passes (`PSC_ECO_TRIAL_PASSES`, 8, in the trial) |
+| `PSC_ECO_ROUTE_PASSES` | 2 | last detailed-route pass, counted from 0 (`PSC_ECO_TRIAL_PASSES`, 8, in the trial) |
+| `PSC_ECO_FULL_ROUTE`, `PSC_ECO_KEEP_GUIDES` | 0, 1 | route the whole design again (1) or the touched nets alone (0); whether the other nets keep their guides |
+| `PSC_ECO_MARKED_GUIDES` | `own` | guides of the second route of the nets left with violations: `own` or `box` |
 
 `make tile-xor` compares every tile instance in the ECO's GDS with the tile's own GDS (the variant `fix`) layer by
 layer with KLayout, and fails on any difference, a missing file, a missing cell or a wrong instance count. The runs
