@@ -188,6 +188,8 @@ PSC_CLUSTER_FIX_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_L
 PSC_GUIDE_LONG_UM ?= 20
 # steps of a round, the corners of the sessions that load both, and the closing step's hold margin and slew limit
 PSC_CLUSTER_FIX_STEPS ?= setup hold recover rehold
+# database that the route step starts from; empty: the rehold step's (flow/psc_cluster/post_route_fix.tcl)
+PSC_FIX_ROUTE_FROM ?=
 CORNERS_BOTH = slow fast
 PSC_FIX_CLOSE_HOLD_MARGIN_PS ?= 10
 PSC_FIX_CLOSE_SLEW_PS ?= 300
@@ -195,7 +197,8 @@ psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VA
 	PSC_FIX_SLEW_PS=$(PSC_CLUSTER_FIX_SLEW_PS) PSC_FIX_HOLD_SETUP_DERATE=$(PSC_CLUSTER_FIX_HOLD_SETUP_DERATE) \
 	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
 	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)' \
-	PSC_FIX_CLOSE_HOLD_MARGIN_PS=$(PSC_FIX_CLOSE_HOLD_MARGIN_PS) PSC_FIX_CLOSE_SLEW_PS=$(PSC_FIX_CLOSE_SLEW_PS)
+	PSC_FIX_CLOSE_HOLD_MARGIN_PS=$(PSC_FIX_CLOSE_HOLD_MARGIN_PS) PSC_FIX_CLOSE_SLEW_PS=$(PSC_FIX_CLOSE_SLEW_PS) \
+	PSC_FIX_ROUTE_FROM=$(PSC_FIX_ROUTE_FROM)
 .PHONY: cluster-fix cluster-fix-round
 cluster-fix:
 	$(MAKE) --no-print-directory cluster-fix-round

@@ -23,6 +23,11 @@ set step $::env(PSC_FIX_STEP)
 # second hold session follows it
 set source [dict get {setup 6_0_source hold 6_0_setup recover 6_0_hold rehold 6_0_recover route 6_0_rehold
                       finish 6_0_routed close 6_0_source eco_setup 6_0_source} $step]
+# the route starts from the last step's database: the rehold step's, or the setup step's where that step is the
+# round's only one (the late change's round, PSC_FIX_ROUTE_FROM = 6_0_setup)
+if {$step == "route" && [info exists ::env(PSC_FIX_ROUTE_FROM)] && $::env(PSC_FIX_ROUTE_FROM) != ""} {
+  set source $::env(PSC_FIX_ROUTE_FROM)
+}
 load_design $source.odb 6_0_source.sdc
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)/6_0_fix
