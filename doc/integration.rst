@@ -106,11 +106,12 @@ those edges.
        positions are in the pin-order view
    * - ``psc_cluster``, eco
      - ``res_*`` (131)
-     - notch south, within the 100 um of that edge nearest the inner corner: x = 278.268 to 340.668 um at
+     - notch south, within the 100 um of that edge nearest the inner corner: x = 278.268 to 358.908 um at
        y = 304.56 um, ``res_tdata[127]`` to ``res_tdata[0]``, then ``res_tlast``, ``res_tvalid`` and
        ``res_tready``, from the inner corner eastwards (the base revision's order from west to east)
-     - M5, 0.48 um apart (the ECO stage's run ``cluster_eco_21``); the eco revision's pin-order view was not
-       written
+     - M5, 0.48 um apart, with no pin within 0.3 um of the top's M7 supply straps over the edge (38 slots left
+       free, in pairs of gaps every 10.5 um; the ECO stage's run ``cluster_eco_26``); the eco revision's pin-order
+       view was not written
 
 Supply
 ======

@@ -85,7 +85,8 @@ PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_clust
 cluster-eco-fix:
 	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=$(PSC_CLUSTER_ECO_FIX_VARIANT) \
 		PSC_CLUSTER_FIX_SOURCE=$(PSC_ECO_RESULTS)/6_final PSC_CLUSTER_FIX_STEPS='$(PSC_CLUSTER_ECO_FIX_STEPS)' \
-		DETAILED_ROUTE_END_ITERATION=$(PSC_ECO_FIX_ROUTE_PASSES) PSC_FIX_ROUTE_FROM=6_0_setup
+		DETAILED_ROUTE_END_ITERATION=$(PSC_ECO_FIX_ROUTE_PASSES) PSC_FIX_ROUTE_FROM=6_0_setup \
+		PSC_FIX_SUPPLY_KEEPOUTS=1
 
 # the same edits on a copy of an unrouted database (variant eco_trial), global route, and a detailed route of the
 # touched nets alone, to try the stage before the base is routed

@@ -190,6 +190,8 @@ PSC_GUIDE_LONG_UM ?= 20
 PSC_CLUSTER_FIX_STEPS ?= setup hold recover rehold
 # database that the route step starts from; empty: the rehold step's (flow/psc_cluster/post_route_fix.tcl)
 PSC_FIX_ROUTE_FROM ?=
+# 1: the blocks' supply-pin layers are cut out of the changed nets' box guides too
+PSC_FIX_SUPPLY_KEEPOUTS ?= 0
 CORNERS_BOTH = slow fast
 PSC_FIX_CLOSE_HOLD_MARGIN_PS ?= 10
 PSC_FIX_CLOSE_SLEW_PS ?= 300
@@ -198,7 +200,7 @@ psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VA
 	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
 	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)' \
 	PSC_FIX_CLOSE_HOLD_MARGIN_PS=$(PSC_FIX_CLOSE_HOLD_MARGIN_PS) PSC_FIX_CLOSE_SLEW_PS=$(PSC_FIX_CLOSE_SLEW_PS) \
-	PSC_FIX_ROUTE_FROM=$(PSC_FIX_ROUTE_FROM)
+	PSC_FIX_ROUTE_FROM=$(PSC_FIX_ROUTE_FROM) PSC_FIX_SUPPLY_KEEPOUTS=$(PSC_FIX_SUPPLY_KEEPOUTS)
 .PHONY: cluster-fix cluster-fix-round
 cluster-fix:
 	$(MAKE) --no-print-directory cluster-fix-round

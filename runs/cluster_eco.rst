@@ -576,12 +576,58 @@ The worst setup endpoints left after the setup step were result outputs that com
 ``u_tile5`` (``res_tlast``, and ``res_tdata[0]`` to ``[7]`` in the probe of the setup step's database), and job-stream
 endpoints within 4 ps.
 
+ECO revision
+============
+
+``make cluster-eco-fix PSC_CORES=12`` on the ECO stage's database of ``cluster_eco_26``. The first start
+(``cluster_eco_fix_1``) ran the setup step and then stopped in the route with ORD-0007: the route read the rehold
+step's database, which a round of the setup step alone does not write; it now starts from the setup step's
+(``PSC_FIX_ROUTE_FROM``). The second (``cluster_eco_fix_2``, 40 minutes):
+
+- setup step: setup at SS from -145.0 ps (120 endpoints) to -54.8 ps (13), slew from 5 pins over to none, by the
+  step's own count; 73 cells added, 63 resized, 10 moved (``6_0_fix_changes.txt``);
+- route of the 220 changed nets: 5,241, 131 and 88 violations after passes 0 to 2, every pin reached; fill, final
+  report and GDS.
+
+``signoff run signoff/psc_cluster_eco.toml -j 11 --record --out build/signoff/psc_cluster_eco_1224``. Lines of the
+checks that did not pass, as read from its log (the drc check was still running when this was written):
+
+.. code-block:: text
+
+   OPEN  slack        28 of 30 items passed
+         fail setup/func/SS: -0.025717 ns (at least 0), u_res_out.res_tlast$_SDFFE_PP0P_/QN to u_res_out.u_data_gate.u_icg/ENA; 19 of 24704 endpoints miss
+         fail output_setup/func/SS: -0.029144 ns (at least 0), u_res_out.res_tdata[33]$_DFF_P_/QN to res_tdata[33]; 14 of 206 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 4 shorts: VDD to VSS to net23871 to net23872, eco_net_res_tready_1 to u_payoff/_13126_, ...
+   OPEN  rtl          4 of 6 items passed   (198 registers and 87 tile inputs, as on the base)
+   OPEN  routing      4 of 25 items passed   (90 violations)
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row psc_cluster_eco:electrical: remove the row
+
+So the slew and load items pass now (the row is removed), and ``frozen``, ``equiv``, ``ir``, ``bench``,
+``gatesim``, ``mutants``, ``sdc``, ``clocks``, ``constrained`` and the other checks read so far pass. Against the
+ECO stage's database of ``cluster_eco_21`` (run ``psc_cluster_eco21``) the inner setup went from -60.1 to -25.7 ps and
+the output setup from -106.9 to -29.1 ps (39 to 14 of 206 endpoints).
+
+Of the 90 routing violations, 74 lie on the timing round's new nets (``net23871`` to ``net23909``) at ``u_tile2``'s
+north-east corner (x 250 to 264 um, y 300 to 312 um): M6 shorts with the tile's straps and V3 cut spacings at
+x 262.2 um. These nets got box guides, and the fix round cuts only the blocks' obstruction layers out of them, up to
+M5 for the tile, whose M6 straps are pins. The round now cuts the supply layers out as well
+(``PSC_FIX_SUPPLY_KEEPOUTS`` = 1 for the late change); this has not run. 7 violations lie in the gap at the new
+pins, 4 at ``u_tile5``'s west edge and 5 elsewhere. The picture shows them as black squares (``make pictures``).
+
+.. image:: psc_cluster_eco_route.png
+
+Own checks on this database (``make checks-eco PSC_CORES=4``, beside the sign-off run): port-budgets,
+physical-check-eco (floorplan and pin sides with the new result edge) and flat-timing pass; flat timing across both
+levels with the re-plan's constraints gives ``func`` setup +43 ps and hold +41 ps at SS, setup +338 ps and hold
++13 ps at FF, and ``shift`` hold +69 ps at SS and +13 ps at FF. Flat timing times the database on placement
+estimates, not on its SPEF, which is why it passes where sign-off's slack on the extraction does not.
+
 Not run
 =======
 
-- ``make cluster-eco-fix`` (the ECO's timing round, variant ``eco_fix``), and with it the ECO revision's final
-  database; ``make signoff-cluster-eco`` and ``make checks-eco`` on it.
-- Of the own checks on the ECO stage's database: flat timing, static drop and the scan shift (floorplan and tile XOR
-  ran, above).
-- ``make views-cluster-eco``.
-- A detailed route of the ECO that ends with no violation.
+- A detailed route of the ECO that ends with no violation, and a timing round that closes the result outputs'
+  setup: the ECO revision is not signed off.
+- The timing round with the supply layers cut out of its box guides (``PSC_FIX_SUPPLY_KEEPOUTS``).
+- ``make views-cluster-eco`` on the ECO revision's final database.

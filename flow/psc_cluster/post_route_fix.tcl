@@ -308,7 +308,13 @@ if {$step == "route"} {
   # changed nets that the incremental router left without guides would stay unrouted (327 short nets of new hold
   # buffers in cluster_fix_2); flow/psc_cluster/short_guides.tcl gives them guides
   # a net of an earlier start's stop gets the box guides in place of the global route's
-  set unguided [psc_short_guides [dict values $touched] $rerouted [psc_block_keepouts [$block getDbUnitsPerMicron]]]
+  # with PSC_FIX_SUPPLY_KEEPOUTS = 1 (the late change's round) the blocks' supply-pin layers are cut out of the box
+  # guides as well: in the ECO's timing round (cluster_eco_fix_2) nine new nets on box guides ran over u_tile2 on
+  # M6, where its straps are pins, not obstructions, and held 10 of the 88 violations left after three passes.
+  # Not yet run with it.
+  set supply_keepouts [expr {[info exists ::env(PSC_FIX_SUPPLY_KEEPOUTS)] && $::env(PSC_FIX_SUPPLY_KEEPOUTS) == 1}]
+  set unguided [psc_short_guides [dict values $touched] $rerouted \
+    [psc_block_keepouts [$block getDbUnitsPerMicron] 0 $supply_keepouts]]
   utl::info FLW 985 "[llength $unguided] of [dict size $touched] changed nets given box guides, $::psc_patched_pins pins\
     patched to their nets' guides: [lrange $unguided 0 9]"
   if {[info exists ::env(PSC_FIX_STOP)] && $::env(PSC_FIX_STOP) == "global_route"} {

@@ -31,23 +31,26 @@ The design is **not signed off**.
   `signoff/pending`): setup +6.4 ps at SS, hold +6.2 ps at FF, static drop 1.94% (VDD) and 2.05% (VSS), slew,
   load, routing, lvs and drc pass (`runs/cluster_fix.rst`, section Sign-off of the rebuilt base). The own checks on
   it (`make checks`) pass but for clock-tree, whose crossing terms reach 132.4 ps at SS against 100 ps.
-- The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_21`,
-  `runs/cluster_eco.rst`, section ECO to GDS): 147 cells added, 451 removed, 57 moved, 655 of 63,746 top cells
-  (1.03%); the 131 result pins on M5 on the notch's south-facing edge from x = 278.268 to 340.668 um in the base's
-  order; the eight tiles in its GDS equal to the tile's GDS on all 45 layers (own XOR). Its sign-off on that database
-  (run `psc_cluster_eco21`, variant `eco`) fails: setup -60 ps at SS (`res_tready` to the result clock gate), the
-  result outputs -107 ps against the 0.55 ns budget (39 of 206 endpoints), 6 pins over the slew limit (worst
-  0.364 ns), 2 shorts between result nets (lvs), 64 routing violations (routing; 144 in the router's count) and 4
-  M7 spacing markers (drc), with hold +4.6 ps at FF; frozen, equiv, ir and 21 more pass (24 in all), and rtl fails
-  as on the base. Sign-off's frozen figures: 147 added, 452 removed, 0 resized, 57 moved, so 204 of 63,746 top
-  cells (0.32%) added or moved. The ECO's timing round (`make cluster-eco-fix`,
-  variant `eco_fix`) is now a round of the post-route fix with a setup step of its own (`eco_setup`: slew, load
-  and setup on the ECO's extraction, no clock buffer, no cell moved off a rail), then hold, recovery and hold again
-  and the route. On the rebuilt base the ECO stage ran with its route ended after pass 3 (the router's guides-tiles pass took 49 GB and was killed, `cluster_eco_22`): 213 route violations remain after the second route of 49 nets (`cluster_eco_23`, `runs/cluster_eco.rst`, section Route ended before the guides-tiles pass). The timing round stopped in its first step on EST-0104; the step is corrected and has not run again, so the ECO revision is not built to its end and is not signed off. Its sign-off
+- The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_26`,
+  `runs/cluster_eco.rst`, section Touched nets routed among the base's wires): 171 cells added, 451 removed, 57
+  moved, 679 of 63,752 top cells (1.07%, the stage's own count); the 131 result pins on M5 on the notch's
+  south-facing edge from x = 278.268 to 358.908 um in the base's order, kept 0.3 um off the top's M7 straps. The
+  route takes the touched nets alone among the base's wires and ends before the router's guides-tiles pass, which
+  grew to 49 GB each time it started: 44 violations after three passes, 61 after the second route of 19 nets. The
+  ECO's timing round (`make cluster-eco-fix`, run `cluster_eco_fix_2`, variant `eco_fix`) is the post-route fix's
+  setup step with the hold buffers kept as they are (a hold step cost 110 ps of setup at SS on the job stream in
+  trials) and the route of its 220 changed nets (88 violations after three passes). Sign-off of that revision (run
+  `psc_cluster_eco_1224`, read from its log while its drc check ran): setup -25.7 ps at SS inside (19 endpoints,
+  from `res_tlast`'s register to the result clock gate) and -29.1 ps on the result outputs against the 0.55 ns
+  budget (14 of 206), down from -60.1 and -106.9 ps on the ECO stage's database of run `cluster_eco_21`; 90 routing
+  violations, 74 of them on the timing round's new nets over `u_tile2`'s corner, and 4 shorts (lvs); rtl as on the
+  base; frozen, equiv, ir, electrical, bench, gatesim, mutants, sdc, clocks and the other checks read so far pass.
+  The own checks on it (`make checks-eco`) pass for port budgets, floorplan and pin sides, flat timing (func setup
+  +43 ps at SS, hold +13 ps at FF) and drop (2.213% and 2.359%). The ECO revision is not signed off. Its sign-off
   configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
   the locked limits' entries for `job_*` and `res_*` (0.40 and 0.45 ns) match first and bind; there the re-plan's
   SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
-  Budgets in the configuration).
+  Budgets in the configuration); `make port-budgets` holds the SDC to them.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
 reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
