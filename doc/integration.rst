@@ -363,7 +363,8 @@ Open points
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
 - The tile's views are written from its signed-off database, and the base revision's from its final database
-  (``cluster_fix3``). The eco revision's figures come from the ECO stage's database (run ``cluster_eco_21``); its timing round and its views were not built.
+  (``cluster_fix3``). The eco revision's figures come from its final database (ECO stage ``cluster_eco_26`` and
+  timing round ``cluster_eco_fix_2``, sign-off run ``psc_cluster_eco_1224``); its views were not built.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
@@ -377,14 +378,14 @@ Open points
 .. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_fix3``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
 .. |slack-base| replace:: +0.2 ps setup at SS and +6.0 ps hold at FF (cluster sign-off of the base, run ``psc_cluster_fix3``)
-.. |slack-eco| replace:: ECO stage's database (the timing round not run): -106.9 ps setup at SS on the result outputs and -60.1 ps inside, +4.6 ps hold at FF (run ``psc_cluster_eco21``)
+.. |slack-eco| replace:: ECO revision's final database: -29.1 ps setup at SS on the result outputs (14 of 206 endpoints) and -25.7 ps inside (19 endpoints) (run ``psc_cluster_eco_1224``)
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: SIGNOFF FAIL (run ``psc_cluster_fix3``): slack, electrical, parasitics, routing and lvs failed only on pending rows of an earlier database, under which nothing failed (removed; the five pass in run ``fix3_rows``), and rtl is open as a ``tool:`` row (``signoff/pending``)
-.. |signoff-eco| replace:: SIGNOFF FAIL on the ECO stage's database (run ``psc_cluster_eco21``): 24 passed; rtl, routing, drc, lvs, slack and electrical failed (``signoff/pending``)
+.. |signoff-eco| replace:: SIGNOFF FAIL on the ECO revision's final database (run ``psc_cluster_eco_1224``): 24 passed; rtl, routing, drc, lvs and slack open, electrical failed on a pending row that no longer applies (removed) (``signoff/pending``)
 .. |scan-inversion| replace:: one of each tile's four chains inverts, 8 of the cluster's 36, and none of the top's four; ``make checks`` on the final databases
 .. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
 .. |scan-top| replace:: 2,972 (11,888 in the top's four chains, with 367 lockup latches; ``make checks`` on ``cluster_fix3``)
-.. |eco-job| replace:: not read out for the job inputs alone (the worst path inside the block is -60.1 ps, from ``res_tready``)
-.. |eco-res| replace:: -106.9 ps on the result outputs at SS, 39 of 206 endpoints (run ``psc_cluster_eco21``), so the eco revision does not yet meet its budgets
-.. |eco-changed| replace:: 147 added, 452 removed, 0 resized and 57 moved, so 204 of the base's 63,746 top cells (0.32%) added or moved (sign-off's ``frozen`` figures, run ``psc_cluster_eco21`` on the ECO stage's database)
+.. |eco-job| replace:: not read out for the job inputs alone (the worst path inside the block is -25.7 ps, from ``res_tlast``'s register to the result clock gate, run ``psc_cluster_eco_1224``)
+.. |eco-res| replace:: -29.1 ps on the result outputs at SS, 14 of 206 endpoints (run ``psc_cluster_eco_1224``), so the eco revision does not yet meet its budgets
+.. |eco-changed| replace:: 244 added, 452 removed, 31 resized and 63 moved, so 307 of the base's 63,746 top cells (0.48%) added or moved, 909 nets routed again (sign-off's ``frozen`` figures on the ECO revision's final database, run ``eco_frozen_1224``)
 .. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the GDS of run ``cluster_eco_21``

@@ -589,8 +589,8 @@ step's database, which a round of the setup step alone does not write; it now st
 - route of the 220 changed nets: 5,241, 131 and 88 violations after passes 0 to 2, every pin reached; fill, final
   report and GDS.
 
-``signoff run signoff/psc_cluster_eco.toml -j 11 --record --out build/signoff/psc_cluster_eco_1224``. Lines of the
-checks that did not pass, as read from its log (the drc check was still running when this was written):
+``signoff run signoff/psc_cluster_eco.toml -j 11 --record --out build/signoff/psc_cluster_eco_1224`` (59 minutes).
+Lines of the checks that did not pass:
 
 .. code-block:: text
 
@@ -603,9 +603,16 @@ checks that did not pass, as read from its log (the drc check was still running 
    OPEN  routing      4 of 25 items passed   (90 violations)
    FAIL  electrical   13 of 14 items passed
          fail pending/*: nothing fails under the pending row psc_cluster_eco:electrical: remove the row
+   OPEN  drc          3 of 5 items passed
+         fail rule/M6.AUX.3: 6 of 'M6 may not bend' at (254.13, 309.25) in psc_cluster, ...
+         fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (271.52, 400.24) in psc_cluster
+   SIGNOFF FAIL psc_cluster_eco (not signed off): 24 passed; failed: electrical; open: rtl, routing, drc, lvs, slack; not applicable: antenna, rebuilt, faults, record
 
 So the slew and load items pass now (the row is removed), and ``frozen``, ``equiv``, ``ir``, ``bench``,
-``gatesim``, ``mutants``, ``sdc``, ``clocks``, ``constrained`` and the other checks read so far pass. Against the
+``gatesim``, ``mutants``, ``sdc``, ``clocks``, ``constrained`` and 15 more pass (24 in all). Hold is +7.8 ps at FF
+(``runs/signoff.csv``). The frozen check's figures (``--only frozen -v``, run ``eco_frozen_1224``): 244 cells added,
+452 removed, 31 resized, 63 moved and 909 nets routed again, so 307 of the base's 63,746 top cells (0.48%) added
+or moved. The drc markers lie on the same new nets over ``u_tile2`` (6) and in the spine (1). Against the
 ECO stage's database of ``cluster_eco_21`` (run ``psc_cluster_eco21``) the inner setup went from -60.1 to -25.7 ps and
 the output setup from -106.9 to -29.1 ps (39 to 14 of 206 endpoints).
 

@@ -40,11 +40,13 @@ The design is **not signed off**.
   ECO's timing round (`make cluster-eco-fix`, run `cluster_eco_fix_2`, variant `eco_fix`) is the post-route fix's
   setup step with the hold buffers kept as they are (a hold step cost 110 ps of setup at SS on the job stream in
   trials) and the route of its 220 changed nets (88 violations after three passes). Sign-off of that revision (run
-  `psc_cluster_eco_1224`, read from its log while its drc check ran): setup -25.7 ps at SS inside (19 endpoints,
+  `psc_cluster_eco_1224`): SIGNOFF FAIL with 24 checks passed, setup -25.7 ps at SS inside (19 endpoints,
   from `res_tlast`'s register to the result clock gate) and -29.1 ps on the result outputs against the 0.55 ns
   budget (14 of 206), down from -60.1 and -106.9 ps on the ECO stage's database of run `cluster_eco_21`; 90 routing
-  violations, 74 of them on the timing round's new nets over `u_tile2`'s corner, and 4 shorts (lvs); rtl as on the
-  base; frozen, equiv, ir, electrical, bench, gatesim, mutants, sdc, clocks and the other checks read so far pass.
+  violations, 74 of them on the timing round's new nets over `u_tile2`'s corner, 4 shorts (lvs) and 7 drc markers
+  on the same nets and in the spine; rtl as on the base; electrical failed only on a pending row under which
+  nothing fails any more (removed); hold +7.8 ps at FF; frozen, equiv, ir, bench, gatesim, mutants, sdc and clocks
+  pass.
   The own checks on it (`make checks-eco`) pass for port budgets, floorplan and pin sides, flat timing (func setup
   +43 ps at SS, hold +13 ps at FF) and drop (2.213% and 2.359%). The ECO revision is not signed off. Its sign-off
   configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
@@ -84,7 +86,7 @@ against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO stage to GDS: 147 added, 452 removed, 0 resized, 57 moved (sign-off's frozen figures), 204 of 63,746 top cells (0.32%) added or moved, pins on the new edge in the base's order (own floorplan check passes), tiles' GDS equal to the base tile's (own XOR passes), frozen check passes; not signed off: setup -60 ps, result outputs -107 ps, 6 slew pins, 2 shorts, 64 routing violations, 4 drc markers; timing round not run | `runs/cluster_eco.rst`, run `cluster_eco_21`, sign-off run `psc_cluster_eco21` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO revision (stage `cluster_eco_26`, timing round `cluster_eco_fix_2`): 244 added, 452 removed, 31 resized, 63 moved (sign-off's frozen figures, run `eco_frozen_1224`), 307 of 63,746 top cells (0.48%) added or moved; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; not signed off: setup -25.7 ps inside and -29.1 ps on the result outputs at SS, 4 shorts, 90 routing violations, 7 drc markers (run `psc_cluster_eco_1224`); the tile XOR passed on the ECO stage's GDS of `cluster_eco_21` | `runs/cluster_eco.rst` |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
