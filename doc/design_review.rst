@@ -3,9 +3,10 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work began. Each finding is a failing case
-worked through the plan, and cases S1 to S5 come from a second review of the plan and the requirements. Each was
-fixed in the plan or the specification as stated, and each is covered by the test or run named in the last column,
-or marked as not run yet. A run of the cluster testbench is named by its plusargs (for example
+worked through the plan, and cases S1 to S5 come from a second review of the plan and the requirements. Cases T1 to
+T6 come from a review of the change of the cluster's clock structure (a trunk to the tiles), which read only the
+statement of work and the specification's section Timing budgets. Each was fixed in the plan or the specification
+as stated, and each is covered by the test or run named in the last column, or marked as not run yet. A run of the cluster testbench is named by its plusargs (for example
 ``test=seed_orders``).
 
 .. list-table::
@@ -61,8 +62,12 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
        SS, hold +6.0 ps at FF); its worst paths lie inside the top, which is why its figures on the earlier
        database (``cluster_fixc``) differed from the flat check's. ``make clock-tree`` on ``cluster_fix3`` still
        fails: the crossing terms are 99.7 to 131.2 ps at SS against the 0.10 ns term, with the tiles' registers 10.6
-       to 40.7 ps after the top's mean (``runs/cluster_fix.rst``, section Own checks on the closing step). R3 stays
-       open on the clock term; the timing that it protects is met.
+       to 40.7 ps after the top's mean (``runs/cluster_fix.rst``, section Own checks on the closing step). The
+       flow now feeds the tiles by a trunk of their own from the clock port (``flow/psc_cluster/clock_trunk.tcl``),
+       which at the tree, with the routed tile in place, gives terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at
+       FF, against 93.2 to 109.7 ps and 79.8 to 96.2 ps with the tiles on the tree (``runs/cluster_clock.rst``,
+       section Trunk to the tiles); the base built with it has not been routed or measured yet. R3 stays open on the
+       clock term; the timing that it protects is met on the base of commit ``9c1919e``.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made
@@ -146,3 +151,51 @@ or marked as not run yet. A run of the cluster testbench is named by its plusarg
      - The result output is not reset by the soft reset, holds the complete record before it asserts valid, and
        holds each beat until it is accepted.
      - ``test=resets`` (soft reset while a record is offered with ``res_tready`` low).
+   * - T1
+     - high
+     - One mean arrival for all eight tiles may leave single tiles outside the clock term: the tiles' own insertion
+       spreads by about 40 ps and the far tiles sit two trunk stages beyond the near ones, and the term leaves about
+       35 ps for the balance.
+     - Each tile pin is balanced on its own: the balancer pads each early tile pin separately, and the own check
+       judges each tile's mean against the top's.
+     - ``make clock-tree`` gives each tile's balance and term: at the tree, with the routed tile in place, -2.3 to
+       +8.5 ps and 85.9 to 94.6 ps at SS (``runs/cluster_clock.rst``, section Trunk to the tiles). After routing:
+       not run yet.
+   * - T2
+     - high
+     - The 35 ps of OCV in the clock term assumed 350 ps on each side; with the trunk, the lift and the tile's own
+       insertion each side nears 560 ps at SS, so OCV alone is about 56 ps and the balance has less room.
+     - The own check counts 5% of each side's whole arrival, with no credit for the shared port, and the flat check
+       times the crossings with both levels' netlists and parasitics and the SDC's derates.
+     - ``make clock-tree`` at the tree (terms above, arrivals 557.0 ps at the top, 560.1 ps at the tiles);
+       ``make flat-timing`` on the routed base with the trunk: not run yet.
+   * - T3
+     - high
+     - The balance is set at SS; the trunk's wires, the tiles' trees and the lift scale differently to FF, so hold on
+       the crossings at FF, and in shift, where scan paths carry little data delay, is not settled by it.
+     - The tree step repairs hold at FF alone, and the post-route fix again at FF on extracted parasitics. Tile
+       chains end on cluster ports and do not join the top's chains, so no chain crosses between a tile and the top.
+     - ``make clock-tree`` at FF at the tree: -16.4 to +5.3 ps, terms 65.3 to 80.7 ps. ``make flat-timing`` (hold
+       at FF in ``func`` and ``shift``) and ``make scan-shift`` on the routed base with the trunk: not run yet.
+   * - T4
+     - medium
+     - The change does not say where the control clock, the forwarded ``axil_clk`` and the shift clock sit in the new
+       structure.
+     - Unchanged by the trunk: ``clk_ctl`` is generated at the clock gate in ``clk_rst`` on the top's tree,
+       ``axil_clk`` leaves from a control clock leaf (``flow/post_cts.tcl``), the tiles take ``clk`` only, and
+       ``clk_scan`` enters at the same port.
+     - Sign-off's ``clocks``, ``crossings`` and ``sdc`` checks and ``shift`` timing, and ``make scan-shift``, on the
+       routed base with the trunk: not run yet.
+   * - T5
+     - medium
+     - The balance is set on the tree's estimates; routing in the spine moves the trunk's arrivals, and in the late
+       change no pad or lift may change.
+     - The late change keeps the clock tree frozen, which sign-off's ``frozen`` check compares with the base. A
+       balance on routed parasitics is not in the flow.
+     - ``make clock-tree`` on the routed base with the trunk, and the ECO's ``frozen`` check on it: not run yet.
+   * - T6
+     - medium
+     - The integrator needs the cluster's clock latency, which the trunk and the lift now set.
+     - The integration notes give the mean arrival at the cluster's registers from the hand-off views
+       (``doc/integration.rst``, section Clocks and resets).
+     - ``make views-cluster-base`` on the routed base with the trunk: not run yet.

@@ -472,6 +472,13 @@ uncertainty. The tile side of 0.27 ns leaves 0.03 ns of the 0.30 ns inside the t
 register's own setup or clock-to-output beyond the tile budget. Flat timing across both levels at SS and FF is
 checked by the project's own script. SLVT cells are at most 35% of each level's cells.
 
+The clock reaches the tiles and the top's registers by separate paths that share only the port. The tiles' clock
+pins all lie along the spine, so the tiles are fed by a trunk of their own: a large buffer beside the clock port and
+one more every 120 um up and down the spine, each tile pin on the trunk net that passes it. The top's registers and
+clock gates get a tree of their own, built by the flow's tree builder over the top slot and the channels. The top's
+tree is then lifted, or a near tile's pin is padded, until the tiles' registers (pin arrival plus the tile's own
+insertion) and the top's registers meet at the same mean arrival.
+
 Power grid and IR drop
 ======================
 

@@ -5,8 +5,8 @@ The own check ``clock-tree`` fails on the base revision's final database (``clus
 crossings between the top and the tiles is 99.7 to 131.2 ps at SS against the 0.10 ns of the budget, with the tiles'
 registers 10.6 to 40.7 ps after the top's mean (``runs/cluster_fix.rst``). The term is 5% OCV on the launch and the
 capture arrival, plus the difference of the mean arrivals, plus the 30 ps uncertainty
-(``flow/checks/clock_tree.tcl``). This record holds what was measured on the tree database of a rebuild, and one
-trial; no change to the flow came of it.
+(``flow/checks/clock_tree.tcl``). This record holds what was measured on the tree databases of two rebuilds and two
+trials; the second, a trunk to the tiles, is now the flow's clock structure (section Trunk to the tiles).
 
 Rebuild and trial
 -----------------
@@ -63,10 +63,11 @@ Reading
 
 - The cap is not the cause. With it raised, every arrival moved 49 to 50 ps later and the balance stayed where it
   was. The cap stays at 200 ps.
-- The balancer's estimate of its buffer chains is short. It counts 25 ps a buffer and 0.45 ps a um (one
-  ``BUFx12f`` per 80 um); on the tree database the tile pins arrive 80 to 82 ps after the wanted arrival in both
-  runs, near and far tiles alike (``u_tile2``, 3 buffers over 162 um, is +74.5 ps at its registers). The five-buffer
-  chains to the far tiles take about 195 ps for 375 um, about 0.52 ps a um with the buffers.
+- (Withdrawn; see section The tile in the measurement.) The balancer's estimate of its buffer chains is short. It
+  counts 25 ps a buffer and 0.45 ps a um (one ``BUFx12f`` per 80 um); on the tree database the tile pins arrive 80
+  to 82 ps after the wanted arrival in both runs, near and far tiles alike (``u_tile2``, 3 buffers over 162 um, is
+  +74.5 ps at its registers). The five-buffer chains to the far tiles take about 195 ps for 375 um, about 0.52 ps a
+  um with the buffers.
 - The tree database does not predict the final balance either. In the first routed build (``cluster_cts_4`` and its
   final database, ``runs/cluster_route.rst``) the tiles' registers came 49 to 82 ps after the top's mean at the tree
   and 6 to 50 ps at the final stage; on the base revision's final database they come 10.6 to 40.7 ps after it.
@@ -82,3 +83,105 @@ the tree with placed buffers on the upper layers and faster than the chains' 0.5
 registers come near 400 ps; the top's tree then fed so that its registers meet them with no lift; and the remaining
 balance set on routed parasitics, where the estimate at the tree is 40 ps off. That means the cluster built again
 from its tree and closed again, with the late change after it.
+
+The tile in the measurement
+---------------------------
+
+``make clock-tree PSC_STAGE=4_1_cts`` reads both levels at that stage, so the trials above were measured with the
+tile's own tree database in each slot. There the tile's ``clk`` pin drives the tile's tree directly: 23.9 fF in the
+flat check's estimate (``psc_tile.spef``, net ``clk``). The tile's post-route fix puts a ``BUFx12f`` at the pin
+(``clock_fix_0``), so on the routed tile the net is 0.27 fF of wire and the buffer's 2.26 fF, the 2.52 fF that
+the tile's Liberty view gives and that the cluster's flow and sign-off see. A buffer driving the larger load is much
+slower at SS: a ``BUFx2`` takes 46 ps at 20 ps input slew and 10 fF and 76 ps at 40 ps and 20 fF (the kit's LVT SS
+tables). The 80 ps by which the tile pins seemed late came from that load, not from the balancer's estimate.
+
+The check was run again with the routed tile in every slot: a tile variant ``final_as_cts`` whose ``4_1_cts.odb``
+and ``4_1_cts.spef`` are hard links to the post-route fix's ``6_final.odb`` and ``6_final.spef`` (by hand, in the
+build folder; ``make clock-tree PSC_STAGE=4_1_cts PSC_TILE_VARIANT=final_as_cts PSC_CLUSTER_VARIANT=<variant>``).
+The own checks now read the tile at a stage of its own (``PSC_TILE_STAGE``, by default the cluster's stage), so the
+same measurement is ``make clock-tree PSC_STAGE=4_1_cts PSC_TILE_STAGE=6_final PSC_TILE_VARIANT=fix``; run so on the
+trunk's tree database at SS, it printed the same lines as the hard-linked variant.
+On the rebuild's tree database with the tiles on the tree (the flow before the trunk; its balancer logged the same
+lines as ``cluster_cts_11``, ungated mean 416.0 ps and 11 buffers giving 204.0 ps), the tile pins arrive at 331.1 ps
+on average at SS against the 337.8 ps that the balancer wanted, and the terms are 93.2 to 109.7 ps (second column
+below). The tree was therefore balanced as the balancer intended, and the terms on the final databases (99.7 to
+132.4 ps) grew after the tree.
+
+Trunk to the tiles
+------------------
+
+With ``PSC_CLOCK_TRUNK = 1`` (``flow/psc_cluster/config.mk``, now the default) ``flow/psc_cluster/pre_cts.tcl``
+takes the eight tile clock pins off the clock net, so that the tree builder clocks the top's registers alone, and
+``flow/psc_cluster/clock_trunk.tcl`` (sourced by the balancer after the tree) feeds the tiles from the port by a
+trunk of their own: a ``BUFx24`` beside the port and one more every 120 um up and down the spine, each tile pin on
+the trunk net that passes it. The balancer does not move the tiles; a far tile that comes late lifts the top's
+tree, a near one is padded, and no clock gate is hung on a trunk net. The trial ``cluster_cts_trunk`` ran the tree
+step on a copy of the rebuild's placed database at 12 threads (``FLOW_VARIANT=trunk PSC_CLOCK_TRUNK=1
+do-4_1_cts``, 13 minutes), and the base build then took over its database, since the flow's default now gives the
+same step:
+
+.. code-block:: text
+
+   [INFO FLW-0982] trunk root psc_trunk_0 at (269.1, 303.6) um, port at (277.1, 303.6)
+   [INFO FLW-0983] u_tile2/clk on psc_trunk_0_net, 48.5 um from the port along the spine
+   [INFO FLW-0983] u_tile4/clk on psc_trunk_2_net, 251.5 um from the port along the spine
+   [INFO FLW-0983] u_tile0/clk on psc_trunk_4_net, 256.1 um from the port along the spine
+   [INFO FLW-0982] trunk of 5 buffers (BUFx24_ASAP7_75t_L, one each 120.0 um)
+   [INFO FLW-0960] ungated mean 340.7 ps, lift wanted 200.0 ps, 11 buffers ahead of the root give 208.4 ps
+   [INFO FLW-0966] before: ungated registers 340.7 ps (3492), gated 565.6 ps (8763), tiles' registers 426.7 to 597.1 ps
+   [INFO FLW-0966] after: ungated registers 589.7 ps (3492), gated 578.1 ps (8763), tiles' registers 563.7 to 574.4 ps
+
+The five trunk buffers stand in the spine at x = 268.27 um after legalization. ``u_tile2`` and ``u_tile5``, on the
+root net, got seven pads (``BUFx2``) in front of their pins, ``u_tile1``, ``u_tile3`` and ``u_tile6`` four, and the
+far tiles one. Setup after the tree step's repair is -95.3 ps (-95.7 ps with the tiles on the tree), worst on
+``u_tile7/scan_en`` in both.
+
+.. list-table:: Own clock-tree check at the tree, routed tile in place, derates off
+   :header-rows: 1
+
+   * - Figure
+     - tiles on the tree (rebuild)
+     - trunk (``cluster_cts_trunk``)
+   * - top registers, mean, SS
+     - 610.2 ps
+     - 557.0 ps
+   * - tile clock pins, mean, SS
+     - 331.1 ps
+     - 273.6 ps
+   * - tile registers, mean, SS
+     - 617.6 ps
+     - 560.1 ps
+   * - tiles' registers after the top's mean, SS
+     - +2.1 to +17.8 ps
+     - -2.3 to +8.5 ps
+   * - clock term, SS
+     - 93.2 to 109.7 ps (``u_tile4``, ``u_tile5`` over 100)
+     - 85.9 to 94.6 ps
+   * - tiles' registers after the top's mean, FF
+     - +11.3 to +27.0 ps
+     - -16.4 to +5.3 ps
+   * - clock term, FF
+     - 79.8 to 96.2 ps
+     - 65.3 to 80.7 ps
+
+What limits it
+--------------
+
+- The lift is for the clock gates now, not for the tiles. Without the tiles the top's tree brings its ungated
+  registers at 340.7 ps, but the 8,763 registers behind the 197 clock gates come about 225 ps later (the gate
+  and its subtree), and the balancer cannot hang every gate early enough, so the root is still lifted by its 200 ps
+  cap. The far tiles, 251 um from the port, are no longer the limit: they arrive at about 274 ps at SS with one pad.
+- An SS stage costs 33 to 44 ps for ``BUFx12f`` to ``BUFx24`` at 20 to 40 fF, so the trunk runs at about 0.5 ps a
+  um on the tree's M5 estimate; the routed trunk on M6 or M7 would be faster.
+- The top's own balance is worse with the trunk. 27 clock gates stay more than 12 ps from their wanted arrival after
+  the balancer (FLW-0964; 8 with the tiles on the tree), most of them ``u_payoff``'s result FIFO gates, which the
+  balancer hung on the same early tree nets (several on ``clknet_1_1_0_clk``), and which came 76 to 92 ps later
+  than its chain estimate in the three lines read (``gen_fifo[2]``, entry 2: 429.3 ps estimated, 508.1 ps after the
+  balance; ``gen_fifo[4]``, entry 3: 404.6 and 480.3 ps; ``u_mean_gate``: 444.1 and 536.2 ps). The top's registers spread over 89.3 ps at SS
+  (66.7 ps before), and the tree step's hold repair at FF left -67.9 ps on 217 endpoints, scan inputs of those
+  FIFO entries the worst (-22.9 ps on 26 before); the flow's later repairs and the post-route fix take them on.
+  At global route the flow's own report gives -89.8 ps of setup and 6 units of overflow (-124.6 ps and 2 with
+  the tiles on the tree).
+- The balance after routing and the post-route fix is not known yet. With the tiles on the tree the terms rose from
+  93.2 to 109.7 ps at the tree to 101.9 to 132.4 ps on the final database (run ``psc_cluster_1224``). The base is
+  built again from this tree database with the trunk; no routed figure of it exists at this commit.

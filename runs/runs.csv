@@ -83,3 +83,4 @@ cluster_eco_23,psc_cluster,6_final,,,,,213,,,runs/cluster_eco.rst
 cluster_eco_24,psc_cluster,6_0_detailed_route,,,,,67,,,runs/cluster_eco.rst
 cluster_eco_25,psc_cluster,6_0_detailed_route,,,,,91,,,runs/cluster_eco.rst
 cluster_eco_26,psc_cluster,6_final,,,,,61,,,runs/cluster_eco.rst
+cluster_cts_trunk,psc_cluster,4_1_cts,-0.095,,,,,,,runs/cluster_clock.rst

@@ -59,7 +59,10 @@ top-ir: tile-ir
 
 # flat timing and clock tree across both levels
 # each level's netlist and parasitics are written once for the stage, then sta reads them in one session for each
-# corner, and for flat-timing for each mode as well. PSC_FLAT_TOP=psc_tile times the tile alone.
+# corner, and for flat-timing for each mode as well. PSC_FLAT_TOP=psc_tile times the tile alone. The tile is read at
+# PSC_TILE_STAGE: at the cluster's tree stage the tile's own tree database has a clock pin that drives 23.9 fF, where
+# the routed tile has a buffer at the pin (2.52 fF), so the cluster's tree is measured with PSC_TILE_STAGE=6_final
+# PSC_TILE_VARIANT=fix (runs/cluster_clock.rst, section The tile in the measurement).
 PSC_FLAT = $(PSC_CHECKS)/flat/$(PSC_STAGE)
 PSC_FLAT_TOP ?= psc_cluster
 PSC_CORNERS ?= slow fast
@@ -71,7 +74,8 @@ psc_flat_env = PSC_TOP=$(PSC_FLAT_TOP) PSC_STAGE=$(PSC_STAGE) PSC_FLAT=$(PSC_FLA
 flat-netlists:
 	mkdir -p $(PSC_FLAT)
 	cd $(PSC_ROOT) && $(foreach level,$(sort psc_tile $(PSC_FLAT_TOP)), \
-		PSC_DESIGN=$(level) PSC_STAGE=$(PSC_STAGE) PSC_RESULTS=$(call psc_level_results,$(level)) \
+		PSC_DESIGN=$(level) PSC_STAGE=$(if $(filter psc_tile,$(level)),$(PSC_TILE_STAGE),$(PSC_STAGE)) \
+		PSC_RESULTS=$(call psc_level_results,$(level)) \
 		PSC_MACRO_LIBS='$(call psc_macro_libs,$(level))' PSC_OUT=$(PSC_FLAT) FLOW_HOME=$(FLOW_HOME) \
 		$(psc_openroad) flow/checks/level_netlist.tcl > $(PSC_FLAT)/$(level).log 2>&1 \
 		|| { tail -n 3 $(PSC_FLAT)/$(level).log; exit 1; }; grep -h '^level_netlist' $(PSC_FLAT)/$(level).log;)

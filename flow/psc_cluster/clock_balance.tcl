@@ -18,6 +18,10 @@
 #   5. A leaf net whose registers come early on average gets a buffer in front of them, up to five.
 #
 # Every move is logged (FLW 960 to 965, 974); FLW 966 gives the means before and after.
+#
+# With PSC_CLOCK_TRUNK = 1 the tiles hang on a trunk of their own from the clock port (clock_trunk.tcl), built here
+# first. They are then never moved: a far tile that comes late lifts the top's tree instead (step 2), a near one is
+# padded (step 4, up to PSC_CLOCK_PAD_ROUNDS), and no clock gate goes on a trunk net.
 
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
@@ -30,6 +34,17 @@ set ::psc_cb_wire_ps_per_um 0.45
 set ::psc_cb_hop_um 80.0
 set ::psc_cb_tolerance_ps 12.0
 set ::psc_cb_max_lift_ps [expr {[info exists ::env(PSC_CLOCK_MAX_LIFT_PS)] ? $::env(PSC_CLOCK_MAX_LIFT_PS) : 200.0}]
+set ::psc_cb_trunk [expr {[info exists ::env(PSC_CLOCK_TRUNK)] && $::env(PSC_CLOCK_TRUNK)}]
+set ::psc_cb_pad_rounds [expr {[info exists ::env(PSC_CLOCK_PAD_ROUNDS)] ? $::env(PSC_CLOCK_PAD_ROUNDS) : 8}]
+
+proc psc_cb_is_trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match psc_trunk_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc psc_cb_arrival {pin_name} {
   set value [get_property [get_pins $pin_name] arrival_max_rise]
@@ -192,6 +207,8 @@ proc psc_cb_choose {nets x y want} {
     lassign $entry net arrival points
     # the port net keeps the root alone: its driver is the port's modelled driving cell
     if {[llength [$net getBTerms]]} continue
+    # the trunk's nets feed the tiles alone
+    if {[psc_cb_is_trunk $net]} continue
     lassign [psc_cb_nearest $points $x $y] distance px py
     set reach [expr {$arrival + [psc_cb_estimate $distance]}]
     set candidate [list $net $reach $distance $px $py]
@@ -313,6 +330,11 @@ proc psc_cb_group_means {} {
 
 proc psc_cb_main {} {
   set ::psc_cb_tile_ps [psc_cb_tile_insertion $::env(PSC_TILE_SLOW_LIB)]
+  if {$::psc_cb_trunk} {
+    source [file join $::env(PSC_FLOW) psc_cluster clock_trunk.tcl]
+    psc_trunk_build
+    estimate_parasitics -placement
+  }
   set before [psc_cb_group_means]
 
   # 1. sinks and what each needs
@@ -331,6 +353,7 @@ proc psc_cb_main {} {
   foreach tile $tiles {
     lappend sinks [list $tile $::psc_cb_tile_ps]
   }
+  set ::psc_cb_tiles $tiles
   set tree {}
   foreach entry $nets {
     lassign $entry net arrival
@@ -347,7 +370,7 @@ proc psc_cb_main {} {
 
   set root_iterm {}
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match psc_trunk_* [[$iterm getInst] getName]]} {
       set root_iterm $iterm
     }
   }
@@ -361,6 +384,11 @@ proc psc_cb_main {} {
     lassign $sink iterm latency
     lassign [psc_cb_xy $iterm] x y
     set want [expr {$mean_ungated - $latency}]
+    # a tile on the trunk comes when the trunk brings it; the top's tree waits for the latest
+    if {$::psc_cb_trunk && $iterm in $::psc_cb_tiles} {
+      set lift [expr {max($lift, [psc_cb_arrival [psc_cb_iterm_pin $iterm]] - $want)}]
+      continue
+    }
     # a lift moves every tree net below the root as much as the wanted arrival, so only the port net gains by it
     set choice [psc_cb_choose $tree $x $y $want]
     if {[lindex $choice 1] > $want} {
@@ -372,7 +400,7 @@ proc psc_cb_main {} {
   set lift [expr {min($lift, $::psc_cb_max_lift_ps)}]
   set root_load {}
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match psc_trunk_* [[$iterm getInst] getName]]} {
       lappend root_load $iterm
     }
   }
@@ -407,6 +435,10 @@ proc psc_cb_main {} {
     set pin [psc_cb_iterm_pin $iterm]
     set want [expr {$target - $latency}]
     set now [psc_cb_arrival $pin]
+    if {$::psc_cb_trunk && $iterm in $::psc_cb_tiles} {
+      utl::info FLW 961 [format "%s on the trunk at %.1f ps (wanted %.1f)" $pin $now $want]
+      continue
+    }
     # only late sinks move; early ones are padded in step 4
     if {$now <= $want + $::psc_cb_tolerance_ps} {
       utl::info FLW 961 [format "%s left at %.1f ps (wanted %.1f)" $pin $now $want]
@@ -435,7 +467,7 @@ proc psc_cb_main {} {
   lassign [psc_cb_tree] nets gates tiles registers
   set target [psc_cb_mean [lmap iterm $registers {psc_cb_arrival [psc_cb_iterm_pin $iterm]}]]
   utl::info FLW 965 [format "target after the moves %.1f ps" $target]
-  foreach round {1 2 3 4 5 6 7 8} {
+  for {set round 1} {$round <= $::psc_cb_pad_rounds} {incr round} {
     set padded 0
     foreach sink $sinks {
       lassign $sink iterm latency

@@ -87,6 +87,12 @@ export POST_CTS_TCL = $(PSC_FLOW)/post_cts.tcl
 # pins to earlier tree nets (flow/psc_cluster/clock_balance.tcl), with the tile's insertion read from its view
 export PSC_CLOCK_BALANCE = $(PSC_FLOW)/psc_cluster/clock_balance.tcl
 export PSC_TILE_SLOW_LIB = $(PSC_TILE_VIEWS)/psc_tile_slow.lib
+# the tiles hang on a trunk of their own from the clock port up and down the spine (flow/psc_cluster/clock_trunk.tcl),
+# so that the tree builder clocks the top's registers alone and no tile waits on the top's tree. On the placed
+# database of the rebuild, with the routed tile measured in place, the own clock-tree check at the tree gave crossing
+# terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at FF with the trunk, against 93.2 to 109.7 ps and 79.8 to
+# 96.2 ps with the tiles on the tree (runs/cluster_clock.rst, section Trunk to the tiles).
+export PSC_CLOCK_TRUNK ?= 1
 export PSC_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 # the tree step repairs setup only. hold follows in a session with the fast corner alone (flow/psc_cluster/hold.tcl,

@@ -28,3 +28,15 @@ $input disconnect
 utl::info FLW 925 "[$port_buffer getName] taken off [$clock_net getName] before the tree"
 
 set_wire_rc -clock -layer M5
+
+# 4. With a trunk (PSC_CLOCK_TRUNK = 1) the tiles' clock pins leave the clock net, so that the tree builder clocks the
+#    top's registers alone; clock_balance.tcl hangs them on the trunk after the tree (clock_trunk.tcl).
+if {[info exists ::env(PSC_CLOCK_TRUNK)] && $::env(PSC_CLOCK_TRUNK)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == "psc_tile"} {
+      set iterm [$inst findITerm clk]
+      utl::info FLW 984 "[$inst getName]/clk taken off [[$iterm getNet] getName] for the trunk"
+      $iterm disconnect
+    }
+  }
+}

@@ -334,4 +334,17 @@ figures of the final database are in `runs/cluster_fix.rst` and the open items i
 resizer cannot repair on CUGR's routes (RSZ-0074), so the repair before the route runs on placement estimates, and
 the repair on routed parasitics is the post-route fix's. The setup repair after the tree may remove lane buffers
 (48 in `cluster_cts_10`). ORFS redoes a stage when one of its hook files is newer than its result, even with the same
-content. The clock balance (`psc_cluster/clock_balance.tcl`) still lifts the root to reach the far tiles.
+content. The clock balance (`psc_cluster/clock_balance.tcl`) still lifts the top's root by its 200 ps cap, now for
+the clock gates rather than the far tiles.
+
+## Cluster clock
+
+`PSC_CLOCK_TRUNK = 1` (the default in `psc_cluster/config.mk`) gives the tiles a clock trunk of their own.
+`psc_cluster/pre_cts.tcl` takes the eight tile clock pins off the clock net before the tree, so the tree builder
+clocks the top's registers alone. After the tree, `psc_cluster/clock_balance.tcl` sources
+`psc_cluster/clock_trunk.tcl`, which places a `BUFx24` (`PSC_TRUNK_CELL`) beside the clock port and one more every
+120 um (`PSC_TRUNK_HOP_UM`) up and down the spine, and connects each tile pin to the trunk net that passes it
+(FLW-0980 to 0984). The balancer then moves the clock gates to earlier tree nets as before, but never onto a trunk
+net and never a tile: a late far tile lifts the top's root, and a near tile gets pad buffers in front of its pin (up
+to `PSC_CLOCK_PAD_ROUNDS`, default 8). With `PSC_CLOCK_TRUNK = 0` the tiles are sinks of the top's tree, as in the
+base of commit `9c1919e`. `runs/cluster_clock.rst` has the trial and the figures at the tree.
