@@ -64,9 +64,9 @@ as stated, and each is covered by the test or run named in the last column, or m
        fails: the crossing terms are 99.7 to 131.2 ps at SS against the 0.10 ns term, with the tiles' registers 10.6
        to 40.7 ps after the top's mean (``runs/cluster_fix.rst``, section Own checks on the closing step). The
        flow now feeds the tiles by a trunk of their own from the clock port (``flow/psc_cluster/clock_trunk.tcl``),
-       which at the tree, with the routed tile in place, gives terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at
+       which at the tree, with the routed tile in place, gives terms of 87.6 to 99.4 ps at SS and 70.1 to 81.5 ps at
        FF, against 93.2 to 109.7 ps and 79.8 to 96.2 ps with the tiles on the tree (``runs/cluster_clock.rst``,
-       section Trunk to the tiles); the base built with it has not been routed or measured yet. R3 stays open on the
+       sections Trunk to the tiles and Chains counted from where they leave the net); the base built with it has not been routed or measured yet. R3 stays open on the
        clock term; the timing that it protects is met on the base of commit ``9c1919e``.
    * - R4
      - medium
@@ -158,16 +158,16 @@ as stated, and each is covered by the test or run named in the last column, or m
        35 ps for the balance.
      - Each tile pin is balanced on its own: the balancer pads each early tile pin separately, and the own check
        judges each tile's mean against the top's.
-     - ``make clock-tree`` gives each tile's balance and term: at the tree, with the routed tile in place, -2.3 to
-       +8.5 ps and 85.9 to 94.6 ps at SS (``runs/cluster_clock.rst``, section Trunk to the tiles). After routing:
-       not run yet.
+     - ``make clock-tree`` gives each tile's balance and term: at the tree, with the routed tile in place, -0.3 to
+       +11.5 ps and 87.6 to 99.4 ps at SS with the flow's present balance (``runs/cluster_clock.rst``, section
+       Chains counted from where they leave the net). After routing: not run yet.
    * - T2
      - high
      - The 35 ps of OCV in the clock term assumed 350 ps on each side; with the trunk, the lift and the tile's own
-       insertion each side nears 560 ps at SS, so OCV alone is about 56 ps and the balance has less room.
+       insertion each side nears 575 ps at SS, so OCV alone is about 58 ps and the balance has less room.
      - The own check counts 5% of each side's whole arrival, with no credit for the shared port, and the flat check
        times the crossings with both levels' netlists and parasitics and the SDC's derates.
-     - ``make clock-tree`` at the tree (terms above, arrivals 557.0 ps at the top, 560.1 ps at the tiles);
+     - ``make clock-tree`` at the tree (terms above, arrivals 573.5 ps at the top, 579.0 ps at the tiles);
        ``make flat-timing`` on the routed base with the trunk: not run yet.
    * - T3
      - high
@@ -175,7 +175,7 @@ as stated, and each is covered by the test or run named in the last column, or m
        the crossings at FF, and in shift, where scan paths carry little data delay, is not settled by it.
      - The tree step repairs hold at FF alone, and the post-route fix again at FF on extracted parasitics. Tile
        chains end on cluster ports and do not join the top's chains, so no chain crosses between a tile and the top.
-     - ``make clock-tree`` at FF at the tree: -16.4 to +5.3 ps, terms 65.3 to 80.7 ps. ``make flat-timing`` (hold
+     - ``make clock-tree`` at FF at the tree: -5.8 to +15.6 ps, terms 70.1 to 81.5 ps. ``make flat-timing`` (hold
        at FF in ``func`` and ``shift``) and ``make scan-shift`` on the routed base with the trunk: not run yet.
    * - T4
      - medium

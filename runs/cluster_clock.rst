@@ -5,8 +5,9 @@ The own check ``clock-tree`` fails on the base revision's final database (``clus
 crossings between the top and the tiles is 99.7 to 131.2 ps at SS against the 0.10 ns of the budget, with the tiles'
 registers 10.6 to 40.7 ps after the top's mean (``runs/cluster_fix.rst``). The term is 5% OCV on the launch and the
 capture arrival, plus the difference of the mean arrivals, plus the 30 ps uncertainty
-(``flow/checks/clock_tree.tcl``). This record holds what was measured on the tree databases of two rebuilds and two
-trials; the second, a trunk to the tiles, is now the flow's clock structure (section Trunk to the tiles).
+(``flow/checks/clock_tree.tcl``). This record holds what was measured on the tree databases of two rebuilds and three
+trials; the last two, a trunk to the tiles and a better chain estimate for the clock gates, are now the flow's clock
+structure (sections Trunk to the tiles and Chains counted from where they leave the net).
 
 Rebuild and trial
 -----------------
@@ -185,3 +186,65 @@ What limits it
 - The balance after routing and the post-route fix is not known yet. With the tiles on the tree the terms rose from
   93.2 to 109.7 ps at the tree to 101.9 to 132.4 ps on the final database (run ``psc_cluster_1224``). The base is
   built again from this tree database with the trunk; no routed figure of it exists at this commit.
+
+Chains counted from where they leave the net
+--------------------------------------------
+
+The late gates of the trunk trial came from the balancer's chain estimate: it counted each chain from the arrival at
+its tree net's driver, though the chain leaves the net at the point nearest the gate, up to a net's length later,
+and at 25 ps a buffer, where the kit's SS tables give a ``BUFx12f`` 32 to 40 ps at 20 to 30 fF and 40 to 60 ps of
+input slew. With ``PSC_CLOCK_POINT_ARRIVAL = 1`` each chain counts from the arrival at that point, and
+``PSC_CLOCK_BUFFER_PS = 38`` (both now defaults of ``flow/psc_cluster/config.mk``). A gate that the estimate puts too
+early is padded afterwards (step 4), while nothing corrects one that comes late, so the estimate errs early. The
+trial ``cluster_cts_trunk_pa`` ran the tree step with both on a copy of the same placed database at 2 threads
+(``FLOW_VARIANT=trunk_pa PSC_CLOCK_POINT_ARRIVAL=1 PSC_CLOCK_BUFFER_PS=38 do-4_1_cts``, 15 minutes), measured as
+above with the routed tile in place (``make clock-tree PSC_STAGE=4_1_cts PSC_TILE_STAGE=6_final
+PSC_TILE_VARIANT=fix PSC_CLUSTER_VARIANT=trunk_pa``):
+
+.. code-block:: text
+
+   [INFO FLW-0960] ungated mean 340.7 ps, lift wanted 200.0 ps, 11 buffers ahead of the root give 208.4 ps
+   [INFO FLW-0965] target after the moves 592.4 ps
+   [INFO FLW-0966] after: ungated registers 600.2 ps (3492), gated 591.3 ps (8763), tiles' registers 582.3 to 593.0 ps
+   [WARNING FLW-0964] u_payoff/u_mean_gate.u_icg/CLK at 502.6 ps, wanted 489.1
+
+.. list-table:: Trunk with the driver's arrival at 25 ps a buffer, and with the point's arrival at 38 ps
+   :header-rows: 1
+
+   * - Figure
+     - ``cluster_cts_trunk``
+     - ``cluster_cts_trunk_pa``
+   * - clock gates more than 12 ps off after the balance (FLW-0964)
+     - 27
+     - 1
+   * - pads put in (step 4)
+     - 41
+     - 146
+   * - top registers at SS: mean, spread
+     - 557.0 ps, 89.3 ps
+     - 573.5 ps, 47.8 ps
+   * - top registers at FF: mean, spread
+     - 351.4 ps, 105.7 ps
+     - 351.4 ps, 57.1 ps
+   * - tiles' registers after the top's mean, SS
+     - -2.3 to +8.5 ps
+     - -0.3 to +11.5 ps
+   * - clock term, SS
+     - 85.9 to 94.6 ps
+     - 87.6 to 99.4 ps (``u_tile3`` highest)
+   * - tiles' registers after the top's mean, FF
+     - -16.4 to +5.3 ps
+     - -5.8 to +15.6 ps
+   * - clock term, FF
+     - 65.3 to 80.7 ps
+     - 70.1 to 81.5 ps
+   * - setup after the tree step (flow's repair), worst
+     - -95.3 ps
+     - -87.4 ps
+
+The spread of the top's own registers halves, which every path inside the top sees, and only one gate stays late.
+The crossing terms still pass at the tree but with less room: ``u_tile3`` and ``u_tile6`` come 10 to 12 ps after the
+top's mean, within the balancer's 12 ps tolerance, which is about one pad. With the terms on the final databases 9 to
+23 ps above those at the tree in the build before the trunk, the routed base will likely need a balance of the tile
+pins on routed parasitics (not in the flow). The base is built again from its tree with both settings; the tree step
+and the hold step run at the flow's 12 threads, so its figures may differ slightly from the trial's at 2.

@@ -84,3 +84,4 @@ cluster_eco_24,psc_cluster,6_0_detailed_route,,,,,67,,,runs/cluster_eco.rst
 cluster_eco_25,psc_cluster,6_0_detailed_route,,,,,91,,,runs/cluster_eco.rst
 cluster_eco_26,psc_cluster,6_final,,,,,61,,,runs/cluster_eco.rst
 cluster_cts_trunk,psc_cluster,4_1_cts,-0.095,,,,,,,runs/cluster_clock.rst
+cluster_cts_trunk_pa,psc_cluster,4_1_cts,-0.087,,,,,,,runs/cluster_clock.rst

@@ -29,12 +29,13 @@ set ::psc_cb_port clk
 set ::psc_cb_chain_cell BUFx12f_ASAP7_75t_L
 set ::psc_cb_pad_cell BUFx2_ASAP7_75t_L
 set ::psc_cb_leaf_cell BUFx4f_ASAP7_75t_L
-set ::psc_cb_buffer_ps 25.0
+set ::psc_cb_buffer_ps [expr {[info exists ::env(PSC_CLOCK_BUFFER_PS)] ? $::env(PSC_CLOCK_BUFFER_PS) : 25.0}]
 set ::psc_cb_wire_ps_per_um 0.45
 set ::psc_cb_hop_um 80.0
 set ::psc_cb_tolerance_ps 12.0
 set ::psc_cb_max_lift_ps [expr {[info exists ::env(PSC_CLOCK_MAX_LIFT_PS)] ? $::env(PSC_CLOCK_MAX_LIFT_PS) : 200.0}]
 set ::psc_cb_trunk [expr {[info exists ::env(PSC_CLOCK_TRUNK)] && $::env(PSC_CLOCK_TRUNK)}]
+set ::psc_cb_point_arrival [expr {[info exists ::env(PSC_CLOCK_POINT_ARRIVAL)] && $::env(PSC_CLOCK_POINT_ARRIVAL)}]
 set ::psc_cb_pad_rounds [expr {[info exists ::env(PSC_CLOCK_PAD_ROUNDS)] ? $::env(PSC_CLOCK_PAD_ROUNDS) : 8}]
 
 proc psc_cb_is_trunk {net} {
@@ -167,11 +168,16 @@ proc psc_cb_tile_insertion {lib} {
   return [psc_cb_mean $values]
 }
 
-# points of a net: its driver and loads
+# points of a net: its driver and loads. With PSC_CLOCK_POINT_ARRIVAL = 1 each point carries the clock's arrival at
+# that pin, so that a chain counts from where it leaves the net, not from the net's driver.
 proc psc_cb_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
-    lappend points [psc_cb_xy $iterm]
+    if {$::psc_cb_point_arrival} {
+      lappend points [list {*}[psc_cb_xy $iterm] [psc_cb_arrival [psc_cb_iterm_pin $iterm]]]
+    } else {
+      lappend points [psc_cb_xy $iterm]
+    }
   }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
@@ -185,10 +191,10 @@ proc psc_cb_points {net} {
 proc psc_cb_nearest {points x y} {
   set best {}
   foreach point $points {
-    lassign $point px py
+    lassign $point px py at
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best == {} || $distance < [lindex $best 0]} {
-      set best [list $distance $px $py]
+      set best [list $distance $px $py $at]
     }
   }
   return $best
@@ -209,7 +215,10 @@ proc psc_cb_choose {nets x y want} {
     if {[llength [$net getBTerms]]} continue
     # the trunk's nets feed the tiles alone
     if {[psc_cb_is_trunk $net]} continue
-    lassign [psc_cb_nearest $points $x $y] distance px py
+    lassign [psc_cb_nearest $points $x $y] distance px py at
+    if {$at != {} && $at > $arrival} {
+      set arrival $at
+    }
     set reach [expr {$arrival + [psc_cb_estimate $distance]}]
     set candidate [list $net $reach $distance $px $py]
     if {$reach <= $want && ($fit == {} || $reach > [lindex $fit 1])} {

@@ -90,9 +90,16 @@ export PSC_TILE_SLOW_LIB = $(PSC_TILE_VIEWS)/psc_tile_slow.lib
 # the tiles hang on a trunk of their own from the clock port up and down the spine (flow/psc_cluster/clock_trunk.tcl),
 # so that the tree builder clocks the top's registers alone and no tile waits on the top's tree. On the placed
 # database of the rebuild, with the routed tile measured in place, the own clock-tree check at the tree gave crossing
-# terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at FF with the trunk, against 93.2 to 109.7 ps and 79.8 to
-# 96.2 ps with the tiles on the tree (runs/cluster_clock.rst, section Trunk to the tiles).
+# terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at FF with the trunk (87.6 to 99.4 and 70.1 to 81.5 ps with the
+# chain estimate below), against 93.2 to 109.7 ps and 79.8 to 96.2 ps with the tiles on the tree
+# (runs/cluster_clock.rst, section Trunk to the tiles).
 export PSC_CLOCK_TRUNK ?= 1
+# a clock gate's chain counts from the arrival at the point where it leaves its tree net, and a chain buffer at 38 ps,
+# the kit's SS figure for BUFx12f at 20 to 30 fF; counted from the net's driver at 25 ps, 27 gates came 76 to 92 ps
+# later than estimated and the top's registers spread over 89.3 ps, against 1 gate and 47.8 ps so (trial
+# cluster_cts_trunk_pa, runs/cluster_clock.rst)
+export PSC_CLOCK_POINT_ARRIVAL ?= 1
+export PSC_CLOCK_BUFFER_PS ?= 38
 export PSC_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 # the tree step repairs setup only. hold follows in a session with the fast corner alone (flow/psc_cluster/hold.tcl,

@@ -18,13 +18,15 @@ The design is **not signed off**.
   minutes, then `make signoff-tile PSC_CORES=3`, 65 minutes, on 2026-12-25): SIGNOFF PASS, 29 passed, setup +11.0 ps
   and hold +13.1 ps.
 - The cluster's clock structure changed at this commit: the tiles now hang on a trunk of their own from the clock
-  port up and down the spine, and the tree builder clocks the top's registers alone (`PSC_CLOCK_TRUNK`,
-  `runs/cluster_clock.rst`, section Trunk to the tiles). At the tree, with the routed tile in place, the own
-  clock-tree check gives crossing terms of 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at FF (trial
-  `cluster_cts_trunk`), against 93.2 to 109.7 ps and 79.8 to 96.2 ps with the tiles on the tree. The base revision
-  built by this commit's flow has been taken to global route (overflow 6, the flow's report -89.8 ps of setup against -124.6 ps
-  before) and is in detailed routing; it has not been routed, fixed or signed off. Every cluster figure below is
-  of the flow at commit `9c1919e`, whose tree held the tiles as sinks.
+  port up and down the spine, the tree builder clocks the top's registers alone, and the balancer counts each clock
+  gate's chain from where it leaves its tree net (`PSC_CLOCK_TRUNK`, `PSC_CLOCK_POINT_ARRIVAL`,
+  `runs/cluster_clock.rst`, sections Trunk to the tiles and Chains counted from where they leave the net). At the
+  tree, with the routed tile in place, the own clock-tree check gives crossing terms of 87.6 to 99.4 ps at SS and
+  70.1 to 81.5 ps at FF, with the top's own registers spread over 47.8 ps at SS (trial `cluster_cts_trunk_pa`),
+  against 93.2 to 109.7 ps, 79.8 to 96.2 ps and 66.7 ps with the tiles on the tree. The base built with the trunk
+  alone reached global route (overflow 6, the flow's report -89.8 ps of setup against -124.6 ps before). The base
+  built by this commit's flow has not been routed, fixed or signed off; every cluster figure below is of the flow
+  at commit `9c1919e`, whose tree held the tiles as sinks.
 - The cluster top (`psc_cluster`) runs to GDS and through its post-route fix (`make cluster-fix`): two rounds of
   slew, setup and hold repair on extracted parasitics with the changed nets routed again (`cluster_fixc`,
   `cluster_fix2`), and a closing step that steps hold buffers down on paths that still miss setup and routes nets
@@ -90,7 +92,7 @@ against the locked limits by sign-off.
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
 | Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database (run `psc_cluster_fix3`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `cluster_fix3`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/cluster_fix.rst` |
 | Flat timing across levels | met at SS and FF | base's final database: `func` setup +42 ps and hold +40 ps at SS, setup +333 ps and hold +25 ps at FF; `shift` hold +76 ps at SS and +25 ps at FF (paths between the top and the tiles) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
-| Clock balance across levels | 100 ps clock term | base's final database (tiles on the tree, commit `9c1919e`): crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails. At the tree, with the routed tile in place: 93.2 to 109.7 ps with the tiles on the tree, 85.9 to 94.6 ps at SS and 65.3 to 80.7 ps at FF with the trunk (passes at the tree; not yet measured after routing). The earlier 164.9 to 181.5 ps at the tree were measured with the tile's tree database, whose clock pin drives 23.9 fF | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/cluster_clock.rst` (`cluster_cts_11`, `cluster_cts_lift`, `cluster_cts_trunk`) |
+| Clock balance across levels | 100 ps clock term | base's final database (tiles on the tree, commit `9c1919e`): crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails. At the tree, with the routed tile in place: 93.2 to 109.7 ps with the tiles on the tree, 87.6 to 99.4 ps at SS and 70.1 to 81.5 ps at FF with the trunk and the flow's present balance (passes at the tree; not yet measured after routing). The earlier 164.9 to 181.5 ps at the tree were measured with the tile's tree database, whose clock pin drives 23.9 fF | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/cluster_clock.rst` (`cluster_cts_11`, `cluster_cts_lift`, `cluster_cts_trunk`, `cluster_cts_trunk_pa`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
 | Scan chains | every chain shifts | final databases: tile 4 chains, cluster 36 chains (367 lockup latches), every chain passes the shift simulation | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/scan_shift.rst` |

@@ -346,5 +346,7 @@ clocks the top's registers alone. After the tree, `psc_cluster/clock_balance.tcl
 120 um (`PSC_TRUNK_HOP_UM`) up and down the spine, and connects each tile pin to the trunk net that passes it
 (FLW-0980 to 0984). The balancer then moves the clock gates to earlier tree nets as before, but never onto a trunk
 net and never a tile: a late far tile lifts the top's root, and a near tile gets pad buffers in front of its pin (up
-to `PSC_CLOCK_PAD_ROUNDS`, default 8). With `PSC_CLOCK_TRUNK = 0` the tiles are sinks of the top's tree, as in the
+to `PSC_CLOCK_PAD_ROUNDS`, default 8). A gate's chain is estimated from the arrival where it leaves its tree net
+(`PSC_CLOCK_POINT_ARRIVAL = 1`) at 38 ps a buffer (`PSC_CLOCK_BUFFER_PS`); both are set in the cluster's
+configuration, and without them the balancer counts from the net's driver at 25 ps. With `PSC_CLOCK_TRUNK = 0` the tiles are sinks of the top's tree, as in the
 base of commit `9c1919e`. `runs/cluster_clock.rst` has the trial and the figures at the tree.
