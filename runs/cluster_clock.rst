@@ -246,5 +246,34 @@ The spread of the top's own registers halves, which every path inside the top se
 The crossing terms still pass at the tree but with less room: ``u_tile3`` and ``u_tile6`` come 10 to 12 ps after the
 top's mean, within the balancer's 12 ps tolerance, which is about one pad. With the terms on the final databases 9 to
 23 ps above those at the tree in the build before the trunk, the routed base will likely need a balance of the tile
-pins on routed parasitics (not in the flow). The base is built again from its tree with both settings; the tree step
-and the hold step run at the flow's 12 threads, so its figures may differ slightly from the trial's at 2.
+pins on routed parasitics (not in the flow).
+
+The base was then built again from its tree with both settings (``make cluster-final PSC_CORES=12``, variant
+``base``). Its tree step at 12 threads logged the same balancer lines and the same setup (-87.4 ps) as the trial at
+2. Its hold step at FF alone (``flow/psc_cluster/hold.tcl``) found 580 endpoints from -67.0 ps and left none:
+worst hold +18.6 ps after 10,240 buffers, where the trunk without the point arrivals left -67.9 ps on 217
+endpoints and the tree with the tiles as sinks -22.9 ps on 26.
+
+.. list-table:: Hold step after the tree, FF alone, 20 ps margin
+   :header-rows: 1
+
+   * - Tree
+     - endpoints before
+     - worst after
+     - endpoints after
+     - buffers inserted
+   * - tiles on the tree (rebuild)
+     - 620
+     - -22.9 ps
+     - 26
+     - 10,250
+   * - trunk (``cluster_cts_trunk``, built as the base)
+     - 1,092
+     - -67.9 ps
+     - 217
+     - 8,508
+   * - trunk and point arrivals (base of this flow)
+     - 580
+     - +18.6 ps
+     - 0
+     - 10,240

@@ -23,7 +23,8 @@ The design is **not signed off**.
   `runs/cluster_clock.rst`, sections Trunk to the tiles and Chains counted from where they leave the net). At the
   tree, with the routed tile in place, the own clock-tree check gives crossing terms of 87.6 to 99.4 ps at SS and
   70.1 to 81.5 ps at FF, with the top's own registers spread over 47.8 ps at SS (trial `cluster_cts_trunk_pa`),
-  against 93.2 to 109.7 ps, 79.8 to 96.2 ps and 66.7 ps with the tiles on the tree. The base built with the trunk
+  against 93.2 to 109.7 ps, 79.8 to 96.2 ps and 66.7 ps with the tiles on the tree; the tree step's hold repair
+  at FF then leaves no endpoint (worst +18.6 ps, against -22.9 ps on 26 before). The base built with the trunk
   alone reached global route (overflow 6, the flow's report -89.8 ps of setup against -124.6 ps before). The base
   built by this commit's flow has not been routed, fixed or signed off; every cluster figure below is of the flow
   at commit `9c1919e`, whose tree held the tiles as sinks.
