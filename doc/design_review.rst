@@ -36,10 +36,11 @@ as stated, and each is covered by the test or run named in the last column, or m
      - The enable flop toggles through reset and takes a fixed value when the synchronized reset is released. The
        register file stays in reset for at least two ``clk_ctl`` edges after the core logic, driven from the core
        domain. The minimum ``rst_n`` width is 16 core cycles.
-     - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); ``make four-state``
-       (``test=registers`` and ``test=resets`` in Icarus with every flop unknown at start, each control output,
-       ``axil_clk`` included, checked in every cycle after reset, ``runs/four_state.rst``);
-       ``tests/test_top_units.py``.
+     - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); in every run of the
+       testbench ``axil_clk`` is checked to alternate in every core cycle from its first known value on, through each
+       reset and the cycles after each release; ``make four-state`` (``test=registers`` and ``test=resets`` in
+       Icarus with every flop unknown at start, each control output, ``axil_clk`` included, checked for unknown
+       values in every cycle after reset, ``runs/four_state.rst``); ``tests/test_top_units.py``.
    * - R3
      - high
      - On crossings between the top and a far tile both clock paths are about 350 ps long and share only the root,

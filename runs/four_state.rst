@@ -90,3 +90,30 @@ The scan ports are not checked, because ``scan_out`` is tied low in the RTL unti
 check runs on RTL only, not on a gate netlist, and it runs two of the ten tests. ``res_tdata``, ``axil_rdata`` and
 the responses are checked only while valid. The outputs are sampled once a cycle, so an unknown value that lasts
 less than a cycle between two samples is not seen.
+
+The rhythm of ``axil_clk`` in the testbench
+===========================================
+
+The testbench (``tb/psc_cluster_tb.sv``) checks in every core cycle, from the first cycle in which ``axil_clk`` is
+known, that it differs from its value one core cycle before, through the power-up reset, every later reset and the
+cycles after each release. Before, the check began only after the power-up reset and skipped the four cycles after
+each release of ``rst_n``.
+
+.. list-table:: ``signoff run signoff/psc_cluster.toml --only bench -j 2``
+   :header-rows: 1
+
+   * - RTL and check
+     - Run
+     - Result
+   * - RTL as built, check in every cycle
+     - ``bench_rhythm``
+     - 13 of 13 items passed
+   * - enable loaded with 0 while the synchronized reset is released (a copy of ``rtl/clk_rst.sv``), check in every
+       cycle
+     - ``bench_broken``
+     - 0 of 10 runs passed: ``axil_clk does not run at half the core clock (cycle 24, power-up reset)`` in each
+   * - the same copy, the check as before
+     - ``bench_broken_old``
+     - 12 of 13 items passed: only ``test=resets`` failed, at cycle 2,881 after a reset by ``rst_n``
+
+The four-state run (``make four-state``) was not run again with the restored check.

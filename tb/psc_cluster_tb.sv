@@ -212,14 +212,16 @@ module psc_cluster_tb;
   end
 
   logic axil_clk_sampled = 1'b0;
+  logic axil_clk_known = 1'b0;
   int release_cycle = 0;
 
-  // the control-clock enable takes its fixed value when the synchronized reset is released, so its phase may
-  // slip once in the cycles that follow the rise of rst_n
+  // axil_clk alternates in every core cycle from its first known value on, through every reset and every release
   always @(posedge clk) begin
     #(drive_delay);
-    if (power_up_done && cycle > release_cycle + 4 && (axil_clk === axil_clk_sampled || $isunknown(axil_clk)))
+    if (axil_clk_known && (axil_clk === axil_clk_sampled || $isunknown(axil_clk)))
       fail("axil_clk does not run at half the core clock");
+    if (!$isunknown(axil_clk))
+      axil_clk_known = 1'b1;
     axil_clk_sampled = axil_clk;
   end
 
