@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=sums",
-      "+test=corners"
+      "+test=corners",
+      "+test=held_write"
     ],
     "instance": "dut.u_tile0"
   },

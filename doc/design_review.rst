@@ -33,7 +33,9 @@ as stated, and each is covered by the test or run named in the last column, or m
      - Every reset choice for the control-clock enable flop failed. Held in reset, ``clk_ctl`` stops and the register
        file is never reset, so a stale ``bvalid`` survives. Held on, ``axil_clk`` runs at 1 GHz. With no reset, a
        four-state simulation shows ``axil_clk`` unknown.
-     - The enable flop toggles through reset and takes a fixed value when the synchronized reset is released. The
+     - The enable flop has no reset and toggles in every cycle, through every reset; nothing loads it. The
+       synchronized reset is released only in a cycle with the enable low, so the first edge out of reset is a
+       ``clk_ctl`` edge. The
        register file stays in reset for at least two ``clk_ctl`` edges after the core logic, driven from the core
        domain. The minimum ``rst_n`` width is 16 core cycles.
      - ``test=resets`` (``rst_n`` pulsed during an AXI4-Lite write with ``bready`` low); in every run of the
@@ -137,8 +139,11 @@ as stated, and each is covered by the test or run named in the last column, or m
      - A parameter write during a job could change that job's payoff, because the payoff unit had no copy of the
        strike.
      - The payoff unit captures the strike and option words at job start, and writes to the running level are held
-       while its set is copied.
-     - ``test=registers`` (parameter writes during a job).
+       while its set is copied. A descriptor is taken only when its copy can start in the next cycle, so no write
+       waits for a running job or for the result output.
+     - ``test=registers`` (parameter writes during a job); ``test=held_write`` (a parameter write and a soft reset
+       taken within 100 cycles with the next descriptor behind a record that waits for ``res_tready``, and behind a
+       long job).
    * - S4
      - medium
      - If the tile seed were the cluster seed plus the tile index, consecutive cluster seeds would give identical

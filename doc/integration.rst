@@ -75,7 +75,8 @@ are on track in both orientations.
 Pins
 ----
 
-Signal pins are 0.192 um long, flush with their edge, on M4 to M7. ``<design>_pins.csv`` gives every one. Its order
+Signal pins are flush with their edge, on M4 to M7: the cluster's are 0.192 um long, and the tile's 1.2 um,
+reaching past its pin-access strip. ``<design>_pins.csv`` gives every one. Its order
 column counts along each edge from the lower coordinate (south to north on an east edge, west to east on a north or
 south edge). The pins on the notch edges are reached from the notch, so the chip must leave its wires room beside
 those edges.
@@ -118,7 +119,7 @@ Supply
 
 Each level has one supply, ``VDD`` and ``VSS`` at 0.63 V at the slow corner. The tile's supply pins are its 17 M6
 straps of each rail, 0.288 um wide and 5.4 um apart, which run across the whole core. The cluster joins every one of
-them with M7 straps (0.544 um at a 10.8 um pitch for each rail) that drop from a mesh of 2.0 um straps at a 6.0 um
+them with M7 straps (0.544 um at a 10.497 um pitch for each rail) that drop from a mesh of 2.0 um straps at a 6.0 um
 pitch for each rail on M8 and M9. The cluster's supply pins are its M9 straps, which cover a third of the layer for
 each rail. M8 and M9 carry no signal.
 
@@ -139,11 +140,11 @@ The static drop limit is 3% of the supply for each rail, shared between the leve
      - Measured
      - Run
    * - tile grid, M1 to M6
-     - 2.0%
+     - 0.6%
      - |drop-tile|
      - sign-off of the tile, check ``ir``
    * - cluster grid, bumps to the tiles' M6 pins
-     - 1.0%
+     - 2.4%
      - |drop-top|
      - ``make top-ir PSC_STAGE=6_final``
    * - cluster and tiles together

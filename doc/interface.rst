@@ -86,7 +86,8 @@ Reset
 
 ``rst_n`` must be held low for at least 16 cycles of ``clk``, with ``clk`` running. Its assertion and release may be
 asynchronous to ``clk``. During reset ``axil_clk`` runs at half the frequency of ``clk``. Every ready and valid output
-is low while the logic behind it is in reset. After ``rst_n`` rises:
+is low while the logic behind it is in reset, which starts, after ``rst_n`` falls, no later than the fourth rising
+edge of ``clk`` for the job and result streams and the sixth for the AXI4-Lite port. After ``rst_n`` rises:
 
 - the core logic leaves reset within 4 cycles of ``clk``;
 - the AXI4-Lite port leaves reset at least two ``axil_clk`` edges after the core logic, and accepts its first
@@ -134,10 +135,10 @@ Job descriptor
 ==============
 
 A descriptor is one beat of ``job_tdata``. ``job_tready`` is 1 only when, in the cycle before, every tile was
-seeded, no seed command was pending or running, no job was running or queued and the result output had room for a
-record. Because ``job_tready`` comes from a flop, a second descriptor can be taken in the cycle after a transfer. It
-is queued and processed after the first. Descriptors are processed in the order they are taken. A soft reset drops
-a queued descriptor without a record, and it is not counted.
+seeded, no seed command was pending or running, no job was running, no descriptor was taken and the result output
+had room for a record (it holds one record, and has room when no record is being offered). ``job_tready`` is
+therefore 0 in the cycle after each transfer, and a taken descriptor is checked in the next cycle: no descriptor
+waits behind a running job or a record. Descriptors are processed in the order they are taken.
 
 .. list-table::
    :header-rows: 1
@@ -250,13 +251,15 @@ register is ignored and answered OKAY. Every other access is answered OKAY. A re
      - STATUS
      - RO, bit 3 W1C
      - 0x000X0000
-     - bit 0 all tiles seeded, bit 1 job running, bit 2 seed command pending or running, bit 3 error (refused
-       descriptor, sticky), bits 15:8 seeded flag of each tile, bits 19:16 ``STEP_II``
+     - bit 0 all tiles seeded, bit 1 job running (from the acceptance of a descriptor until its record has been
+       handed to the result output), bit 2 seed command pending or running, bit 3 error (refused descriptor,
+       sticky), bits 15:8 seeded flag of each tile, bits 19:16 ``STEP_II``
    * - 0x00C
      - SEED
      - RW
      - 0
-     - bits 28:0 seed, bits 31:29 read 0
+     - bits 28:0 seed, bits 31:29 read 0; a seed command uses the value at its write, and a later write does
+       not change a command that waits for a job
    * - 0x010
      - JOBS
      - RO
@@ -274,9 +277,10 @@ register is ignored and answered OKAY. Every other access is answered OKAY. A re
      - level L (0 to 7), word W (0 to 18) of the parameter set below
 
 STATUS bit 0 reads 0 and bit 2 reads 1 from the write of a seed command until seeding has finished in every tile.
-A seed command that is written while a job runs waits until the job's record has been handed to the result output.
-Note that the seeded flags of STATUS bits 15:8 may read 1 for a few cycles after a seed command, until the command has
-reached the tiles, while bit 0 already reads 0.
+A seed command that is written while a job runs waits until the job's record has been handed to the result output,
+and then runs. Seeding takes 1,880 cycles of ``clk`` from the command's write when no job runs. The seeded flags of
+STATUS bits 15:8 may read 1 for up to 15 cycles of ``clk`` after the command runs, while bit 0 already reads 0 (the
+top ignores them for those 15 cycles).
 
 Parameter set
 -------------
@@ -347,20 +351,24 @@ Where requests meet on one register or resource, the outcome is as follows.
 - A read and a write of the same address in the same ``axil_clk`` cycle: the read returns the old value.
 - Reads and writes proceed independently. Writes complete in order, and so do reads.
 - A parameter write to the level of a descriptor: a write whose handshake is at or before the clock edge at which
-  the descriptor is taken applies to that job. From then until the set has been copied to the tiles, writes to that
-  level are held (``axil_awready`` and ``axil_wready`` stay low for them, and a write whose ready was already high
-  has its response delayed until the copy ends). A queued descriptor holds its level until its own copy ends. Later
-  writes apply only to later jobs.
+  the descriptor is taken applies to that job. From then until the set has been copied to the tiles, which starts
+  in the next cycle and takes about 20 cycles of ``clk``, writes to that level are held (``axil_awready`` and
+  ``axil_wready`` stay low for them, and a write whose ready was already high has its response delayed until the
+  copy ends). Later writes apply only to later jobs. No write waits for a running job or for the result output.
 - A seed command runs after every descriptor taken before its write, once their records have been handed to the
-  result output. Their results are unchanged. ``job_tready`` is low from the cycle after the write of the command
-  until seeding has finished. After a reset or a seed command the tiles' seeded flags are ignored for 15 cycles of
-  ``clk``, so that no stale flag is taken.
+  result output. Their results are unchanged. ``job_tready`` is low from the cycle of ``clk`` before the handshake
+  edge of the command's write until seeding has finished, so every descriptor is taken before the write or after
+  seeding. After a reset or a seed command the tiles' seeded flags are ignored for 15 cycles of ``clk``, so that no
+  stale flag is taken.
 - A CTRL write is held (``axil_awready`` and ``axil_wready`` stay low) while the core logic is in reset.
 - A second seed command while seeding runs restarts seeding.
-- A soft reset while seeding runs or a job runs ends them. The generators are then unseeded.
+- A soft reset while seeding runs or a job runs ends them. The generators are then unseeded. A soft reset while a
+  seed command waits for a running job drops the command (STATUS bits 0 and 2 then read 0), and the host gives it
+  again.
 - A CTRL write with bit 1 set performs only the soft reset, and its bits 0 and 2 are ignored. A write with bits 0
   and 2 set clears the totals and then gives the seed command.
-- Clear totals while a job runs clears the totals at once, and the job's later pairs are added to the cleared totals.
+- Clear totals while a job runs clears the totals no later than 4 cycles of ``clk`` after the write response is
+  given, and the job's pairs that reach the totals after that are added to the cleared totals.
 
 Tile ports
 ==========
@@ -394,7 +402,8 @@ to the pin, and every output comes from a flop.
    * - ``cfg_seeded``, ``cfg_busy``
      - out
      - 1 each
-     - seeded flag; job running in this tile
+     - seeded flag; job running in this tile, from the job command until the tile's last path has been offered
+       (with credits withheld, that is after its last write-back)
    * - ``path_valid``, ``path_x_fine``, ``path_x_coarse``, ``path_ko_fine``, ``path_ko_coarse``
      - out
      - 1, 32, 32, 1, 1
@@ -408,6 +417,7 @@ to the pin, and every output comes from a flop.
      - 1, 1, 4, 4
      - scan
 
-The job word of op 1 holds P in bits 11:0, M in bits 27:12 and the coarse flag (level above 0) in bit 28. The seed
+The job word of op 1 holds the job's path count P in bits 11:0 (each tile forms its own share of the pairs from
+``tile_id``, as under Job descriptor), M in bits 27:12 and the coarse flag (level above 0) in bit 28. The seed
 word of op 2 holds the seed in bits 28:0. A tile starts with four credits. It offers a path only when it holds a
 credit, and the top returns a credit when it has taken the path from its buffer.

@@ -19,8 +19,8 @@ Operation
 
 A host writes the market, option and seed parameters over AXI4-Lite, gives the seed command, and then sends job
 descriptors on the 128-bit job stream. A job names a level, a path count and a fine step count. Dispatch checks the
-descriptor, splits the paths over the eight tiles, copies the level's parameter set into every tile over the
-broadcast bus and starts them. Each tile steps its paths round robin through one shared step unit. Level 0 has no
+descriptor, copies the level's parameter set into every tile over the broadcast bus and starts them with the job's
+path count, from which each tile forms its own share of the paths by its index. Each tile steps its paths round robin through one shared step unit. Level 0 has no
 coarse partner. On every other level each path also carries a coarse partner that takes one step of four fine
 intervals after each fourth fine step, using the sum of the four fine increments.
 
@@ -177,7 +177,8 @@ x0 and v0 from the parameter set in place of the stored state, for the fine and 
 The issue interval ``STEP_II`` (2 or 3) is the sizing parameter. The lanes of one step are served by
 ceil(6 / ``STEP_II``) lane units, each of which takes ``STEP_II`` lanes in consecutive cycles of an issue slot, so each
 FP unit of the step is shared by ``STEP_II`` operations. A unit that never serves the x or v lane has a = b = +0 and
-drops its drift multiplier and adders, and a unit that serves only the sum lanes also drops its increment multiplier.
+drops its drift multiplier and adders, and a unit that serves only the sum lanes also drops its increment multiplier;
+each gives exactly the lane form's results, for an infinite w and a -0 state too.
 The chosen value and the cell counts at both values are given under Size.
 
 Path state and scheduling
@@ -190,7 +191,9 @@ A tile holds up to 256 paths. The fine state (x, v), the coarse state and the tw
 Steps run in rounds. In each round every path of the tile performs the same operation, in path order. On level 0 a
 job is M fine rounds. On the other levels it is M/4 groups of four fine rounds and one coarse round. A path issues
 again only once its previous operation has been written back, which the scheduler tracks by counting write-backs.
-When a round is shorter than the path loop, bubbles are inserted. A fine step of path 2k takes the next increment
+A round of N paths lasts N x ``STEP_II`` cycles or the path loop from issue to write-back, whichever is longer (the
+loop takes 19 cycles at ``STEP_II`` = 3 and 18 at 2, within its budget under Loop and pipeline budget); a shorter
+round is filled with bubbles. A fine step of path 2k takes the next increment
 pair from the correlator, and path 2k+1 uses the same pair negated. An issue waits when no pair is ready.
 
 Each step touches two state SRAMs. A fine step reads and writes the fine state and the sums. A coarse step reads
@@ -198,7 +201,7 @@ and writes the coarse state and reads the sums and the fine state, so that the l
 the final fine log-price. Every SRAM is read in the issue cycle of a slot and written in another cycle of the slot.
 
 When the last operation of a path has been written back, the tile offers the path with its final fine and coarse
-log-prices and both knock-out flags (the coarse ones are zero on level 0). Offers leave in path order, so antithetic
+log-prices and both knock-out flags (on level 0 the coarse flags are zero and the coarse log-price is free). Offers leave in path order, so antithetic
 partners leave one after the other. A tile offers a path only when it holds a credit. It starts with four credits,
 spends one when it issues the last operation of a path, and regains one with each credit pulse from the top. The
 last operation of a path never issues without a credit, so the step pipeline never stalls.
@@ -223,10 +226,12 @@ Top
    * - ``clk_rst``
      - control clock gate, forwarded control clock, reset synchronizer, soft reset
 
-Dispatch accepts a job only when every tile is seeded, no seed command is pending and no job runs. It then copies
-words 0 to 16 of the level's parameter set to the tiles, one word per cycle, and starts them. The payoff unit
+Dispatch takes a descriptor only when every tile is seeded, no seed command is pending, no job runs and the result
+output has room for a record, and ``job_tready`` falls after each transfer, so a descriptor never waits in the top
+and its copy starts in the next cycle. It copies words 0 to 16 of the level's parameter set to the tiles, one word
+per cycle, and starts them. The payoff unit
 captures the strike and option words at the same time. Writes to the running level's parameters are held while the
-set is copied, so a job always uses one consistent set. A write accepted before or in the cycle in which the job is
+set is copied (about 20 cycles), so a job always uses one consistent set; no write waits for a running job. A write accepted before or in the cycle in which the job is
 accepted applies to that job, and a later one applies only to later jobs.
 
 The payoff unit keeps a four-entry buffer for each tile and returns a credit for each entry that it takes. A
@@ -242,7 +247,7 @@ Payoff
 
 For a call, the fine payoff is Pf = max(exp(x_fine) - K, 0), and for a put Pf = max(K - exp(x_fine), 0). A knocked-out
 path pays +0. The coarse payoff Pc is formed likewise, and is +0 on level 0. The maximum takes +0 whenever the
-difference has its sign bit set. The difference d = Pf - Pc is rounded in FP32 and converted to the fixed-point format
+difference has its sign bit set and is not a NaN; a NaN passes it, for a call and a put alike. The difference d = Pf - Pc is rounded in FP32 and converted to the fixed-point format
 below. The two differences of a pair are averaged as m = (d_a + d_b) >> 1, an arithmetic shift of the 33-bit sum.
 
 Numeric formats
@@ -261,7 +266,9 @@ Fixed point
 -----------
 
 The payoff difference d is converted to signed Q15.16 (32 bits), rounded to nearest even and saturated to
-[-2^15, 2^15 - 2^-16]. A NaN converts to the largest value, 2^15 - 2^-16. It can only arise from a NaN parameter. The pair mean m is also Q15.16. For each level the payoff unit keeps:
+[-2^15, 2^15 - 2^-16]. A NaN converts to the largest value, 2^15 - 2^-16. A NaN d arises from a NaN log-price (a NaN parameter, or an
+infinite variance) and, on a level above 0, from a log-price whose exponential overflows, which makes both payoffs
++inf and d = inf - inf. The pair mean m is also Q15.16. For each level the payoff unit keeps:
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +305,8 @@ Loop and pipeline budget
 ========================
 
 The path loop runs from the state SRAM read to the state write-back and is held to 22 cycles. With N paths in a
-tile and interval II, a round lasts N II cycles, so 11 paths fill the loop at II = 2 and fewer paths leave bubbles.
+tile and interval II, a round lasts N II cycles, so 11 paths fill a 22-cycle loop at II = 2 and fewer paths leave
+bubbles.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +414,7 @@ Each tile is a rectangle at 53% utilization, where utilization is standard cells
 on the final database. The first estimate was 27,000 cells of 0.13 um2 on average (3,510 um2), plus 25% for scan,
 tree and repair (4,390 um2 in all), and 3,160 um2 of SRAM (three 8.36 x 42 um and three 16.72 x 42 um macros), which
 gives a core of about 14,300 um2. The tile is about three times as wide as it is tall (first estimate 215 x 67 um). Sized from the first synthesis,
-the die is 266.112 x 90.720 um with a 2.16 um margin round the core.
+the die is 260.928 x 90.720 um with a 2.16 um margin round the core.
 The six SRAMs stand in a row along one long edge, unrotated. The kit's memories have every pin on their left edge, so
 each macro leaves a channel on its left for the pins' hold buffers. The state SRAMs sit nearest the step unit, and
 the multiplier arrays sit away from the SRAM pin columns. The tile routes on M1 to M6 and has its supply pins on M6.
@@ -525,6 +533,12 @@ Changes after the freeze:
      - sign-off's ``rtl`` check on the tile; synthesis tied the last slot's flag, which only loads a constant, to
        that constant, and the check could not pair it
      - ``runs/tile_names.rst``
+   * - ``job_dispatch``: one descriptor register in place of two slots; ``job_tready`` falls in the cycle after
+       each transfer, so a descriptor is taken only when its copy can start in the next cycle
+     - failing test ``test=held_write``: a second descriptor taken in the cycle after a transfer waited behind the
+       running job and its record while it held its level's parameters, so every AXI4-Lite write behind a write to
+       that level, the soft reset included, waited for the job, and for ever while ``res_tready`` was low
+     - ``runs/held_write.rst``
 
 The late change
 ===============

@@ -67,10 +67,8 @@ module job_dispatch (
   } state_t;
 
   state_t      state;
-  logic [1:0]  slot_valid;
-  logic [55:0] slot_data [2];
-  logic        write_slot;
-  logic        read_slot;
+  logic        slot_valid;
+  logic [55:0] slot_data;
   logic        push;
   logic        pop;
   logic        head_valid;
@@ -101,45 +99,34 @@ module job_dispatch (
   logic        record_error;
   logic [4:0]  copy_word;
 
-  // descriptor buffer
-  // job_tready comes from a flop, so one more beat can arrive in the cycle after a transfer. The second slot
-  // holds it.
+  // descriptor register
+  // job_tready comes from a flop and falls in the cycle after each transfer, so a descriptor is taken only when
+  // the sequence below can start it in the next cycle: no descriptor waits for a running job or for the result
+  // output while it holds its level's parameters.
   assign push = job_tvalid && job_tready;
-  assign head_valid = slot_valid[read_slot];
-  assign head = slot_data[read_slot];
+  assign head_valid = slot_valid;
+  assign head = slot_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-    end else begin
-      if (push) begin
-        slot_valid[write_slot] <= 1'b1;
-        write_slot <= !write_slot;
-      end
-      if (pop) begin
-        slot_valid[read_slot] <= 1'b0;
-        read_slot <= !read_slot;
-      end
-    end
+    if (!rst_n)
+      slot_valid <= 1'b0;
+    else if (push)
+      slot_valid <= 1'b1;
+    else if (pop)
+      slot_valid <= 1'b0;
   end
 
-  // An empty write slot follows the pins, so job_tvalid drives only the valid flags.
+  // An empty register follows the pins, so job_tvalid drives only the valid flag.
   always_ff @(posedge clk) begin
-    if (!slot_valid[0] && !write_slot)
-      slot_data[0] <= {job_tdata[79:64], job_tdata[47:32], job_tdata[31:16], job_tdata[7:0]};
-    if (!slot_valid[1] && write_slot)
-      slot_data[1] <= {job_tdata[79:64], job_tdata[47:32], job_tdata[31:16], job_tdata[7:0]};
+    if (!slot_valid)
+      slot_data <= {job_tdata[79:64], job_tdata[47:32], job_tdata[31:16], job_tdata[7:0]};
   end
 
   // parameter lock from acceptance to the end of the copy
   always_comb begin
     capture_lock = '0;
-    for (int slot = 0; slot < 2; slot++) begin
-      if (slot_valid[slot])
-        capture_lock[slot_data[slot][2:0]] = 1'b1;
-    end
+    if (slot_valid)
+      capture_lock[slot_data[2:0]] = 1'b1;
   end
 
   // descriptor checks
@@ -220,7 +207,7 @@ module job_dispatch (
     if (!rst_n)
       job_tready <= 1'b0;
     else
-      job_tready <= all_seeded && state == IDLE && slot_valid == '0 && tiles_idle && rec_ready && !command_busy;
+      job_tready <= all_seeded && state == IDLE && !slot_valid && !push && tiles_idle && rec_ready && !command_busy;
   end
 
   // job sequence

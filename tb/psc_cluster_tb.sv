@@ -14,6 +14,7 @@ module psc_cluster_tb;
   localparam int RECORD_TIMEOUT = 30000;
   localparam int COPY_WORDS = 17;
   localparam int REFUSED_BURST = 300;
+  localparam int WRITES_TAKEN_LIMIT = 100;
 
   localparam int PARAM_WORDS = 19;
   localparam int SET_WORDS = 32;
@@ -511,6 +512,29 @@ module psc_cluster_tb;
     job_tdata = ~descriptor(job);
   endtask
 
+  // two descriptors back to back: job_tvalid stays 1 after the first transfer, with the second on job_tdata
+  task automatic send_job_pair(input int first, input int second);
+    @(posedge clk);
+    #(drive_delay);
+    job_tdata = descriptor(first);
+    job_tvalid = 1'b1;
+    do
+      @(posedge clk);
+    while (job_tready !== 1'b1);
+    accept_cycle[first] = cycle;
+    accepted[first] = 1'b1;
+    #(drive_delay);
+    job_tdata = descriptor(second);
+    do
+      @(posedge clk);
+    while (job_tready !== 1'b1);
+    accept_cycle[second] = cycle;
+    accepted[second] = 1'b1;
+    #(drive_delay);
+    job_tvalid = 1'b0;
+    job_tdata = ~descriptor(second);
+  endtask
+
   task automatic send_raw_descriptor(input logic [127:0] value);
     @(posedge clk);
     #(drive_delay);
@@ -952,7 +976,7 @@ module psc_cluster_tb;
     wait_seeded();
     read_step_interval();
 
-    // the first record waits 3,000 cycles for res_tready while three more descriptors queue
+    // the first record waits 3,000 cycles for res_tready while three more descriptors wait on the job stream
     set_result_ready(1'b0);
     send_job(0);
     fork
@@ -975,6 +999,70 @@ module psc_cluster_tb;
     set_result_ready(1'b1);
     check_register(ADDR_JOBS, 3);
     check_register(ADDR_REFUSED, 1);
+  endtask
+
+  // a parameter write to the level of the descriptor behind the running job, then a soft reset: both writes are
+  // taken within WRITES_TAKEN_LIMIT cycles, whatever res_tready does
+  task automatic held_write_then_soft_reset(input int level, input string when);
+    int start_cycle;
+    logic done;
+    done = 1'b0;
+    activity = $sformatf("parameter write to level %0d and soft reset %s", level, when);
+    start_cycle = cycle;
+    fork
+      begin
+        write_register(param_address(level, 0), setup[SET_WORDS * level]);
+        write_register(ADDR_CTRL, CTRL_SOFT_RESET);
+        done = 1'b1;
+      end
+    join_none
+    while (!done && cycle - start_cycle < WRITES_TAKEN_LIMIT)
+      @(posedge clk);
+    if (!done) begin
+      fail($sformatf("parameter write and soft reset %s not taken within %0d cycles", when, WRITES_TAKEN_LIMIT));
+      set_result_ready(1'b1);
+      wait (done);
+    end
+    repeat (40) @(posedge clk);
+    check_status(4'b0000, 8'h00);
+  endtask
+
+  task automatic run_held_write();
+    write_level(1);
+    write_level(2);
+    seed_generators(0);
+    wait_seeded();
+    read_step_interval();
+
+    // job 1 comes right behind job 0 while job 0's record waits for res_tready
+    set_result_ready(1'b0);
+    fork
+      send_job_pair(0, 1);
+    join_none
+    wait_accepted(0, 100);
+    wait_result_valid();
+    repeat (50) @(posedge clk);
+    held_write_then_soft_reset(2, "with res_tready low");
+    check_not_accepted(1, 300);
+    set_result_ready(1'b1);
+    expect_record(0);
+    seed_generators(1);
+    wait_accepted(1, 4000);
+    expect_record(1);
+
+    // job 3 comes right behind the long job 2, with the result stream flowing
+    fork
+      send_job_pair(2, 3);
+    join_none
+    wait_accepted(2, 100);
+    repeat (300) @(posedge clk);
+    held_write_then_soft_reset(2, "during a long job");
+    check_not_accepted(3, 300);
+    check_no_record("after the soft reset");
+    seed_generators(2);
+    wait_accepted(3, 4000);
+    expect_record(3);
+    check_register(ADDR_JOBS, 4);
   endtask
 
   task automatic same_cycle_access(input logic [11:0] address, input logic [31:0] value);
@@ -1214,6 +1302,8 @@ module psc_cluster_tb;
       run_sums();
     else if (test_name == "corners")
       run_corners();
+    else if (test_name == "held_write")
+      run_held_write();
     else
       fail($sformatf("unknown test %s", test_name));
     repeat (20) @(posedge clk);

@@ -290,7 +290,24 @@ def corners(run):
         run.job(level, 0xC000 + number, paths, fine_steps)
 
 
-RUNS = (workload, level0, level1_burst, refused, seed_orders, resets, backpressure, registers, sums, corners)
+def held_write(run):
+    run.write_level(1)
+    run.write_level(2)
+    run.seed(0)
+    run.job(1, 0xD00A, 32, 4)
+    run.write(param_address(2, 0), level_words(2)[0])
+    run.write(ADDR_CTRL, CTRL_SOFT_RESET)
+    run.seed(1)
+    run.job(2, 0xD00B, 32, 16)
+    run.job(1, 0xD00C, 2048, 4, checked=False)
+    run.write(param_address(2, 0), level_words(2)[0])
+    run.write(ADDR_CTRL, CTRL_SOFT_RESET)
+    run.seed(2)
+    run.job(2, 0xD00D, 32, 16)
+
+
+RUNS = (workload, level0, level1_burst, refused, seed_orders, resets, backpressure, registers, sums, corners,
+        held_write)
 
 
 def setup_lines():

@@ -673,7 +673,8 @@ module top_control_tb;
     wait_records(records_before + 1);
     check_record(records_before, 16'hB001, 3'd2, 1'b0, 11'd20);
 
-    // two descriptors back to back, then a seed command behind them
+    // two descriptors back to back: the second waits until the first job's record has been handed over; then a
+    // seed command behind the second
     records_before = record_count;
     seeds_before = seed_commands;
     payoff_delay = 300;
@@ -684,7 +685,12 @@ module top_control_tb;
       @(negedge clk);
     @(negedge clk);
     job_tdata = descriptor(8'd5, 16'hC002, 16'd12, 16'd8);
-    check(job_tready, "second beat not taken in the cycle after the first");
+    check(!job_tready, "second beat taken in the cycle after the first");
+    while (!job_tready && record_count == records_before)
+      @(negedge clk);
+    check(!job_tready, "second beat taken before the first job's record");
+    while (!job_tready)
+      @(negedge clk);
     @(negedge clk);
     job_tvalid = 1'b0;
     write_ok(ADDR_CTRL, 32'h1);
@@ -695,7 +701,7 @@ module top_control_tb;
     check_record(records_before + 1, 16'hC002, 3'd5, 1'b0, 11'd6);
     check_broadcast(5, 1, 16'd12, 16'd8);
     wait_seeded();
-    check(seed_commands == seeds_before + 1, "seed command after the queued jobs");
+    check(seed_commands == seeds_before + 1, "seed command after the two jobs");
     check(last_seed_cycle > done_cycle, "seed broadcast before the last record");
 
     // seed command while a job runs

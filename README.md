@@ -17,7 +17,11 @@ The design is **not signed off**.
   and once more on a new machine from an empty build folder (`make tile-final tile-fix tile-views PSC_CORES=8`, 158
   minutes, then `make signoff-tile PSC_CORES=3`, 65 minutes, on 2026-12-25): SIGNOFF PASS, 29 passed, setup +11.0 ps
   and hold +13.1 ps.
-- The cluster's clock structure changed at this commit: the tiles now hang on a trunk of their own from the clock
+- The top's RTL changed after every layout below: `job_dispatch` takes a descriptor only when its parameter copy can
+  start in the next cycle, so that no AXI4-Lite write, the soft reset included, waits for a running job or for the
+  result stream (`runs/held_write.rst`; testbench run `bench_held`, 14 of 14). The cluster has not been built with
+  it: every cluster figure below is of the RTL before it. The tile's RTL is unchanged.
+- The cluster's clock structure changed at commit `5e9734b`: the tiles now hang on a trunk of their own from the clock
   port up and down the spine, the tree builder clocks the top's registers alone, and the balancer counts each clock
   gate's chain from where it leaves its tree net (`PSC_CLOCK_TRUNK`, `PSC_CLOCK_POINT_ARRIVAL`,
   `runs/cluster_clock.rst`, sections Trunk to the tiles and Chains counted from where they leave the net). At the
@@ -68,9 +72,9 @@ The design is **not signed off**.
   SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
   Budgets in the configuration); `make port-budgets` holds the SDC to them.
 
-The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). One change followed, with its
-reason in `runs/tile_names.rst`: the unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can
-pair them. Open items are listed in `signoff/pending`.
+The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Two changes followed: the
+unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can pair them (`runs/tile_names.rst`),
+and `job_dispatch` holds one descriptor at a time (`runs/held_write.rst`). Open items are listed in `signoff/pending`.
 
 The locked limits give 54,000 planned cells for the tile and 46,000 for the top. The statement of work estimated
 27,000 and 14,000. The top's estimate left out most of the register file's parameter sets and read multiplexer, the
