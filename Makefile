@@ -90,7 +90,7 @@ include flow/checks/physical.mk
 # four-state simulation of the whole cluster in Icarus: every flop starts unknown, and the bench fails on an
 # unknown control output in any cycle after the power-up reset, later resets included
 PSC_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/psc_cluster.json'))['files']))")
-PSC_FOUR_STATE_TESTS ?= registers resets
+PSC_FOUR_STATE_TESTS ?= registers resets held_write
 
 .PHONY: four-state
 

@@ -6,9 +6,10 @@ The cluster RTL is simulated in Icarus Verilog 13.0 with every flop and memory s
 without a reset keeps an unknown value until logic with known inputs writes it. The check is ``make four-state``,
 which builds the RTL of the design file ``designs/psc_cluster.json`` with the cluster testbench
 ``tb/psc_cluster_tb.sv`` and the simulation models of the clock gate and the two SRAMs in ``tb/cells``. It runs the
-testbench's ``registers`` and ``resets`` tests side by side. The first has the power-up reset alone. The second adds
-two resets by ``rst_n`` in the middle of a job and of a held write response, and three soft resets (during a job,
-while seeding and during a record).
+testbench's ``registers``, ``resets`` and ``held_write`` tests side by side. The first has the power-up reset alone.
+The second adds two resets by ``rst_n`` in the middle of a job and of a held write response, and three soft resets
+(during a job, while seeding and during a record). The third adds two soft resets with a descriptor waiting on the
+job stream, one while a record waits for ``res_tready`` and one during a long job.
 
 Checks
 ======
@@ -116,4 +117,6 @@ each release of ``rst_n``.
      - ``bench_broken_old``
      - 12 of 13 items passed: only ``test=resets`` failed, at cycle 2,881 after a reset by ``rst_n``
 
-The four-state run (``make four-state``) was not run again with the restored check.
+With the change of ``job_dispatch`` (one descriptor at a time, ``runs/held_write.rst``) and the restored check,
+``make four-state`` with the three tests gave ``BENCH PASS`` for each of ``registers``, ``resets`` and
+``held_write``.
