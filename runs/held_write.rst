@@ -61,3 +61,10 @@ Sign-off's ``bench`` check, ``signoff run signoff/psc_cluster.toml --only bench`
    * - ``bench_held``
      - this change
      - 14 of 14 items, ``bench_fine_steps_per_kcycle`` 2,103 and ``bench_issue_interval`` 3 as before
+
+``signoff run signoff/psc_cluster.toml --only mutants -j 4 --out build/signoff/mutants_held`` on this change: all
+93.3% (28 of 30 caught), control 90% (18 of 20 caught), with the same survivors as before it (14, 21, 90 and 107,
+``runs/mutants_coverage.rst``).
+
+``signoff run signoff/psc_cluster.toml --only coverage -j 4 --out build/signoff/coverage_held``: lines 99.751%
+(1,600 of 1,604), branches 99.711% (689 of 691); the points not covered are in ``job_counters``, as before.
