@@ -192,6 +192,8 @@ PSC_CLUSTER_FIX_STEPS ?= setup hold recover rehold
 PSC_FIX_ROUTE_FROM ?=
 # 1: the blocks' supply-pin layers are cut out of the changed nets' box guides too
 PSC_FIX_SUPPLY_KEEPOUTS ?= 0
+# 1: the setup step pads early tiles' clock pins on the extraction (flow/psc_cluster/tile_balance.tcl)
+PSC_FIX_TILE_BALANCE ?= 1
 CORNERS_BOTH = slow fast
 PSC_FIX_CLOSE_HOLD_MARGIN_PS ?= 10
 PSC_FIX_CLOSE_SLEW_PS ?= 300
@@ -200,7 +202,8 @@ psc_cluster_fix = $(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_FIX_VA
 	PSC_RAIL_REACH_UM=$(PSC_RAIL_REACH_UM) PSC_FIX_CLOCK_BUFFER=$(PSC_CLUSTER_FIX_CLOCK_BUFFER) \
 	PSC_GUIDE_LONG_UM=$(PSC_GUIDE_LONG_UM) PSC_BLOCKED_CHANNELS='$(psc_blocked_channels)' \
 	PSC_FIX_CLOSE_HOLD_MARGIN_PS=$(PSC_FIX_CLOSE_HOLD_MARGIN_PS) PSC_FIX_CLOSE_SLEW_PS=$(PSC_FIX_CLOSE_SLEW_PS) \
-	PSC_FIX_ROUTE_FROM=$(PSC_FIX_ROUTE_FROM) PSC_FIX_SUPPLY_KEEPOUTS=$(PSC_FIX_SUPPLY_KEEPOUTS)
+	PSC_FIX_ROUTE_FROM=$(PSC_FIX_ROUTE_FROM) PSC_FIX_SUPPLY_KEEPOUTS=$(PSC_FIX_SUPPLY_KEEPOUTS) \
+	PSC_FIX_TILE_BALANCE=$(PSC_FIX_TILE_BALANCE)
 .PHONY: cluster-fix cluster-fix-round
 cluster-fix:
 	$(MAKE) --no-print-directory cluster-fix-round

@@ -16,8 +16,10 @@
 #      net is never chosen: it keeps the root's buffers alone.
 #   4. A sink that comes more than the tolerance early gets small buffers in front of its pin, up to eight.
 #   5. A leaf net whose registers come early on average gets a buffer in front of them, up to five.
+#   6. With the trunk, a tile whose registers still come early against the mean of all the top's registers is padded
+#      again (FLW 978, 979).
 #
-# Every move is logged (FLW 960 to 965, 974); FLW 966 gives the means before and after.
+# Every move is logged (FLW 960 to 965, 974, 978, 979); FLW 966 gives the means before and after.
 #
 # With PSC_CLOCK_TRUNK = 1 the tiles hang on a trunk of their own from the clock port (clock_trunk.tcl), built here
 # first. They are then never moved: a far tile that comes late lifts the top's tree instead (step 2), a near one is
@@ -37,6 +39,7 @@ set ::psc_cb_max_lift_ps [expr {[info exists ::env(PSC_CLOCK_MAX_LIFT_PS)] ? $::
 set ::psc_cb_trunk [expr {[info exists ::env(PSC_CLOCK_TRUNK)] && $::env(PSC_CLOCK_TRUNK)}]
 set ::psc_cb_point_arrival [expr {[info exists ::env(PSC_CLOCK_POINT_ARRIVAL)] && $::env(PSC_CLOCK_POINT_ARRIVAL)}]
 set ::psc_cb_pad_rounds [expr {[info exists ::env(PSC_CLOCK_PAD_ROUNDS)] ? $::env(PSC_CLOCK_PAD_ROUNDS) : 8}]
+set ::psc_cb_tile_tolerance_ps [expr {[info exists ::env(PSC_CLOCK_TILE_TOLERANCE_PS)] ? $::env(PSC_CLOCK_TILE_TOLERANCE_PS) : 10.0}]
 
 proc psc_cb_is_trunk {net} {
   foreach iterm [$net getITerms] {
@@ -243,6 +246,8 @@ proc psc_cb_buffer {net load cell x y} {
   if {$new_net == "NULL" || $new_net == $net} {
     utl::error FLW 971 "no buffer was put in front of [psc_cb_iterm_pin $load]"
   }
+  # insert_buffer makes a signal net; the net is marked a clock net, as the trunk's and the leaf buffers' are
+  $new_net setSigType CLOCK
   foreach iterm [$new_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set input [[$iterm getInst] findITerm A]
@@ -335,6 +340,18 @@ proc psc_cb_group_means {} {
   set tile_regs [lmap tile $tiles {expr {[psc_cb_arrival [psc_cb_iterm_pin $tile]] + $::psc_cb_tile_ps}}]
   return [list [psc_cb_mean $ungated] [llength $ungated] [psc_cb_mean $gated] [llength $gated] \
     [tcl::mathfunc::min {*}$tile_regs] [tcl::mathfunc::max {*}$tile_regs]]
+}
+
+# the balance's and the trunk's buffers, marked dont_touch (1) or free (0). The setup repair after the tree took
+# most of them out or swapped them as data buffers (base built with the parent of this change: 65 of 173 pads and
+# 14 of about 55 chain buffers left in 4_1_cts.odb), so they are marked once every edit is made. A marked cell's
+# pins cannot be connected (ODB-0369), so an edit lifts the mark first.
+proc psc_cb_protect {mark} {
+  foreach inst [$::block getInsts] {
+    if {[regexp {^psc_(clkbal|trunk)_} [$inst getName]]} {
+      $inst setDoNotTouch $mark
+    }
+  }
 }
 
 proc psc_cb_main {} {
@@ -522,7 +539,52 @@ proc psc_cb_main {} {
     estimate_parasitics -placement
   }
 
+  # 6. with the trunk, the tiles are padded again against the mean of all the top's registers as steps 4 and 5 left
+  #    it: the leaf buffers of step 5 move the ungated registers after the tiles were padded, and the crossings
+  #    between the top and a tile see the top's mean over gated and ungated registers. A tile is padded while it
+  #    comes more than PSC_CLOCK_TILE_TOLERANCE_PS early, about half a pad's delay, up to PSC_CLOCK_PAD_ROUNDS more pads.
+  if {$::psc_cb_trunk} {
+    for {set round 1} {$round <= $::psc_cb_pad_rounds} {incr round} {
+      lassign [psc_cb_group_means] ungated n_ungated gated n_gated
+      set target [expr {($ungated * $n_ungated + $gated * $n_gated) / ($n_ungated + $n_gated)}]
+      set padded 0
+      foreach tile $::psc_cb_tiles {
+        set pin [psc_cb_iterm_pin $tile]
+        set early [expr {$target - $::psc_cb_tile_ps - [psc_cb_arrival $pin]}]
+        if {$early > $::psc_cb_tile_tolerance_ps} {
+          lassign [psc_cb_xy $tile] x y
+          psc_cb_buffer [$tile getNet] $tile $::psc_cb_pad_cell $x $y
+          incr padded
+        }
+      }
+      utl::info FLW 978 [format "tile round %d: top's registers at %.1f ps, %d tiles padded" $round $target $padded]
+      if {!$padded} break
+      estimate_parasitics -placement
+    }
+    lassign [psc_cb_group_means] ungated n_ungated gated n_gated
+    set target [expr {($ungated * $n_ungated + $gated * $n_gated) / ($n_ungated + $n_gated)}]
+    foreach tile $::psc_cb_tiles {
+      set pin [psc_cb_iterm_pin $tile]
+      set offset [expr {[psc_cb_arrival $pin] + $::psc_cb_tile_ps - $target}]
+      if {abs($offset) > $::psc_cb_tile_tolerance_ps} {
+        utl::warn FLW 979 [format "%s: registers %+.1f ps from the top's mean" $pin $offset]
+      }
+    }
+  }
+
+  # global_connect skips cells marked dont_touch (ODB-0383), so the mark is lifted for the call
+  set untouched {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend untouched $inst
+    }
+  }
   global_connect
+  foreach inst $untouched {
+    $inst setDoNotTouch 1
+  }
+  psc_cb_protect 1
   set after [psc_cb_group_means]
   foreach label {before after} {
     lassign [set $label] ungated n_ungated gated n_gated tile_low tile_high
@@ -531,4 +593,7 @@ proc psc_cb_main {} {
   }
 }
 
-psc_cb_main
+# the post-route fix sources this file for its procedures alone (flow/psc_cluster/tile_balance.tcl)
+if {![info exists ::psc_cb_procedures_only]} {
+  psc_cb_main
+}

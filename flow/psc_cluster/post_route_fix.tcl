@@ -1,7 +1,8 @@
 # post-route fix of the cluster (make cluster-fix, variant fix)
 # the routed base's slew, load, setup and hold are repaired on its extracted parasitics, and the changed cells'
 # nets are routed again. Sessions, chosen by PSC_FIX_STEP:
-#   setup    both corners: cells off unfed rails, clock and signal slew, load, setup   6_0_source.odb -> 6_0_setup.odb
+#   setup    both corners: cells off unfed rails, clock slew, tile clock pads, signal slew, load, setup
+#                                                                                      6_0_source.odb -> 6_0_setup.odb
 #   hold     the fast corner alone (make passes CORNERS=fast)                          6_0_setup.odb  -> 6_0_hold.odb
 #   recover  both corners: setup again, hold buffers kept as they are                  6_0_hold.odb   -> 6_0_recover.odb
 #   rehold   the fast corner alone, as hold, after the recovery                       6_0_recover.odb -> 6_0_rehold.odb
@@ -100,7 +101,20 @@ if {$step == "setup"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
   }
   source $::env(PSC_FLOW)/psc_cluster/clock_slew.tcl
+  # the tree step's balance and trunk buffers are dont_touch, and a marked cell's pins cannot be connected, so the
+  # mark is lifted while clock buffers go in (flow/psc_cluster/clock_balance.tcl, psc_cb_protect)
+  set ::psc_cb_procedures_only 1
+  source $::env(PSC_FLOW)/psc_cluster/clock_balance.tcl
+  psc_cb_protect 0
   psc_clock_slew $::env(PSC_FIX_SLEW_PS) $::env(PSC_FIX_CLOCK_BUFFER)
+  # a tile whose registers come late against the top's on the extraction lifts the top's tree, and one that comes
+  # early gets one more clock pad, a round at a time (flow/psc_cluster/tile_balance.tcl)
+  if {[info exists ::env(PSC_FIX_TILE_BALANCE)] && $::env(PSC_FIX_TILE_BALANCE) == 1} {
+    source $::env(PSC_FLOW)/psc_cluster/tile_balance.tcl
+    set pads [psc_tile_balance $::env(RESULTS_DIR)/6_0_source.spef $::env(RESULTS_DIR)/6_0_source.sdc]
+    psc_figures "after $pads tile clock pads"
+  }
+  psc_cb_protect 1
   # sign-off's slew limit is 0.32 ns; the target below it leaves room for the reroute of the changed nets
   set_max_transition $::env(PSC_FIX_SLEW_PS) [current_design]
   psc_figures "after cells off unfed rails and clock buffers, at a $::env(PSC_FIX_SLEW_PS) ps slew target"
