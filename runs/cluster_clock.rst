@@ -277,3 +277,51 @@ endpoints and the tree with the tiles as sinks -22.9 ps on 26.
      - +18.6 ps
      - 0
      - 10,240
+
+Tiles padded against the whole top, and again after routing
+-----------------------------------------------------------
+
+The base was built again from synthesis with the one-descriptor ``job_dispatch`` (``runs/held_write.rst``) on a new
+machine (``make cluster-final PSC_CORES=12``). Its first tree step logged the same lift as before (11 buffers, 202.4
+ps) but left ``u_tile2`` and ``u_tile5`` at 277 ps where the balancer wanted 305 ps (FLW-0964): step 4 pads a tile
+pin against the ungated registers' mean after the moves, up to eight pads, and step 5's leaf buffers then moved the
+ungated registers from 587.2 to 601.0 ps. Its tiles' registers ended at 559.3 to 588.5 ps against a top at 592.9 ps
+(balancer's figures).
+
+Changes (``flow/psc_cluster/clock_balance.tcl``, ``flow/psc_cluster/tile_balance.tcl``,
+``flow/psc_cluster/post_route_fix.tcl``):
+
+- step 6 pads each tile again, after step 5, against the mean of all the top's registers, gated and ungated, while
+  it comes more than ``PSC_CLOCK_TILE_TOLERANCE_PS`` (10 ps, about half a pad) early (FLW-0978, FLW-0979);
+- the balance's and the trunk's buffers are marked dont_touch once every edit of the step is made, so that the
+  repairs that follow treat them as clock cells;
+- the post-route fix's setup step balances the tiles once more on the routed database's extraction, with nominal
+  timing as in the own check: a tile more than the tolerance late lifts the top's tree by one pad in front of its
+  root, and once none is late, a tile more than the tolerance early gets one more pad at its pin, up to eight
+  rounds (FLW-1024 to FLW-1026; ``PSC_FIX_TILE_BALANCE``, on by default for the base's fix and not run in the
+  late change's round, whose clock tree is frozen).
+
+With step 6 the tree step padded four tiles, then two (``FLW-0978``), and its balancer put the tiles' registers at
+582.9 to 601.4 ps against a top at 592.9 ps. The own check on that tree database, with the routed tile in place
+(``make clock-tree PSC_STAGE=4_1_cts PSC_TILE_STAGE=6_final PSC_TILE_VARIANT=fix PSC_CLUSTER_VARIANT=base``,
+folder ``build/checks/clk_base_v3``), reads otherwise:
+
+.. code-block:: text
+
+   clock_top_registers_ps SS min 553.7 max 601.6 skew 47.9 mean 573.0 over 12189
+   clock_top_tile_pins_ps SS min 287.1 max 306.7 skew 19.6 mean 298.7 over 8
+   clock_crossing_ps SS u_tile0 balance +16.2 term 104.3
+   clock_crossing_ps SS u_tile2 balance +18.9 term 107.2
+   clock_crossing_ps SS u_tile4 balance +0.6 term 88.0
+   clock_crossing_ps SS u_tile5 balance +20.4 term 108.7
+   clock_crossing_ps SS u_tile7 balance +18.9 term 107.1
+   clock_crossing_ps FF u_tile7 balance +34.7 term 100.9
+
+So the check puts the top's registers 20 ps earlier than the balancer does, and four tiles over 100 ps at SS (88.0
+to 108.7 ps) and one at FF (79.1 to 100.9 ps). The balancer times the top on the placement estimate of OpenROAD
+with the flow's SDC; the check times the flat netlist with the tile's routed parasitics and the top's estimate
+written out. The cause of the 20 ps was not found. A probe of the same tree database in OpenROAD, timed as the
+balancer times it but with the derates off, put the top at 615.0 ps and the tiles at -16 to +39 ps, and the
+post-route balance run on it as a trial (estimates, no write) lifted the top's tree by two pads and padded six
+tiles. After routing both tools read the same extraction, so the fix's balance and the check should agree more
+closely; that has not been measured yet.

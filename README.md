@@ -16,7 +16,8 @@ The design is **not signed off**.
   again from an empty build folder at 8 threads, it gave SIGNOFF PASS with the same figures (run `psc_tile_1224`),
   and once more on a new machine from an empty build folder (`make tile-final tile-fix tile-views PSC_CORES=8`, 158
   minutes, then `make signoff-tile PSC_CORES=3`, 65 minutes, on 2026-12-25): SIGNOFF PASS, 29 passed, setup +11.0 ps
-  and hold +13.1 ps.
+  and hold +13.1 ps; and again on a third machine (the same targets, 85 minutes, then `signoff run
+  signoff/psc_tile.toml -j 3`, 67 minutes): SIGNOFF PASS, 29 passed, setup +11.0 ps and hold +13.1 ps.
 - The top's RTL changed after every layout below: `job_dispatch` takes a descriptor only when its parameter copy can
   start in the next cycle, so that no AXI4-Lite write, the soft reset included, waits for a running job or for the
   result stream (`runs/held_write.rst`; testbench run `bench_held`, 14 of 14). The cluster has not been built with
