@@ -349,4 +349,10 @@ net and never a tile: a late far tile lifts the top's root, and a near tile gets
 to `PSC_CLOCK_PAD_ROUNDS`, default 8). A gate's chain is estimated from the arrival where it leaves its tree net
 (`PSC_CLOCK_POINT_ARRIVAL = 1`) at 38 ps a buffer (`PSC_CLOCK_BUFFER_PS`); both are set in the cluster's
 configuration, and without them the balancer counts from the net's driver at 25 ps. With `PSC_CLOCK_TRUNK = 0` the tiles are sinks of the top's tree, as in the
-base of commit `9c1919e`. `runs/cluster_clock.rst` has the trial and the figures at the tree.
+base of commit `9c1919e`. After the leaf buffers, the tiles are padded again against the mean of all the top's
+registers, until none is more than `PSC_CLOCK_TILE_TOLERANCE_PS` (10 ps) early (FLW-0978, 0979), and the balance's
+and the trunk's buffers are then marked dont_touch, so that the repairs after the tree leave them; a step that
+edits them lifts the mark first (`psc_cb_protect`). The post-route fix's setup step balances the tiles once more on
+the extraction (`psc_cluster/tile_balance.tcl`, `PSC_FIX_TILE_BALANCE = 1`): a late tile lifts the top's tree by a
+pad at its root, an early one gets a pad at its pin (FLW-1024 to 1026). `runs/cluster_clock.rst` has the trials and
+the figures at the tree.
