@@ -115,10 +115,11 @@ tile-xor:
 		--instances $(PSC_TILE_COUNT) --threads $(PSC_CORES) --report $(PSC_BUILD)/eco/tile_xor.txt
 
 # own checks on the ECO revision's final database (variant eco_fix), in a folder of their own: the floorplan and pin
-# sides against the base's record with the result ports on the new edge (flow/eco_plan.py), flat timing and the drop
-# across both levels with the re-plan's constraints, the scan shift through every chain, and the tiles' XOR
+# sides against the base's record with the result ports on the new edge (flow/eco_plan.py), the SLVT share, flat
+# timing, the clock tree and the drop across both levels with the re-plan's constraints, the scan shift through every
+# chain, and the tiles' XOR. The four-state run is of the RTL, which the ECO does not change (make checks runs it).
 PSC_ECO_CHECKS = $(PSC_BUILD)/checks/eco
-PSC_ECO_OWN_CHECKS = port-budgets physical-check-eco flat-timing top-ir scan-shift tile-xor
+PSC_ECO_OWN_CHECKS = port-budgets physical-check-eco slvt-share flat-timing clock-tree top-ir scan-shift tile-xor
 
 # the re-plan's budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs), which sign-off's configuration
 # does not hold in func, where the locked limits' entries bind first (flow/checks/port_budgets.py)
