@@ -325,3 +325,24 @@ balancer times it but with the derates off, put the top at 615.0 ps and the tile
 post-route balance run on it as a trial (estimates, no write) lifted the top's tree by two pads and padded six
 tiles. After routing both tools read the same extraction, so the fix's balance and the check should agree more
 closely; that has not been measured yet.
+
+After routing, the base's final database before its fix (``make clock-tree PSC_STAGE=6_final PSC_TILE_VARIANT=fix
+PSC_CLUSTER_VARIANT=base``, folder ``build/checks/clk_base_route``) had the top's registers at 551.7 ps at SS (573.0
+at the tree) and every tile late:
+
+.. code-block:: text
+
+   clock_top_registers_ps SS min 518.2 max 585.5 skew 67.3 mean 551.7 over 12189
+   clock_top_tile_pins_ps SS min 278.6 max 303.8 skew 25.3 mean 292.5 over 8
+   clock_crossing_ps SS u_tile1 balance +13.2 term 99.1
+   clock_crossing_ps SS u_tile7 balance +38.4 term 125.5
+   clock_crossing_ps FF u_tile1 balance +24.1 term 88.6
+   clock_crossing_ps FF u_tile7 balance +51.9 term 117.8
+
+Crossing terms 99.1 to 125.5 ps at SS and 88.6 to 117.8 ps at FF, seven tiles over 100 ps at SS. The fix's first
+setup step (variant ``fix``) read the same +34.1 ps for the latest tile on the extraction and balanced in eight
+rounds: four lifts of the top's tree by a pad (about 17.6 ps each) and pads at the tiles, ending with every tile
+within 10 ps by its own reading and the top's registers at 613.8 ps (551.7 before). A pad at a tile's pin is worth
+about 25 ps, more than twice the tolerance, so a tile 11 ps early became about 15 ps late and lifted the top again;
+the lifts added 62 ps of latency, which adds about 6 ps of OCV to every crossing term. A tolerance of half a pad
+would stop that; it has not been tried.

@@ -20,8 +20,12 @@ The design is **not signed off**.
   signoff/psc_tile.toml -j 3`, 67 minutes): SIGNOFF PASS, 29 passed, setup +11.0 ps and hold +13.1 ps.
 - The top's RTL changed after every layout below: `job_dispatch` takes a descriptor only when its parameter copy can
   start in the next cycle, so that no AXI4-Lite write, the soft reset included, waits for a running job or for the
-  result stream (`runs/held_write.rst`; testbench run `bench_held`, 14 of 14). The cluster has not been built with
-  it: every cluster figure below is of the RTL before it. The tile's RTL is unchanged.
+  result stream (`runs/held_write.rst`; testbench run `bench_held`, 14 of 14). The tile's RTL is unchanged. The base
+  revision is being built again with it from synthesis (`make cluster-final cluster-fix PSC_CORES=12`): routed with
+  no violation (2 hours 35 minutes), its post-route fix was running at this commit, and it is not signed off. On
+  its routed database before the fix the own clock-tree check gives crossing terms of 99.1 to 125.5 ps at SS, every
+  tile late (`runs/cluster_clock.rst`); the fix now balances the tiles on the extraction. The ECO revision has not
+  been built on this base. Every other cluster figure below is of the RTL before the change.
 - The cluster's clock structure changed at commit `5e9734b`: the tiles now hang on a trunk of their own from the clock
   port up and down the spine, the tree builder clocks the top's registers alone, and the balancer counts each clock
   gate's chain from where it leaves its tree net (`PSC_CLOCK_TRUNK`, `PSC_CLOCK_POINT_ARRIVAL`,
