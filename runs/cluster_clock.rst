@@ -346,3 +346,12 @@ within 10 ps by its own reading and the top's registers at 613.8 ps (551.7 befor
 about 25 ps, more than twice the tolerance, so a tile 11 ps early became about 15 ps late and lifted the top again;
 the lifts added 62 ps of latency, which adds about 6 ps of OCV to every crossing term. A tolerance of half a pad
 would stop that; it has not been tried.
+
+The first round of that fix then went on as before (``build/.../reports/.../fix/6_0_fix.txt``, the step's own
+figures, both corners loaded unless marked): setup -34.3 ps on 14 endpoints before, -45.7 ps on 31 after the 15
+pads, -63.4 ps on 5 after slew, load and setup repair, and -127.5 ps on 968 after the hold step and the recovery;
+hold at FF +21.7 ps after the second hold step. A probe of the rehold step's database at SS alone (the source
+extraction with estimates for the changed nets) put the worst setup at the ``scan_en`` port's paths: -57.8 ps to
+``u_tile0/scan_en`` and about -50 ps to the scan enables of ``u_payoff``'s level sums. Its route stopped once on
+DRT-1231 (``u_job_dispatch.head[34]``'s scan input without an access point) and was started again with that net
+routed afresh, as the flow provides. The second round and the closing step had not run when this was written.
