@@ -170,12 +170,13 @@ cluster-final: cluster-route
 # The fix runs in two rounds: the first (variant fix) from the routed base, the second (variant fix2) from the
 # first's final database and its extraction, since the first round's repairs are timed on placement estimates for
 # the nets that they change and sign-off of its database (cluster_fixc) read 31 slew pins and 19 hold endpoints on
-# those nets once routed. A closing step (cluster-fix-close, variant fix3) follows; its final database is the base
+# those nets once routed. A closing step (cluster-fix-close, variant fix3), a slew round (cluster-fix-slew, variant
+# fix4) and the clock trim (cluster-clock-trim, variant trim) follow; the trim's final database is the base
 # revision's.
 PSC_CLUSTER_FIX_VARIANT ?= fix
 PSC_CLUSTER_FIX_SOURCE ?= $(call psc_results,psc_cluster)/6_final
 PSC_CLUSTER_FIX_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_FIX_VARIANT)
-PSC_CLUSTER_BASE_VARIANT = fix3
+PSC_CLUSTER_BASE_VARIANT = trim
 PSC_CLUSTER_BASE_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_BASE_VARIANT)
 # channels between tiles from the floorplan record, in um, for the move of cells out of them (flow/psc_cluster/rails.tcl)
 psc_blocked_channels = $(shell python3 -c 'import json, sys; print(" ".join("{" + " ".join(str(v) for v in box) + "}" \
@@ -210,12 +211,55 @@ cluster-fix:
 	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix2 \
 		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix/6_final
 	$(MAKE) --no-print-directory cluster-fix-close
+	$(MAKE) --no-print-directory cluster-fix-slew
+	$(MAKE) --no-print-directory cluster-clock-trim
 
 # the last round: hold buffers stepped down on paths that still miss setup, and nets over the slew limit routed again
 # over the tiles (flow/psc_cluster/close.tcl), from the second round's final database (variant fix3)
 cluster-fix-close:
 	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix3 PSC_CLUSTER_FIX_STEPS=close \
 		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix2/6_final
+
+# slew round: slew, load and setup alone on the closing step's database and extraction (step eco_setup, no hold step,
+# hold buffers kept as they are), and the route of the changed cells' nets (variant fix4). Sign-off of the closing
+# step's database of this build (run psc_cluster_1225) read 41 pins over the 0.32 ns slew limit at SS, up to
+# 0.340 ns, all on one scan-enable net of u_axil_regs (a BUFx12f driving 112 scan enables of level 6's words over
+# a long wire, about the same slew at FF); the closing step had listed that net for its route over the tiles at
+# 0.329 ns on the second round's extraction, and the new route did not lower it. Buffering it needs the repair.
+cluster-fix-slew:
+	$(MAKE) --no-print-directory cluster-fix-round PSC_CLUSTER_FIX_VARIANT=fix4 PSC_CLUSTER_FIX_STEPS=eco_setup \
+		PSC_CLUSTER_FIX_SOURCE=$(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix3/6_final \
+		PSC_FIX_ROUTE_FROM=6_0_setup
+
+# clock trim: threshold-voltage swaps of pads in front of the tiles' clock pins on the closing step's database
+# (flow/psc_cluster/clock_trim.tcl, variant trim), the base revision's final database. The own clock-tree check on
+# the closing step's database of this build (make clock-tree, folder build/checks/clk_fix3) read the crossing terms
+# of u_tile0 and u_tile1 at 103.7 and 106.1 ps at SS, those tiles' registers 10.4 and 12.9 ps before the top's
+# mean, and of u_tile4 and u_tile7 at 100.9 and 100.7 ps at FF, 31.3 and 31.1 ps after it, against 100 ps. A pad
+# of the regular threshold voltage is about 5.7 ps slower at SS and 1.8 ps at FF, one of the super-low about 3.0 ps
+# faster at SS and 0.9 ps at FF (the check's own timing of the edited netlist, runs/cluster_clock.rst, section
+# Clock trim). So two pads of each of u_tile0 and u_tile1 become R, two of each of u_tile4 and u_tile7 and one of
+# each of u_tile2 and u_tile5 (at 98.6 and 96.7 ps at SS) become SL. The names are those of this build's balance;
+# a build whose balance names other cells stops the step (FLW-1031, FLW-1032).
+PSC_CLOCK_TRIM ?= \
+	psc_clkbal_17410791 BUFx2_ASAP7_75t_R psc_clkbal_14010757 BUFx2_ASAP7_75t_R \
+	psc_clkbal_20410821 BUFx2_ASAP7_75t_R psc_clkbal_17110788 BUFx2_ASAP7_75t_R \
+	psc_clkbal_14210759 BUFx2_ASAP7_75t_SL psc_clkbal_17610793 BUFx2_ASAP7_75t_SL \
+	psc_clkbal_14110758 BUFx2_ASAP7_75t_SL psc_clkbal_17510792 BUFx2_ASAP7_75t_SL \
+	psc_clkbal_22410841 BUFx2_ASAP7_75t_SL psc_clkbal_22310840 BUFx2_ASAP7_75t_SL
+PSC_CLOCK_TRIM_SOURCE ?= $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/fix4/6_final
+PSC_CLOCK_TRIM_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/trim
+.PHONY: cluster-fix-slew cluster-clock-trim
+cluster-clock-trim:
+	mkdir -p $(PSC_CLOCK_TRIM_RESULTS) && for kind in odb sdc spef; do \
+		cmp -s $(PSC_CLOCK_TRIM_SOURCE).$$kind $(PSC_CLOCK_TRIM_RESULTS)/6_0_source.$$kind || \
+		cp $(PSC_CLOCK_TRIM_SOURCE).$$kind $(PSC_CLOCK_TRIM_RESULTS)/6_0_source.$$kind || exit 1; \
+	done
+	rm -f $(PSC_CLOCK_TRIM_RESULTS)/6_1_fill.odb
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=trim RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/clock_trim.tcl \
+		PSC_CLOCK_TRIM='$(PSC_CLOCK_TRIM)' RUN_LOG_NAME_STEM=6_0_trim run
+	test -s $(PSC_CLOCK_TRIM_RESULTS)/6_1_fill.odb
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=trim do-6_report do-gds
 
 cluster-fix-round:
 	test -n "$(psc_blocked_channels)"

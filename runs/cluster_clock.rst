@@ -354,4 +354,60 @@ hold at FF +21.7 ps after the second hold step. A probe of the rehold step's dat
 extraction with estimates for the changed nets) put the worst setup at the ``scan_en`` port's paths: -57.8 ps to
 ``u_tile0/scan_en`` and about -50 ps to the scan enables of ``u_payoff``'s level sums. Its route stopped once on
 DRT-1231 (``u_job_dispatch.head[34]``'s scan input without an access point) and was started again with that net
-routed afresh, as the flow provides. The second round and the closing step had not run when this was written.
+routed afresh, as the flow provides. Sign-off's two modes hold ``scan_en`` constant (0 in ``func``, 1 in ``shift``),
+so those paths are the flow's alone: sign-off's ``slack`` on the first round's final database (``--only
+slack,clocks,electrical``, run ``preview_fix1``) read setup -9.3 ps at SS on 5 endpoints and hold -7.1 ps at SS on
+12, and ``clocks`` passed.
+
+The second round (variant ``fix2``) read every tile early on the first round's extraction, by 33.6 to 41.2 ps, and
+padded all eight, then six once more (11.4 to 14.8 ps early), with the top's registers at 638.7 ps by its reading;
+the routed lifts had added about 25 ps to the top. Its closing step followed (``fix3``), and the own check on that
+database (``make clock-tree PSC_STAGE=6_final PSC_TILE_VARIANT=fix PSC_CLUSTER_VARIANT=fix3``, folder
+``build/checks/clk_fix3``):
+
+.. code-block:: text
+
+   clock_top_registers_ps SS min 604.2 max 671.6 skew 67.4 mean 637.9 over 12189
+   clock_crossing_ps SS u_tile0 balance -10.4 term 103.7
+   clock_crossing_ps SS u_tile1 balance -12.9 term 106.1
+   clock_crossing_ps SS u_tile2 balance +4.6 term 98.6
+   clock_crossing_ps SS u_tile3 balance -0.3 term 94.0
+   clock_crossing_ps SS u_tile4 balance +2.6 term 96.5
+   clock_crossing_ps SS u_tile5 balance +2.8 term 96.7
+   clock_crossing_ps SS u_tile6 balance +0.3 term 94.1
+   clock_crossing_ps SS u_tile7 balance +2.2 term 96.1
+   clock_top_registers_ps FF min 358.4 max 416.0 skew 57.7 mean 379.8 over 12189
+   clock_crossing_ps FF u_tile0 balance +20.3 term 89.3
+   clock_crossing_ps FF u_tile1 balance +11.8 term 80.4
+   clock_crossing_ps FF u_tile2 balance +10.7 term 79.2
+   clock_crossing_ps FF u_tile3 balance +22.5 term 91.6
+   clock_crossing_ps FF u_tile4 balance +31.3 term 100.9
+   clock_crossing_ps FF u_tile5 balance +9.9 term 78.4
+   clock_crossing_ps FF u_tile6 balance +22.7 term 91.8
+   clock_crossing_ps FF u_tile7 balance +31.1 term 100.7
+
+Two tiles over 100 ps at SS and two at FF. At SS the term is 5% of both means plus the 30 ps uncertainty, 93.7 ps
+before any imbalance, so it leaves about 6 ps for the balance; the fix's 10 ps tolerance and its pad of about 25 ps
+cannot reach that. The tiles also sit about 20 ps later against the top at FF than at SS, since the trunk's long
+wires keep their delay at FF while the top's cells speed up; u_tile4 and u_tile7 at the trunk's far end most.
+
+Clock trim
+----------
+
+Every pad in front of a tile's clock pin is a ``BUFx2_ASAP7_75t_L`` with one load. The same buffer of another
+threshold voltage has the same outline and pins, so a swap changes the delay with no placement or route. The own
+check's flat netlist of ``fix3`` was edited by hand and timed by the check itself (``flow/checks/clock_tree.tcl`` on
+the edited copy, not committed):
+
+- two pads of each of ``u_tile0`` and ``u_tile1`` to RVT, and one of each of ``u_tile4`` and ``u_tile7`` to SLVT:
+  an RVT pad adds about 5.7 ps at SS and 1.8 ps at FF, an SLVT pad takes off about 3.0 ps at SS and 0.9 ps at FF;
+  SS terms 94.0 to 98.6 ps, FF 78.4 to 99.9 ps (``u_tile4``, 0.1 ps from the limit);
+- the same with two SLVT pads for each of ``u_tile4`` and ``u_tile7`` and one for each of ``u_tile2`` and
+  ``u_tile5``: SS 94.0 to 97.4 ps, FF 77.4 to 98.9 ps.
+
+A swap moves SS about three times as much as FF, so the pads cannot take the FF terms of ``u_tile4`` and
+``u_tile7`` much lower without pushing their SS terms over: with a third SLVT pad their SS term would reach about
+100.3 ps. The second set is the flow's trim (``PSC_CLOCK_TRIM``, ``flow/psc_cluster/clock_trim.tcl``, variant
+``trim``, ``make cluster-clock-trim``), run on the slew round's database (``fix4``, which changes no clock cell).
+The trim's six SLVT pads are the top's only SLVT cells, and the trim and the stages after it read the SLVT
+library.

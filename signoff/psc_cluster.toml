@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/psc_cluster/results/asap7/psc_cluster/base/1_2_yosys.v"
-odb = "build/psc_cluster/results/asap7/psc_cluster/fix3/6_final.odb"
-gds = "build/psc_cluster/results/asap7/psc_cluster/fix3/6_final.gds"
+odb = "build/psc_cluster/results/asap7/psc_cluster/trim/6_final.odb"
+gds = "build/psc_cluster/results/asap7/psc_cluster/trim/6_final.gds"
 
 # modes
 [[mode]]

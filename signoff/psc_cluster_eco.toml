@@ -9,7 +9,7 @@ patience = 4
 variant = "eco_fix"
 stage = "6_final"
 constraints = "build/eco/constraints"
-start = "build/psc_cluster/results/asap7/psc_cluster/fix3/6_final.odb"
+start = "build/psc_cluster/results/asap7/psc_cluster/trim/6_final.odb"
 
 [files]
 synth = "build/psc_cluster/results/asap7/psc_cluster/base/1_2_yosys.v"

@@ -17,6 +17,11 @@ export SDC_FILE = $(PSC_ROOT)/constraints/psc_cluster_flow.sdc
 export CORNER = WC
 # with SLVT allowed, ABC made 36% of the top cells SLVT, over the 35% cap, so the top uses LVT and RVT only
 export ASAP7_USE_VT = LVT RVT
+# the clock trim makes a few pads in front of the tiles' clock pins SLVT (flow/psc_cluster/clock_trim.tcl), so the
+# trim and the ECO stages built on its database read the SLVT cells too; every stage before it keeps LVT and RVT
+ifneq ($(filter trim eco eco_fix,$(FLOW_VARIANT)),)
+export ASAP7_USE_VT = LVT RVT SLVT
+endif
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 # modules above 10,000 gate equivalents keep their boundaries (register file, the two exponentials, level sums,

@@ -24,7 +24,7 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-route`, `cluster-route` | `5_route.odb`: global route, repair, antenna check, detailed route, fill cells |
 | `tile-final`, `cluster-final` | `6_final.odb`, `6_final.gds` with the macros' layouts merged, `6_final.spef` |
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
-| `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster: a round in sessions (setup, hold at FF, recovery, hold at FF again, route) as the variant `fix`, a second round from its extraction as `fix2`, and the closing step (`cluster-fix-close`, `flow/psc_cluster/close.tcl`: hold buffers stepped down on paths that miss setup, nets over the slew limit routed again over the tiles) as `fix3`, the base revision's final database |
+| `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster: a round in sessions (setup, hold at FF, recovery, hold at FF again, route) as the variant `fix`, a second round from its extraction as `fix2`, the closing step (`cluster-fix-close`, `flow/psc_cluster/close.tcl`: hold buffers stepped down on paths that miss setup, nets over the slew limit routed again over the tiles) as `fix3`, a slew round (`cluster-fix-slew`: slew, load and setup alone, and the route) as `fix4`, and the clock trim (`cluster-clock-trim`, `flow/psc_cluster/clock_trim.tcl`: pads in front of the tiles' clock pins swapped to the regular or super-low threshold voltage, no placement or route changed) as `trim`, the base revision's final database |
 | `cluster-fix-round` | one round; `PSC_CLUSTER_FIX_VARIANT`, `PSC_CLUSTER_FIX_SOURCE` and `PSC_CLUSTER_FIX_STEPS` choose its variant, source and sessions |
 | `cluster-eco-fix` | the ECO's timing round on the ECO's final database with the re-plan's constraints (the post-route fix's `eco_setup` step and its route, `PSC_CLUSTER_ECO_FIX_STEPS`), as the variant `eco_fix`, the ECO revision's final database |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
