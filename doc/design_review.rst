@@ -48,29 +48,17 @@ as stated, and each is covered by the test or run named in the last column, or m
      - On crossings between the top and a far tile both clock paths are about 350 ps long and share only the root,
        so 5% OCV costs about 35 ps. Budgets of 0.65 ns and 0.32 ns left nothing for it.
      - Top side 0.60 ns, tile side 0.27 ns (tile port budgets 0.70 ns), clock term 0.10 ns.
-     - ``make flat-timing`` at SS and FF, ``func`` and ``shift``, on the placed databases (``runs/r3_flat_timing.rst``,
-       ``runs/own_checks.rst``), with ideal clocks at the top. ``make clock-tree`` on an unrepaired cluster tree put
-       the tiles' registers 100 to 290 ps after the top's mean. With the tree balanced by
-       ``flow/psc_cluster/clock_balance.tcl``, the same check at ``4_cts`` puts them 49 to 82 ps after it at SS and
-       32 to 49 ps at FF, but the top's latency has grown to about 640 ps at SS, so the clock term of every crossing
-       is 145 to 181 ps at SS and 104 to 121 ps at FF, over the 100 ps budget (``runs/cluster_route.rst``). On the
-       final databases the terms are 98 to 145 ps at SS and 82 to 104 ps at FF, and ``make flat-timing`` fails on
-       paths out of the tiles (setup -2.12 ns at SS, hold -0.74 ns) with hold not yet repaired at the top. In the
-       rebuild the balance puts the tiles' registers at 652 to 669 ps and the top's ungated registers at 673 ps at
-       SS (``runs/cluster_grt.rst``). On the base revision's final database (the post-route fix's closing step,
-       ``cluster_fix3``) ``make checks`` ran ``flat-timing``, which times only the paths that cross between the top
-       and a tile, flat, with both levels' netlists: it passes, setup +42 ps and hold +40 ps at SS, setup +333 ps and
-       hold +25 ps at FF in ``func``, hold +76 ps at SS and +25 ps at FF in ``shift``. Sign-off of the same database
-       (run ``psc_cluster_fix3``), which times all paths with the tiles by their views, passes too (setup +0.2 ps at
-       SS, hold +6.0 ps at FF); its worst paths lie inside the top, which is why its figures on the earlier
-       database (``cluster_fixc``) differed from the flat check's. ``make clock-tree`` on ``cluster_fix3`` still
-       fails: the crossing terms are 99.7 to 131.2 ps at SS against the 0.10 ns term, with the tiles' registers 10.6
-       to 40.7 ps after the top's mean (``runs/cluster_fix.rst``, section Own checks on the closing step). The
-       flow now feeds the tiles by a trunk of their own from the clock port (``flow/psc_cluster/clock_trunk.tcl``),
-       which at the tree, with the routed tile in place, gives terms of 87.6 to 99.4 ps at SS and 70.1 to 81.5 ps at
-       FF, against 93.2 to 109.7 ps and 79.8 to 96.2 ps with the tiles on the tree (``runs/cluster_clock.rst``,
-       sections Trunk to the tiles and Chains counted from where they leave the net); the base built with it has not been routed or measured yet. R3 stays open on the
-       clock term; the timing that it protects is met on the base of commit ``9c1919e``.
+     - ``make flat-timing`` at SS and FF, ``func`` and ``shift`` (``runs/r3_flat_timing.rst``,
+       ``runs/own_checks.rst``), which times the paths that cross between the top and a tile, flat, with both levels'
+       netlists, and ``make clock-tree``, which measures the clock term of each crossing. The tiles hang on a trunk of
+       their own from the clock port (``flow/psc_cluster/clock_trunk.tcl``), padded at their pins against the top's
+       registers at the tree and again on the routed extraction (``flow/psc_cluster/tile_balance.tcl``), and a trim
+       of ten pads by threshold voltage ends the post-route fix (``flow/psc_cluster/clock_trim.tcl``). On the base
+       revision's final database (variant ``trim``) the clock terms are 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at
+       FF against the 0.10 ns term (``runs/cluster_clock.rst``, section Clock trim), the flat timing passes (``func`` setup +56 ps and hold +9 ps at SS, setup +360 ps and hold +9 ps
+       at FF; ``shift`` hold +42 ps at SS and +9 ps at FF; ``make checks`` on ``trim``), and sign-off of the
+       same database, which times all paths with the tiles by their views, passes its slack check (setup +13.7 ps,
+       hold +9.7 ps at SS; run ``psc_cluster_trim``). The margin of the clock term at FF is 1.1 ps.
    * - R4
      - medium
      - Antithetic partners were summed as independent samples. A partner correlation of about -0.45 at level 0 made

@@ -44,8 +44,8 @@ revision's folder is replaced only once every view of it has been written.
      - ``flow/pin_order.py`` on the final database
 
 The variants come from make variables. The tile's views are written from its post-route fix stage
-(``PSC_TILE_FINAL_VARIANT``, default ``fix``), the base revision from the closing step of the cluster's post-route
-fix (``PSC_CLUSTER_BASE_VARIANT``, default ``fix3``) and the eco revision from the ECO's timing round (variant
+(``PSC_TILE_FINAL_VARIANT``, default ``fix``), the base revision from the clock trim that ends the cluster's
+post-route fix (``PSC_CLUSTER_BASE_VARIANT``, default ``trim``) and the eco revision from the ECO's timing round (variant
 ``eco_fix``), with its mode SDCs from ``make eco-constraints``. The cluster's
 Liberty views read the tile's views of the same corner from ``build/views/psc_tile/base/``.
 
@@ -111,7 +111,7 @@ those edges.
        y = 304.56 um, ``res_tdata[127]`` to ``res_tdata[0]``, then ``res_tlast``, ``res_tvalid`` and
        ``res_tready``, from the inner corner eastwards (the base revision's order from west to east)
      - M5, 0.48 um apart, with no pin within 0.3 um of the top's M7 supply straps over the edge (38 slots left
-       free, in pairs of gaps every 10.5 um; the ECO stage's run ``cluster_eco_26``); the eco revision's pin-order
+       free, in pairs of gaps every 10.5 um; the ECO stage of this build, FLW-0965); the eco revision's pin-order
        view was not written
 
 Supply
@@ -200,7 +200,10 @@ again next to each tile, and ``tile_id`` is tied at the top.
 
 The cluster's clock tree is balanced to the tiles' registers, not to the tiles' clock pins, and the mean clock arrival
 at the cluster's registers is |latency-cluster| after the ``clk`` pin at SS. A chip register that exchanges data with
-the cluster must be balanced to that arrival, because the port budgets count from it.
+the cluster must be balanced to that arrival, because the port budgets count from it. The tiles hang on a trunk of
+their own, each behind a chain of ``BUFx2`` pads; ten of those pads are of the regular or super-low threshold
+voltage (the clock trim), and they are the top's only SLVT cells, so a chip flow that reads the cluster's netlist
+needs the kit's SLVT library as well.
 
 Constraints
 ===========
@@ -363,30 +366,31 @@ Open points
 
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
-- The tile's views are written from its signed-off database, and the base revision's from its final database
-  (``cluster_fix3``). The eco revision's figures come from its final database (ECO stage ``cluster_eco_26`` and
-  timing round ``cluster_eco_fix_2``, sign-off run ``psc_cluster_eco_1224``); its views were not built.
+- The figures of this document come from the final databases: the tile's variant ``fix``, the base revision's
+  ``trim`` and the eco revision's ``eco_fix`` (ECO stage and timing round of this build, sign-off run
+  ``psc_cluster_eco_1225``). ``make views`` writes the views from them; it has not run on these databases, so no
+  view of this build has been read by a chip flow.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
 .. |tile-outline| replace:: 260.928 x 90.720 um
-.. |cluster-outline| replace:: 538.164 x 602.640 um (``SIZE`` in the base revision's ``psc_cluster.lef``, ``make views-cluster-base`` on ``cluster_fix3``)
+.. |cluster-outline| replace:: 538.164 x 602.640 um (the die of the floorplan record, which every build of the base shares; ``SIZE`` in the ``psc_cluster.lef`` that ``make views-cluster-base`` wrote from an earlier build of the same floorplan)
 .. |notch-span| replace:: x = 277.236 to 538.164 um and y = 0 to 304.56 um, the part of the bounding box that the obstruction rectangles of the base revision's ``psc_cluster.lef`` leave free
 .. |notch-pin-span| replace:: y = 206.220 to 303.564 um (pin centres at x = 277.140 um in the base revision's ``psc_cluster_pins.csv``)
-.. |latency-cluster| replace:: 585.2 ps (mean of the top's registers, 550.0 to 627.2 ps; ``make checks`` on the base's final database, ``cluster_fix3``)
+.. |latency-cluster| replace:: 637.9 ps (mean of the top's registers, 604.2 to 671.5 ps; ``make clock-tree`` on the base's final database, variant ``trim``)
 .. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
-.. |drop-top| replace:: 1.762% on VDD and 1.873% on VSS (``make checks`` on the base's final database, ``cluster_fix3``)
-.. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_fix3``)
+.. |drop-top| replace:: 1.762% on VDD and 1.873% on VSS (``make checks`` on the base's final database, ``trim``)
+.. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_trim``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
-.. |slack-base| replace:: +0.2 ps setup at SS and +6.0 ps hold at FF (cluster sign-off of the base, run ``psc_cluster_fix3``)
-.. |slack-eco| replace:: ECO revision's final database: -29.1 ps setup at SS on the result outputs (14 of 206 endpoints) and -25.7 ps inside (19 endpoints) (run ``psc_cluster_eco_1224``)
+.. |slack-base| replace:: +13.7 ps setup at SS, +9.7 ps hold at SS and +13.7 ps at FF (cluster sign-off of the base's final database, run ``psc_cluster_trim``)
+.. |slack-eco| replace:: ECO revision's final database: -34.4 ps setup at SS on the result outputs (9 of 206 endpoints); setup inside the block and hold pass (run ``psc_cluster_eco_1225``)
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
-.. |signoff-base| replace:: SIGNOFF FAIL (run ``psc_cluster_fix3``): slack, electrical, parasitics, routing and lvs failed only on pending rows of an earlier database, under which nothing failed (removed; the five pass in run ``fix3_rows``), and rtl is open as a ``tool:`` row (``signoff/pending``)
-.. |signoff-eco| replace:: SIGNOFF FAIL on the ECO revision's final database (run ``psc_cluster_eco_1224``): 24 passed; rtl, routing, drc, lvs and slack open, electrical failed on a pending row that no longer applies (removed) (``signoff/pending``)
-.. |scan-inversion| replace:: one of each tile's four chains inverts, 8 of the cluster's 36, and none of the top's four; ``make checks`` on the final databases
+.. |signoff-base| replace:: SIGNOFF FAIL in run ``psc_cluster_trim`` on one error alone: its routing check was ended by a kill for memory, and routing passes in a run of its own on the same database (``routing_trim``); 27 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
+.. |signoff-eco| replace:: not signed off (run ``psc_cluster_eco_1225``): slack, routing and lvs open with the figures above and rtl as on the base (``signoff/pending``); its drc had not ended when these notes were written
+.. |scan-inversion| replace:: one of each tile's four chains inverts and one of the top's four, 9 of the cluster's 36; chain count of ``make checks`` on the final databases
 .. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
-.. |scan-top| replace:: 2,972 (11,888 in the top's four chains, with 367 lockup latches; ``make checks`` on ``cluster_fix3``)
-.. |eco-job| replace:: not read out for the job inputs alone (the worst path inside the block is -25.7 ps, from ``res_tlast``'s register to the result clock gate, run ``psc_cluster_eco_1224``)
-.. |eco-res| replace:: -29.1 ps on the result outputs at SS, 14 of 206 endpoints (run ``psc_cluster_eco_1224``), so the eco revision does not yet meet its budgets
-.. |eco-changed| replace:: 244 added, 452 removed, 31 resized and 63 moved, so 307 of the base's 63,746 top cells (0.48%) added or moved, 909 nets routed again (sign-off's ``frozen`` figures on the ECO revision's final database, run ``eco_frozen_1224``)
-.. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the GDS of run ``cluster_eco_21``
+.. |scan-top| replace:: 2,955 to 2,958 (11,829 in the top's four chains, with 360 lockup latches; chain count of ``make checks`` on ``trim``)
+.. |eco-job| replace:: not read out for the job inputs alone; the setup check inside the block, which holds those paths, passes at SS (run ``psc_cluster_eco_1225``)
+.. |eco-res| replace:: -34.4 ps on the result outputs at SS, 9 of 206 endpoints (run ``psc_cluster_eco_1225``), so the eco revision does not yet meet its budgets
+.. |eco-changed| replace:: 177 cells added, 507 removed and 47 moved by the ECO stage, 731 of the base's 63,296 top cells (1.15%, the stage's own count), then 88 added, 63 resized and 18 moved by its timing round (``runs/held_write.rst``, section Layout)
+.. |eco-xor| replace:: ``make tile-xor`` on the ECO revision's final GDS had not ended when these notes were written; on an ECO stage's GDS of the earlier base (run ``cluster_eco_21``) every one of the eight tiles was equal on all 45 layers

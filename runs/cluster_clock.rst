@@ -411,3 +411,37 @@ A swap moves SS about three times as much as FF, so the pads cannot take the FF 
 ``trim``, ``make cluster-clock-trim``), run on the slew round's database (``fix4``, which changes no clock cell).
 The trim's six SLVT pads are the top's only SLVT cells, and the trim and the stages after it read the SLVT
 library.
+
+The trim run on the closing step's database itself (``make cluster-clock-trim`` with the source set to ``fix3``,
+then the own check, folder ``build/checks/clk_trim3``) gave the same terms as the edited netlist: 94.0 to 97.4 ps
+at SS and 77.4 to 98.9 ps at FF, with the top's registers at 637.9 ps at SS as before. The step's guards were seen
+to stop it on a scratch variant of the same database: a ``BUFx12f`` that drives scan enables (FLW-1032, not a
+pad), an instance that does not exist (FLW-1031), and a pad given a ``BUFx4`` (FLW-1032). The guard on outline and
+pin shapes (FLW-1033) was not seen to fail, since the kit's three ``BUFx2`` cells agree in both.
+
+On the base revision's final database (the trim on the slew round's database, ``make clock-tree PSC_STAGE=6_final
+PSC_TILE_VARIANT=fix PSC_CLUSTER_VARIANT=trim``, folder ``build/checks/clk_trim``) the check passes:
+
+.. code-block:: text
+
+   clock_top_registers_ps SS min 604.2 max 671.5 skew 67.3 mean 637.9 over 12189
+   clock_crossing_ps SS u_tile0 balance +1.0 term 94.8
+   clock_crossing_ps SS u_tile1 balance -1.9 term 95.6
+   clock_crossing_ps SS u_tile2 balance +1.5 term 95.4
+   clock_crossing_ps SS u_tile3 balance -0.3 term 94.0
+   clock_crossing_ps SS u_tile4 balance -3.4 term 97.0
+   clock_crossing_ps SS u_tile5 balance -0.3 term 94.1
+   clock_crossing_ps SS u_tile6 balance +0.3 term 94.1
+   clock_crossing_ps SS u_tile7 balance -3.8 term 97.4
+   clock_top_registers_ps FF min 358.4 max 416.0 skew 57.7 mean 379.8 over 12189
+   clock_crossing_ps FF u_tile0 balance +23.9 term 93.1
+   clock_crossing_ps FF u_tile1 balance +15.4 term 84.1
+   clock_crossing_ps FF u_tile2 balance +9.8 term 78.2
+   clock_crossing_ps FF u_tile3 balance +22.5 term 91.6
+   clock_crossing_ps FF u_tile4 balance +29.5 term 98.9
+   clock_crossing_ps FF u_tile5 balance +8.9 term 77.4
+   clock_crossing_ps FF u_tile6 balance +22.7 term 91.8
+   clock_crossing_ps FF u_tile7 balance +29.3 term 98.7
+
+The margin is thin at FF: 1.1 ps on ``u_tile4`` and 1.3 ps on ``u_tile7``. A change of the top's tree or of the
+trunk after this point must be measured again; the ECO revision keeps both as they are.

@@ -14,6 +14,9 @@ detail-routes the touched nets alone, with every other net unrouted and left out
 the routed base's databases (sections Routed base to ECO to GDS); the first run to reach the GDS is
 ``cluster_eco_21``.
 
+Every run in this record is on a base built before ``job_dispatch`` took one descriptor at a time. The ECO revision
+on the present base, with the same stage and timing round, is recorded in ``runs/held_write.rst``, section Layout.
+
 Trials
 ======
 

@@ -1,6 +1,6 @@
-==========================================
+============================================
 Parameter writes behind a waiting descriptor
-==========================================
+============================================
 
 An RTL change after the freeze (Hyssop-PSC specification, section RTL freeze), in ``job_dispatch``.
 
@@ -68,3 +68,110 @@ Sign-off's ``bench`` check, ``signoff run signoff/psc_cluster.toml --only bench`
 
 ``signoff run signoff/psc_cluster.toml --only coverage -j 4 --out build/signoff/coverage_held``: lines 99.751%
 (1,600 of 1,604), branches 99.711% (689 of 691); the points not covered are in ``job_counters``, as before.
+
+Layout
+======
+
+The change touches the top alone, so the tile stayed as signed off (``runs/tile_rebuild.rst``) and the base revision
+of ``psc_cluster`` was built again from synthesis with it, on one machine, at 12 threads
+(``make cluster-final cluster-fix PSC_CORES=12``): 2 hours 35 minutes to the routed database with no violation. The
+clock figures of each step are in ``runs/cluster_clock.rst`` (section Tiles padded against the whole top, and again
+after routing, and section Clock trim). The post-route fix's figures below are the steps' own
+(``reports/.../6_0_fix.txt``), both corners loaded; their setup includes the ``scan_en`` port's paths, which the flow
+times and sign-off's modes hold constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, variant
+     - What it did
+     - Result
+   * - first round, ``fix``
+     - 15 tile pads and 4 lifts of the top's tree, slew, setup, hold at FF, recovery, hold again; 1,147 cells
+       added, 299 resized; route restarted twice on DRT-1231
+     - flow: setup -127.5 ps (968 endpoints), hold at FF +21.7 ps; sign-off ``--only slack,clocks,electrical``
+       (run ``preview_fix1``): setup -9.3 ps at SS (5 endpoints), hold -7.1 ps at SS (12), 4 slew pins, clocks pass
+   * - second round, ``fix2``
+     - 14 tile pads, slew, setup, hold, recovery, hold; 152 added, 60 removed, 23 resized; the session that ran
+       it ended during its route, which was started again from its rehold database (kept as ``6_0_kept.odb``,
+       ``PSC_FIX_ROUTE_FROM``); one more start on DRT-1231 (5 nets)
+     - flow: setup -48.5 ps (61), hold at FF +21.6 ps; sign-off ``--only slack,electrical`` (run
+       ``preview_fix2``): slack passes (setup +13.7 ps, hold +9.7 ps), 23 slew pins at SS up to 0.389 ns
+   * - closing step, ``fix3``
+     - 58 hold buffers stepped down, 2 nets over 300 ps routed again (``u_axil_regs/net10021``,
+       ``u_payoff/net21686``); 91 violations after the first pass, 0 after the second
+     - sign-off (run ``psc_cluster_1225``): slack passes; electrical fails on 41 pins at SS, up to 0.340 ns, all
+       scan enables of level 6's words behind one ``BUFx12f`` (``u_axil_regs/net10021``, 112 loads); own
+       clock-tree check: terms up to 106.1 ps at SS and 100.9 ps at FF
+   * - slew round, ``fix4``
+     - slew, load and setup alone (``make cluster-fix-slew``): 3 cells added (among them a buffer that splits the
+       scan-enable net), 7 resized, 2 moved; the 20 changed nets routed again, 361, 39, 15 and 0 violations after
+       passes 0 to 3
+     - flow: 41 pins over its 250 ps slew target before, none after
+   * - clock trim, ``trim``
+     - 4 pads to RVT, 6 to SLVT (``make cluster-clock-trim``); no placement or route changed
+     - own clock-tree check: terms 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at FF (``runs/cluster_clock.rst``,
+       section Clock trim)
+
+The closing step's sign-off (run ``psc_cluster_1225``) ran every check but drc, which was stopped when the slew
+round's database replaced it: electrical failed as in the table, and slack, routing, lvs, ir, gatesim, equiv and
+mutants passed.
+
+Sign-off of the base revision's final database (``trim``): ``signoff run signoff/psc_cluster.toml -j 4 --record
+--out build/signoff/psc_cluster_trim``, 1 hour 50 minutes beside the ECO. Its lines:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed   (worst slew 0.2487 ns at SS)
+   PASS  slack        30 of 30 items passed   (setup +13.7 ps and hold +9.7 ps at SS, hold +13.7 ps at FF)
+   PASS  ir           2 of 2 items passed     (1.941% VDD, 2.054% VSS)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   ERROR routing      5 of 6 items passed
+         error rules: openroad exited with -15: ... see .../routing/tile17-2.log
+   OPEN  rtl          4 of 6 items passed   (276 of 12,269 registers, 87 of 432 tile inputs; tool: row)
+   SIGNOFF FAIL psc_cluster (not signed off): 27 passed; failed: routing; open: rtl
+
+The routing check's session for one window was ended by hand (SIGTERM) when the machine's free memory had fallen
+to about 0.6 GB, with the ECO's router beside it. ``signoff run signoff/psc_cluster.toml --only routing -j 3 --out
+build/signoff/routing_trim`` on the same database then passed (6 of 6 items, 12 minutes). So every check of the
+base revision passes but rtl, whose row in ``signoff/pending`` is a ``tool:`` row; no whole run without the error
+was made, for lack of time (a whole run takes nearly two hours here, most of it drc).
+
+The late change was then run again as an ECO on that base (``make cluster-eco PSC_CORES=8``, variant ``eco``, 72
+minutes; an earlier start on the closing step's database, before the slew round and the trim, was killed for
+memory beside a sign-off run and a clock check): 177 cells added, 507 removed, 47 moved, 731 of 63,296 top cells
+(1.15%, the stage's own count); the 429 touched nets routed among the base's wires, 13,677, 771 and 55 violations after passes 0 to 2, then the 26 nets with
+violations routed again on their own guides, 803, 70 and 60 violations, every pin reached.
+
+Its timing round (``make cluster-eco-fix PSC_CORES=8``, variant ``eco_fix``, 40 minutes, with the supply layers of
+the blocks cut out of the box guides, ``PSC_FIX_SUPPLY_KEEPOUTS`` = 1, for the first time): setup at SS from -190.0
+ps (580 endpoints) to -54.8 ps (5) and slew from 21 pins over to none, by the step's own count; 88 cells added, 63
+resized, 18 moved; the 243 changed nets routed again (20 with box guides), 9,006, 235 and 226 violations after
+passes 0 to 2. 218 of the 226 lie at x = 240 to 280 um, y = 300 to 320 um, at ``u_tile2``'s south-east corner
+beside the spine, and 150 of them touch the tile's obstructions; they are on the round's new nets (``net22982`` to
+``net23031``). The earlier ECO revision's timing round left its violations at
+the same corner (``runs/cluster_eco.rst``, section ECO revision), so cutting the supply layers out of the guides did
+not move them.
+
+Sign-off of the ECO revision (``signoff run signoff/psc_cluster_eco.toml -j 8 --record --out
+build/signoff/psc_cluster_eco_1225``), lines of the checks that did not pass:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 30 items passed
+         fail output_setup/func/SS: -0.034441 ns (at least 0), u_res_out.res_tdata[4]$_DFF_P_/QN to res_tdata[4];
+              9 of 206 endpoints miss
+   OPEN  routing      4 of 6 items passed
+         error rules: openroad exited with -9 ... (the window's session was killed for memory)
+         fail shorts: 63 shorts: net23012 to net23031 on M3 at 262.161 308.244 um, net22982 to net22990 on M3 at
+              262.197 308.364 um, ...
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 2 shorts: VDD to VSS to net22982 to net22990, psc_lane_result_42_0_logic to
+              u_payoff/u_sums/_05900_
+   OPEN  rtl          4 of 6 items passed   (as on the base; tool: row)
+   (drc had not ended when this was written)
+
+Setup inside the block now passes (the earlier revision missed it by 25.7 ps), electrical, frozen, ir, equiv,
+gatesim, bench and mutants pass; the result outputs miss their 0.55 ns budget by up to 34.4 ps on 9 of 206. The ECO
+revision is not signed off.

@@ -1,20 +1,20 @@
 name,figure,value
 psc_cluster,bench_fine_steps_per_kcycle,2103
 psc_cluster,bench_issue_interval,3
-psc_cluster,cell_area_um2,10460.1
+psc_cluster,cell_area_um2,10387.4
 psc_cluster,core_area_um2,319410
 psc_cluster,die_area_um2,324319
 psc_cluster,excepted_endpoints,4
 psc_cluster,exceptions,8
-psc_cluster,hold_slack_ns,0.006175
+psc_cluster,hold_slack_ns,0.009656
 psc_cluster,issue_efficiency,0.985781
 psc_cluster,max_delays_ns,1
 psc_cluster,period_ns,1
-psc_cluster,power_mw,486.757
-psc_cluster,setup_slack_ns,0.006369
-psc_cluster,synth_cells,47709
-psc_cluster,timed_endpoints,49820
-psc_cluster,wire_length_um,587962
+psc_cluster,power_mw,485.422
+psc_cluster,setup_slack_ns,0.013708
+psc_cluster,synth_cells,47702
+psc_cluster,timed_endpoints,49570
+psc_cluster,wire_length_um,567268
 psc_cluster_eco,bench_fine_steps_per_kcycle,2103
 psc_cluster_eco,bench_issue_interval,3
 psc_cluster_eco,cell_area_um2,10437.4

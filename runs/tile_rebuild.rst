@@ -102,3 +102,7 @@ Built again from an empty build folder
 cluster's placement and tree): SIGNOFF PASS, 28 checks passed. Its figures equal those above: setup +11.0 ps at SS
 (0.010996 ns), hold +13.1 ps at FF (0.013086 ns), 56,667 cells in synthesis, 8,444.02 um2 of cells, 23,671.4 um2 of
 die and 295,800.9 um of wire. At a fixed count of 8 threads the tile's build repeats.
+
+The same build on two other machines, each from an empty build folder on 2026-12-25: ``make tile-final tile-fix
+tile-views PSC_CORES=8`` (158 minutes on the first, 85 on the second), then the tile's sign-off at ``-j 3`` (65
+and 67 minutes): SIGNOFF PASS with 29 checks passed each time, setup +11.0 ps at SS and hold +13.1 ps at FF.

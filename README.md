@@ -8,74 +8,39 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 ![psc_tile after routing, variant fix](runs/psc_tile_final.png)
 
-The design is **not signed off**.
+The design is **not signed off**. The tile is signed off. The cluster's base revision passes every sign-off check but
+rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check that has
+ended. The ECO revision misses the result outputs' budget, has shorts on its timing round's new nets, and fails the
+own clock-tree check at FF by 0.2 ps.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
-  its post-route fix, rebuilt on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup
-  +11.0 ps at SS and hold +13.1 ps at FF (`runs/tile_rebuild.rst`, sign-off figures in `runs/signoff.csv`). Built
-  again from an empty build folder at 8 threads, it gave SIGNOFF PASS with the same figures (run `psc_tile_1224`),
-  and once more on a new machine from an empty build folder (`make tile-final tile-fix tile-views PSC_CORES=8`, 158
-  minutes, then `make signoff-tile PSC_CORES=3`, 65 minutes, on 2026-12-25): SIGNOFF PASS, 29 passed, setup +11.0 ps
-  and hold +13.1 ps; and again on a third machine (the same targets, 85 minutes, then `signoff run
-  signoff/psc_tile.toml -j 3`, 67 minutes): SIGNOFF PASS, 29 passed, setup +11.0 ps and hold +13.1 ps.
-- The top's RTL changed after every layout below: `job_dispatch` takes a descriptor only when its parameter copy can
-  start in the next cycle, so that no AXI4-Lite write, the soft reset included, waits for a running job or for the
-  result stream (`runs/held_write.rst`; testbench run `bench_held`, 14 of 14). The tile's RTL is unchanged. The base
-  revision is being built again with it from synthesis (`make cluster-final cluster-fix PSC_CORES=12`): routed with
-  no violation (2 hours 35 minutes), its post-route fix was running at this commit, and it is not signed off. On
-  its routed database before the fix the own clock-tree check gives crossing terms of 99.1 to 125.5 ps at SS, every
-  tile late (`runs/cluster_clock.rst`); the fix now balances the tiles on the extraction. The ECO revision has not
-  been built on this base. Every other cluster figure below is of the RTL before the change.
-- The cluster's clock structure changed at commit `5e9734b`: the tiles now hang on a trunk of their own from the clock
-  port up and down the spine, the tree builder clocks the top's registers alone, and the balancer counts each clock
-  gate's chain from where it leaves its tree net (`PSC_CLOCK_TRUNK`, `PSC_CLOCK_POINT_ARRIVAL`,
-  `runs/cluster_clock.rst`, sections Trunk to the tiles and Chains counted from where they leave the net). At the
-  tree, with the routed tile in place, the own clock-tree check gives crossing terms of 87.6 to 99.4 ps at SS and
-  70.1 to 81.5 ps at FF, with the top's own registers spread over 47.8 ps at SS (trial `cluster_cts_trunk_pa`),
-  against 93.2 to 109.7 ps, 79.8 to 96.2 ps and 66.7 ps with the tiles on the tree; the tree step's hold repair
-  at FF then leaves no endpoint (worst +18.6 ps, against -22.9 ps on 26 before). The base built with the trunk
-  alone reached global route (overflow 6, the flow's report -89.8 ps of setup against -124.6 ps before). The base
-  built by this commit's flow has not been routed, fixed or signed off; every cluster figure below is of the flow
-  at commit `9c1919e`, whose tree held the tiles as sinks.
-- The cluster top (`psc_cluster`) runs to GDS and through its post-route fix (`make cluster-fix`): two rounds of
-  slew, setup and hold repair on extracted parasitics with the changed nets routed again (`cluster_fixc`,
-  `cluster_fix2`), and a closing step that steps hold buffers down on paths that still miss setup and routes nets
-  over the slew limit again over the tiles (`cluster_fix3`, `runs/cluster_fix.rst`, section Second round and
-  closing step). Sign-off of that database (run `psc_cluster_fix3`, commit `5b1f06f`): setup +0.2 ps at SS and
-  hold +6.0 ps at FF, no slew or load over its limit, no open net, static drop within 3%, drc passes. The run ended
-  SIGNOFF FAIL only on the pending rows of the earlier database, under which nothing failed any more (removed); with
-  them removed, those five checks pass (run `fix3_rows`). Still open: the RTL check, which misjudges the scan lockup
-  latches (`signoff/pending`, `runs/cluster_names.rst`), and the own clock-tree check, whose crossing terms reach
-  131.2 ps against 100 ps (the clock structure of the top; `signoff/pending`). The other own checks pass on it:
-  floorplan, SLVT share, drop, flat timing across the levels, scan shift through every chain and the four-state run.
-  Its synthesized netlist passes sign-off's size check (44,471 logic cells).
-- Built again from an empty build folder at 12 threads (`make cluster-final cluster-fix`), the base revision's final
-  database gives SIGNOFF OPEN with 28 checks passed and only rtl open (run `psc_cluster_1224`, the `tool:` row of
-  `signoff/pending`): setup +6.4 ps at SS, hold +6.2 ps at FF, static drop 1.94% (VDD) and 2.05% (VSS), slew,
-  load, routing, lvs and drc pass (`runs/cluster_fix.rst`, section Sign-off of the rebuilt base). The own checks on
-  it (`make checks`) pass but for clock-tree, whose crossing terms reach 132.4 ps at SS against 100 ps.
-- The late change runs as an ECO on the base's final database to GDS (`make cluster-eco`, run `cluster_eco_26`,
-  `runs/cluster_eco.rst`, section Touched nets routed among the base's wires): 171 cells added, 451 removed, 57
-  moved, 679 of 63,752 top cells (1.07%, the stage's own count); the 131 result pins on M5 on the notch's
-  south-facing edge from x = 278.268 to 358.908 um in the base's order, kept 0.3 um off the top's M7 straps. The
-  route takes the touched nets alone among the base's wires and ends before the router's guides-tiles pass, which
-  grew to 49 GB each time it started: 44 violations after three passes, 61 after the second route of 19 nets. The
-  ECO's timing round (`make cluster-eco-fix`, run `cluster_eco_fix_2`, variant `eco_fix`) is the post-route fix's
-  setup step with the hold buffers kept as they are (a hold step cost 110 ps of setup at SS on the job stream in
-  trials) and the route of its 220 changed nets (88 violations after three passes). Sign-off of that revision (run
-  `psc_cluster_eco_1224`): SIGNOFF FAIL with 24 checks passed, setup -25.7 ps at SS inside (19 endpoints,
-  from `res_tlast`'s register to the result clock gate) and -29.1 ps on the result outputs against the 0.55 ns
-  budget (14 of 206), down from -60.1 and -106.9 ps on the ECO stage's database of run `cluster_eco_21`; 90 routing
-  violations, 74 of them on the timing round's new nets over `u_tile2`'s corner, 4 shorts (lvs) and 7 drc markers
-  on the same nets and in the spine; rtl as on the base; electrical failed only on a pending row under which
-  nothing fails any more (removed); hold +7.8 ps at FF; frozen, equiv, ir, bench, gatesim, mutants, sdc and clocks
-  pass.
-  The own checks on it (`make checks-eco`) pass for port budgets, floorplan and pin sides, flat timing (func setup
-  +43 ps at SS, hold +13 ps at FF) and drop (2.213% and 2.359%). The ECO revision is not signed off. Its sign-off
-  configuration fails on the base's constraints in `shift` (run `eco_base_constraints2`), but not in `func`, where
-  the locked limits' entries for `job_*` and `res_*` (0.40 and 0.45 ns) match first and bind; there the re-plan's
-  SDC carries the 0.50 and 0.55 ns budgets, and sign-off does not hold it to them (`runs/cluster_eco.rst`, section
-  Budgets in the configuration); `make port-budgets` holds the SDC to them.
+  its post-route fix, on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup +11.0 ps at
+  SS and hold +13.1 ps at FF (run `tile_rebuild_fix2`; the same figures on three builds from an empty build folder,
+  `runs/tile_rebuild.rst`).
+- The base revision of the cluster top (`psc_cluster`) is built from synthesis with the present RTL (`make
+  cluster-final cluster-fix PSC_CORES=12`): routed with no violation, then its post-route fix in five steps, two
+  rounds of slew, setup and hold repair on the extraction with the tiles' clock pads balanced again (variants `fix`
+  and `fix2`), the closing step (`fix3`), a slew round (`fix4`) and a trim of ten clock pads by threshold voltage
+  (`trim`, the final database) (`runs/held_write.rst`, section Layout; `runs/cluster_clock.rst`, section Clock
+  trim). Sign-off of that database (run `psc_cluster_trim`, `signoff run signoff/psc_cluster.toml -j 4 --record`):
+  27 checks passed, with setup +13.7 ps and hold +9.7 ps at SS (hold +13.7 ps at FF), no slew or load over its
+  limit, static drop 1.94% (VDD) and 2.05% (VSS), and drc, lvs, equiv, gatesim, bench, mutants and coverage
+  passing; its routing check was ended by a kill for memory during the run (ERROR in that run) and passes in a run
+  of its own on the same database (run `routing_trim`); rtl is open as a `tool:` row of `signoff/pending`, since it
+  misjudges the scan lockup latches (`runs/cluster_names.rst`). The own checks on it (`make checks`): SLVT share,
+  floorplan and pin sides, static drop, flat timing across the levels and the clock tree pass, and the tile's scan
+  shift passes; the cluster's scan shift simulation (86 minutes on one core in an earlier run) had not ended at this
+  commit. The four-state run passes on this RTL (`runs/four_state.rst`).
+- The late change runs as an ECO on that base (`make cluster-eco cluster-eco-fix`, variants `eco` and `eco_fix`). The
+  stage changed 731 of 63,296 top cells (1.15%, its own count) and left 60 route violations; the timing round then
+  left 226, at `u_tile2`'s south-east corner on its own new nets (`runs/held_write.rst`, section Layout). Sign-off of
+  the ECO revision (run `psc_cluster_eco_1225`): setup inside the block passes, the result outputs miss the 0.55 ns
+  budget by up to 34.4 ps at SS (9 of 206), 63 shorts (routing) and 2 (lvs, one of them between the supplies) on those
+  nets, rtl as on the base; its drc had not ended at this commit. The own checks on it (`make checks-eco`): port
+  budgets, floorplan and pin sides, SLVT share and flat timing pass, and clock-tree fails at FF by 0.2 ps (`u_tile4`
+  at 100.2 ps), since the top's registers come 1.0 ps earlier there than on the base with the tree unchanged; the
+  static drop passes (2.213% and 2.359% in total); its scan shift and the tile XOR on its GDS had not ended at this
+  commit. The ECO revision is not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Two changes followed: the
 unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can pair them (`runs/tile_names.rst`),
@@ -92,24 +57,24 @@ against the locked limits by sign-off.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +11.0 ps setup (SS), +13.1 ps hold (FF), both modes, routed database of the post-route fix, sign-off extraction | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Core clock, cluster top | as above | base revision (closing step's database), rebuilt: setup +6.4 ps at SS, hold +6.2 ps at FF (sign-off run `psc_cluster_1224`); earlier build: setup +0.2 ps at SS, hold +6.0 ps at FF, both modes, sign-off extraction; second round: setup -23.1 ps at SS on 4 job-input endpoints, hold met | `runs/cluster_fix.rst`, sign-off runs `psc_cluster_fix3` and `psc_cluster_fix2` |
+| Core clock, cluster top | as above | base revision's final database (variant `trim`): setup +13.7 ps at SS, hold +9.7 ps at SS and +13.7 ps at FF, both modes, sign-off extraction | `runs/held_write.rst`, section Layout; sign-off run `psc_cluster_trim` |
 | Tile utilization | 53% on the final database | 52.8% | `runs/tile_rebuild.rst`, `tests/check_floorplan.py` on the variant `fix` |
 | Tile outline | rectangle, about 3:1, at most 23,900 um2 | 260.928 x 90.720 um, 23,671 um2 | `runs/tile_rebuild.rst`, sign-off run `tile_rebuild_fix2` |
-| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 538.164 x 602.640 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, no logic in the channels between tiles (own floorplan check passes on `cluster_fix3`) | `runs/cluster_grt.rst`, `runs/cluster_fix.rst` |
+| Cluster outline | L around the empty southeast quarter, channels at most 12 um | 538.164 x 602.640 um bounding box, channels 10.8 um, spine 12.0 um, notch empty, no logic in the channels between tiles (own floorplan check passes on `trim`) | `runs/cluster_grt.rst`, `make checks` on `trim` |
 | Tile cells | about 27,000 (estimate) | 56,667 in synthesis at `STEP_II` = 3 (sign-off's count) | `runs/first_synthesis.rst`, sign-off run `tile_rebuild_fix2` |
 | Issue interval | 2 or 3 | 3 (the count nearest the estimate) | `runs/first_synthesis.rst` |
 | Path loop | at most 22 cycles | 19 or 20 | `doc/spec.rst`, Loop and pipeline budget |
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
-| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database (run `psc_cluster_fix3`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `cluster_fix3`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/cluster_fix.rst` |
-| Flat timing across levels | met at SS and FF | base's final database: `func` setup +42 ps and hold +40 ps at SS, setup +333 ps and hold +25 ps at FF; `shift` hold +76 ps at SS and +25 ps at FF (paths between the top and the tiles) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
-| Clock balance across levels | 100 ps clock term | base's final database (tiles on the tree, commit `9c1919e`): crossing terms 99.7 to 131.2 ps at SS (the tiles' registers 10.6 to 40.7 ps after the top's mean); fails. At the tree, with the routed tile in place: 93.2 to 109.7 ps with the tiles on the tree, 87.6 to 99.4 ps at SS and 70.1 to 81.5 ps at FF with the trunk and the flow's present balance (passes at the tree; not yet measured after routing). The earlier 164.9 to 181.5 ps at the tree were measured with the tile's tree database, whose clock pin drives 23.9 fF | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/cluster_clock.rst` (`cluster_cts_11`, `cluster_cts_lift`, `cluster_cts_trunk`, `cluster_cts_trunk_pa`) |
+| Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database, 1.94% (VDD) and 2.05% (VSS) (run `psc_cluster_trim`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `trim`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/held_write.rst` |
+| Flat timing across levels | met at SS and FF | base's final database: `func` setup +56 ps and hold +9 ps at SS, setup +360 ps and hold +9 ps at FF; `shift` hold +42 ps at SS and +9 ps at FF (paths between the top and the tiles) | `make checks` on `trim` (`runs/held_write.rst`) |
+| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at FF, passes (1.1 ps of margin at FF on `u_tile4`) | `runs/cluster_clock.rst`, section Clock trim (`make clock-tree` on `trim`, folder `clk_trim`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | final databases: tile 4 chains, cluster 36 chains (367 lockup latches), every chain passes the shift simulation | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`), `runs/scan_shift.rst` |
-| SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0% (LVT and RVT only) | `runs/cluster_fix.rst` (`make checks` on `cluster_fix3`) |
-| Top cells | 46,000 planned, at most 69,000 in synthesis | 44,471 logic cells (47,709 with buffers and ties) | `runs/cluster_grt.rst` (size check) |
-| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (sign-off run `psc_cluster_fix3`) | `constraints/`, `runs/cluster_fix.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO revision (stage `cluster_eco_26`, timing round `cluster_eco_fix_2`): 244 added, 452 removed, 31 resized, 63 moved (sign-off's frozen figures, run `eco_frozen_1224`), 307 of 63,746 top cells (0.48%) added or moved; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; not signed off: setup -25.7 ps inside and -29.1 ps on the result outputs at SS, 4 shorts, 90 routing violations, 7 drc markers (run `psc_cluster_eco_1224`); the tile XOR passed on the ECO stage's GDS of `cluster_eco_21` | `runs/cluster_eco.rst` |
+| Scan chains | every chain shifts | tile: 4 chains of 1,823 to 1,824 flops, the shift simulation passes on its final database; cluster: 36 chains, the top's four of 2,955 to 2,958 flops with 360 lockup latches; its shift simulation on the base's final database had not ended at this commit | `make checks` on `trim`, `runs/scan_shift.rst` |
+| SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0.01% (the clock trim's 6 SLVT pads; every other cell LVT or RVT) | `make checks` on `trim` |
+| Top cells | 46,000 planned, at most 69,000 in synthesis | 44,478 logic cells (47,702 with buffers and ties) | sign-off run `psc_cluster_trim` (size check) |
+| Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (output setup +27.7 ps at SS on the result outputs; sign-off run `psc_cluster_trim`) | `constraints/`, `runs/held_write.rst` |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO revision (stage `eco` and timing round `eco_fix` of this build): 731 of 63,296 top cells (1.15%) changed by the stage, by its own count; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; not signed off: result outputs -34.4 ps at SS (9 of 206), 63 shorts, 2 lvs shorts, drc not ended at this commit (run `psc_cluster_eco_1225`); own clock-tree check fails at FF by 0.2 ps | `runs/held_write.rst`, section Layout |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
@@ -140,10 +105,10 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, bench coverage, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged and its post-route fix (`make cluster-fix`: two rounds and the closing step, variant `fix3`), and the late change as an ECO on the routed cluster with its timing round (`make cluster-eco`, `make cluster-eco-fix`, variants `eco` and `eco_fix`) |
+| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged and its post-route fix (`make cluster-fix`: two rounds, the closing step, the slew round and the clock trim, variant `trim`), and the late change as an ECO on the routed cluster with its timing round (`make cluster-eco`, `make cluster-eco-fix`, variants `eco` and `eco_fix`) |
 | `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco`, `make checks` and `make checks-eco`, each run even when another fails; fails if any of them fails |
 | `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` | sign-off of one level on its built databases, the tile on its variant `fix`, the cluster's eco revision with the late change's constraints (`signoff/psc_cluster_eco.toml`) |
-| `make checks` | the own checks on the base revision's final databases (the tile's variant `fix`, the cluster's `fix3`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
+| `make checks` | the own checks on the base revision's final databases (the tile's variant `fix`, the cluster's `trim`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
 | `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_fix`): the re-plan's port budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs, which sign-off's configuration holds only in `shift`; `make port-budgets`), floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
@@ -161,7 +126,7 @@ under `build/views/`. The tile has one revision, which both revisions of the clu
 | Folder | Written by | From the database of |
 |---|---|---|
 | `build/views/psc_tile/base/` | `make views-tile` | the tile's post-route fix stage (`PSC_TILE_FINAL_VARIANT`, default `fix`) |
-| `build/views/psc_cluster/base/` | `make views-cluster-base` | the base revision's final database, the closing step of the post-route fix (`PSC_CLUSTER_BASE_VARIANT`, default `fix3`) |
+| `build/views/psc_cluster/base/` | `make views-cluster-base` | the base revision's final database, the clock trim that ends the post-route fix (`PSC_CLUSTER_BASE_VARIANT`, default `trim`) |
 | `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the ECO revision's final database, the ECO's timing round (variant `eco_fix`), with the re-plan's mode SDCs from `make eco-constraints` |
 
 | View | File in each folder |
