@@ -112,7 +112,7 @@ those edges.
        ``res_tready``, from the inner corner eastwards (the base revision's order from west to east)
      - M5, 0.48 um apart, with no pin within 0.3 um of the top's M7 supply straps over the edge (38 slots left
        free, in pairs of gaps every 10.5 um; the ECO stage of this build, FLW-0965); the eco revision's pin-order
-       view was not written
+       view puts these 131 pins on ``notch south``
 
 Supply
 ======
@@ -368,13 +368,13 @@ Open points
   the README's table gives the measured results against the targets.
 - The figures of this document come from the final databases: the tile's variant ``fix``, the base revision's
   ``trim`` and the eco revision's ``eco_fix`` (ECO stage and timing round of this build, sign-off run
-  ``psc_cluster_eco_1225``). ``make views`` writes the views from them; it has not run on these databases, so no
-  view of this build has been read by a chip flow.
+  ``psc_cluster_eco_1225``). ``make views PSC_CORES=2`` wrote the views of both levels and both revisions from
+  them (10 minutes); no chip flow has read them.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
 .. |tile-outline| replace:: 260.928 x 90.720 um
-.. |cluster-outline| replace:: 538.164 x 602.640 um (the die of the floorplan record, which every build of the base shares; ``SIZE`` in the ``psc_cluster.lef`` that ``make views-cluster-base`` wrote from an earlier build of the same floorplan)
+.. |cluster-outline| replace:: 538.164 x 602.640 um (``SIZE`` in the base revision's ``psc_cluster.lef``, ``make views PSC_CORES=2`` on ``trim``; the eco revision's is the same)
 .. |notch-span| replace:: x = 277.236 to 538.164 um and y = 0 to 304.56 um, the part of the bounding box that the obstruction rectangles of the base revision's ``psc_cluster.lef`` leave free
 .. |notch-pin-span| replace:: y = 206.220 to 303.564 um (pin centres at x = 277.140 um in the base revision's ``psc_cluster_pins.csv``)
 .. |latency-cluster| replace:: 637.9 ps (mean of the top's registers, 604.2 to 671.5 ps; ``make clock-tree`` on the base's final database, variant ``trim``)
@@ -383,10 +383,10 @@ Open points
 .. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_trim``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
 .. |slack-base| replace:: +13.7 ps setup at SS, +9.7 ps hold at SS and +13.7 ps at FF (cluster sign-off of the base's final database, run ``psc_cluster_trim``)
-.. |slack-eco| replace:: ECO revision's final database: -34.4 ps setup at SS on the result outputs (9 of 206 endpoints); setup inside the block and hold pass (run ``psc_cluster_eco_1225``)
+.. |slack-eco| replace:: ECO revision's final database: -34.4 ps setup at SS on the result outputs (9 of 206 endpoints); setup inside the block passes, hold +9.9 ps at SS and +12.4 ps at FF (run ``psc_cluster_eco_1225``)
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: SIGNOFF FAIL in run ``psc_cluster_trim`` on one error alone: its routing check was ended by a kill for memory, and routing passes in a run of its own on the same database (``routing_trim``); 27 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
-.. |signoff-eco| replace:: not signed off (run ``psc_cluster_eco_1225``): slack, routing and lvs open with the figures above and rtl as on the base (``signoff/pending``); its drc had not ended when these notes were written
+.. |signoff-eco| replace:: SIGNOFF OPEN, not signed off (run ``psc_cluster_eco_1225``): 25 checks passed; slack, routing (63 shorts), lvs (2 shorts), drc (15 markers) and rtl open on rows of ``signoff/pending``, the layout faults on the timing round's nets at ``u_tile2``'s south-east corner
 .. |scan-inversion| replace:: one of each tile's four chains inverts and one of the top's four, 9 of the cluster's 36; chain count of ``make checks`` on the final databases
 .. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
 .. |scan-top| replace:: 2,955 to 2,958 (11,829 in the top's four chains, with 360 lockup latches; chain count of ``make checks`` on ``trim``)

@@ -170,8 +170,14 @@ build/signoff/psc_cluster_eco_1225``), lines of the checks that did not pass:
          fail shorts: 2 shorts: VDD to VSS to net22982 to net22990, psc_lane_result_42_0_logic to
               u_payoff/u_sums/_05900_
    OPEN  rtl          4 of 6 items passed   (as on the base; tool: row)
-   (drc had not ended when this was written)
+   OPEN  drc          3 of 8 items passed
+         fail rule/M5.S.2: 2 ... at (262.28, 308.39); rule/M6.AUX.3: 8 ... at (259.88, 309.25) and 7 more;
+              rule/V4.S.1-2-3: 2; rule/V5.S.1-2-3: 1 at (236.60, 306.22); rule/V6.S.1-2-3: 2 at (254.32, 309.52)
+   SIGNOFF OPEN psc_cluster_eco (not signed off): 25 passed; open: rtl, routing, drc, lvs, slack
 
-Setup inside the block now passes (the earlier revision missed it by 25.7 ps), electrical, frozen, ir, equiv,
-gatesim, bench and mutants pass; the result outputs miss their 0.55 ns budget by up to 34.4 ps on 9 of 206. The ECO
-revision is not signed off.
+The 15 drc markers lie within 30 um of the same corner but one (V4 at 273.40, 320.36, in the spine). Setup inside the block now
+passes (the earlier revision missed it by 25.7 ps); hold is +9.9 ps at SS and +12.4 ps at FF; electrical, frozen
+(no change to ports, clock tree, logic, outline, pins or pin order but the result pins that the configuration
+excepts), ir, equiv, gatesim, bench and mutants pass; the result outputs miss their 0.55 ns budget by up to 34.4 ps
+on 9 of 206. Every failure lies on a row of ``signoff/pending``, so the run ends OPEN; the ECO revision is not
+signed off.

@@ -17,20 +17,20 @@ psc_cluster,timed_endpoints,49570
 psc_cluster,wire_length_um,567268
 psc_cluster_eco,bench_fine_steps_per_kcycle,2103
 psc_cluster_eco,bench_issue_interval,3
-psc_cluster_eco,cell_area_um2,10437.4
+psc_cluster_eco,cell_area_um2,10364.2
 psc_cluster_eco,core_area_um2,319410
 psc_cluster_eco,die_area_um2,324319
 psc_cluster_eco,excepted_endpoints,4
 psc_cluster_eco,exceptions,8
-psc_cluster_eco,hold_slack_ns,0.007843
+psc_cluster_eco,hold_slack_ns,0.009851
 psc_cluster_eco,issue_efficiency,0.985781
 psc_cluster_eco,max_delays_ns,1
 psc_cluster_eco,period_ns,1
-psc_cluster_eco,power_mw,486.751
-psc_cluster_eco,setup_slack_ns,-0.029144
-psc_cluster_eco,synth_cells,47709
-psc_cluster_eco,timed_endpoints,49820
-psc_cluster_eco,wire_length_um,560269
+psc_cluster_eco,power_mw,485.424
+psc_cluster_eco,setup_slack_ns,-0.034441
+psc_cluster_eco,synth_cells,47702
+psc_cluster_eco,timed_endpoints,49570
+psc_cluster_eco,wire_length_um,538951
 psc_tile,bench_fine_steps_per_kcycle,2103
 psc_tile,bench_issue_interval,3
 psc_tile,cell_area_um2,8444.02
