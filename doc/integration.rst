@@ -393,4 +393,4 @@ Open points
 .. |eco-job| replace:: not read out for the job inputs alone; the setup check inside the block, which holds those paths, passes at SS (run ``psc_cluster_eco_1225``)
 .. |eco-res| replace:: -34.4 ps on the result outputs at SS, 9 of 206 endpoints (run ``psc_cluster_eco_1225``), so the eco revision does not yet meet its budgets
 .. |eco-changed| replace:: 177 cells added, 507 removed and 47 moved by the ECO stage, 731 of the base's 63,296 top cells (1.15%, the stage's own count), then 88 added, 63 resized and 18 moved by its timing round (``runs/held_write.rst``, section Layout)
-.. |eco-xor| replace:: ``make tile-xor`` on the ECO revision's final GDS had not ended when these notes were written; on an ECO stage's GDS of the earlier base (run ``cluster_eco_21``) every one of the eight tiles was equal on all 45 layers
+.. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the ECO revision's final GDS (variant ``eco_fix``, 3 minutes)

@@ -181,3 +181,12 @@ passes (the earlier revision missed it by 25.7 ps); hold is +9.9 ps at SS and +1
 excepts), ir, equiv, gatesim, bench and mutants pass; the result outputs miss their 0.55 ns budget by up to 34.4 ps
 on 9 of 206. Every failure lies on a row of ``signoff/pending``, so the run ends OPEN; the ECO revision is not
 signed off.
+
+Own checks on the ECO revision's final database (``make checks-eco PSC_CORES=3``, beside its sign-off): port
+budgets, floorplan and pin sides, SLVT share, flat timing (``func`` setup +57 ps and hold +9 ps at SS, setup +358
+ps and hold +16 ps at FF; ``shift`` hold +51 ps at SS and +16 ps at FF) and static drop (2.213% and 2.359% in
+total) pass. The clock-tree check fails at FF: ``u_tile4`` at 100.2 ps and ``u_tile7`` at 100.0 ps (printed to one
+decimal, over the limit), since the top's registers come at 378.8 ps instead of 379.8 ps with the clock tree
+unchanged (636.8 against 637.9 ps at SS); the base leaves those two tiles 1.1 and 1.3 ps. What moved the top's
+registers by 1.0 ps was not looked into; the clock cells and nets are the base's (sign-off's frozen check). ``make tile-xor`` on the final GDS (run by itself, 3 minutes): every
+one of the eight tiles equal on all 45 layers to the tile's GDS.

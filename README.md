@@ -40,7 +40,8 @@ own clock-tree check at FF by 0.2 ps.
   passed, hold +9.9 ps at SS. The own checks on it (`make checks-eco`): port budgets, floorplan and pin sides, SLVT
   share and flat timing pass, and clock-tree fails at FF by 0.2 ps (`u_tile4` at 100.2 ps), since the top's registers
   come 1.0 ps earlier there than on the base with the tree unchanged; the static drop passes (2.213% and 2.359% in
-  total); its scan shift and the tile XOR on its GDS had not ended at this commit. The ECO revision is not signed off.
+  total); the XOR of the eight tiles in its final GDS against the tile's GDS finds every layer equal (`make
+  tile-xor`); its scan shift had not ended at this commit. The ECO revision is not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Two changes followed: the
 unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can pair them (`runs/tile_names.rst`),
@@ -74,7 +75,7 @@ against the locked limits by sign-off.
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0.01% (the clock trim's 6 SLVT pads; every other cell LVT or RVT) | `make checks` on `trim` |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,478 logic cells (47,702 with buffers and ties) | sign-off run `psc_cluster_trim` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (output setup +27.7 ps at SS on the result outputs; sign-off run `psc_cluster_trim`) | `constraints/`, `runs/held_write.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO revision (stage `eco` and timing round `eco_fix` of this build): 731 of 63,296 top cells (1.15%) changed by the stage, by its own count; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; not signed off: result outputs -34.4 ps at SS (9 of 206), 63 shorts, 2 lvs shorts, 15 drc markers (run `psc_cluster_eco_1225`); own clock-tree check fails at FF by 0.2 ps | `runs/held_write.rst`, section Layout |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells changed | ECO revision (stage `eco` and timing round `eco_fix` of this build): 731 of 63,296 top cells (1.15%) changed by the stage, by its own count; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; not signed off: result outputs -34.4 ps at SS (9 of 206), 63 shorts, 2 lvs shorts, 15 drc markers (run `psc_cluster_eco_1225`); own clock-tree check fails at FF by 0.2 ps; tile XOR of its final GDS: all eight tiles equal on 45 layers | `runs/held_write.rst`, section Layout |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
