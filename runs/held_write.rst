@@ -179,7 +179,10 @@ The 15 drc markers lie within 30 um of the same corner but one (V4 at 273.40, 32
 passes (the earlier revision missed it by 25.7 ps); hold is +9.9 ps at SS and +12.4 ps at FF; electrical, frozen
 (no change to ports, clock tree, logic, outline, pins or pin order but the result pins that the configuration
 excepts), ir, equiv, gatesim, bench and mutants pass; the result outputs miss their 0.55 ns budget by up to 34.4 ps
-on 9 of 206. Every failure lies on a row of ``signoff/pending``, so the run ends OPEN; the ECO revision is not
+on 9 of 206. The routing check's rules item, which did not end in the whole run, was run on its own (``signoff
+run signoff/psc_cluster_eco.toml --only routing -j 3 --out build/signoff/routing_eco``, 18 minutes): 242
+violations, 238 of them within x = 230 to 280 um, y = 295 to 325 um, among them 85 M6 shorts and M3 shorts of
+``net22998`` to ``VDD``. Every failure lies on a row of ``signoff/pending``, so the run ends OPEN; the ECO revision is not
 signed off.
 
 Own checks on the ECO revision's final database (``make checks-eco PSC_CORES=3``, beside its sign-off): port
