@@ -192,4 +192,12 @@ total) pass. The clock-tree check fails at FF: ``u_tile4`` at 100.2 ps and ``u_t
 decimal, over the limit), since the top's registers come at 378.8 ps instead of 379.8 ps with the clock tree
 unchanged (636.8 against 637.9 ps at SS); the base leaves those two tiles 1.1 and 1.3 ps. What moved the top's
 registers by 1.0 ps was not looked into; the clock cells and nets are the base's (sign-off's frozen check). ``make tile-xor`` on the final GDS (run by itself, 3 minutes): every
-one of the eight tiles equal on all 45 layers to the tile's GDS.
+one of the eight tiles equal on all 45 layers to the tile's GDS. Its scan shift simulation passes: 36 chains of
+1,823 to 2,958 flops, 3,214 shifts, 45,551 output bits compared.
+
+Own checks on the base revision's final database (``make checks PSC_CORES=3``, 88 minutes beside the ECO's runs):
+all pass. SLVT share 0.01% of the top's cells (the trim's six pads) and 26.76% of the tile's; floorplan and pin
+sides; static drop 1.762% and 1.873% at the top, 2.213% and 2.359% in total; flat timing (``func`` setup +56 ps and
+hold +9 ps at SS, setup +360 ps and hold +9 ps at FF; ``shift`` hold +42 ps at SS and +9 ps at FF); the clock tree
+as in ``runs/cluster_clock.rst``, section Clock trim; the scan shift through all 36 chains (3,214 shifts, 45,551
+output bits compared); and the four-state run (``test=registers``, ``resets`` and ``held_write``).

@@ -9,8 +9,7 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 ![psc_tile after routing, variant fix](runs/psc_tile_final.png)
 
 The design is **not signed off**. The tile is signed off. The cluster's base revision passes every sign-off check but
-rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check that has
-ended. The ECO revision misses the result outputs' budget, has shorts on its timing round's new nets, and fails the
+rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check. The ECO revision misses the result outputs' budget, has shorts on its timing round's new nets, and fails the
 own clock-tree check at FF by 0.2 ps.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
@@ -27,10 +26,9 @@ own clock-tree check at FF by 0.2 ps.
   limit, static drop 1.94% (VDD) and 2.05% (VSS), and drc, lvs, equiv, gatesim, bench, mutants and coverage
   passing; its routing check was ended by a kill for memory during the run (ERROR in that run) and passes in a run
   of its own on the same database (run `routing_trim`); rtl is open as a `tool:` row of `signoff/pending`, since it
-  misjudges the scan lockup latches (`runs/cluster_names.rst`). The own checks on it (`make checks`): SLVT share,
-  floorplan and pin sides, static drop, flat timing across the levels and the clock tree pass, and the tile's scan
-  shift passes; the cluster's scan shift simulation (86 minutes on one core in an earlier run) had not ended at this
-  commit. The four-state run passes on this RTL (`runs/four_state.rst`).
+  misjudges the scan lockup latches (`runs/cluster_names.rst`). Every own check passes on it (`make checks`, 88
+  minutes): SLVT share, floorplan and pin sides, static drop, flat timing across the levels, the clock tree, the scan
+  shift through all 36 chains of the final netlists and the four-state run.
 - The late change runs as an ECO on that base (`make cluster-eco cluster-eco-fix`, variants `eco` and `eco_fix`). The
   stage changed 731 of 63,296 top cells (1.15%, its own count) and left 60 route violations; the timing round then
   left 226, at `u_tile2`'s south-east corner on its own new nets (`runs/held_write.rst`, section Layout). Sign-off of
@@ -41,7 +39,7 @@ own clock-tree check at FF by 0.2 ps.
   share and flat timing pass, and clock-tree fails at FF by 0.2 ps (`u_tile4` at 100.2 ps), since the top's registers
   come 1.0 ps earlier there than on the base with the tree unchanged; the static drop passes (2.213% and 2.359% in
   total); the XOR of the eight tiles in its final GDS against the tile's GDS finds every layer equal (`make
-  tile-xor`); its scan shift had not ended at this commit. The ECO revision is not signed off.
+  tile-xor`); its scan shift passes. The ECO revision is not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Two changes followed: the
 unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can pair them (`runs/tile_names.rst`),
@@ -71,7 +69,7 @@ against the locked limits by sign-off.
 | Clock balance across levels | 100 ps clock term | base's final database: crossing terms 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at FF, passes (1.1 ps of margin at FF on `u_tile4`) | `runs/cluster_clock.rst`, section Clock trim (`make clock-tree` on `trim`, folder `clk_trim`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | tile: 4 chains of 1,823 to 1,824 flops, the shift simulation passes on its final database; cluster: 36 chains, the top's four of 2,955 to 2,958 flops with 360 lockup latches; its shift simulation on the base's final database had not ended at this commit | `make checks` on `trim`, `runs/scan_shift.rst` |
+| Scan chains | every chain shifts | final databases of both revisions: tile 4 chains of 1,823 to 1,824 flops; cluster 36 chains, the top's four of 2,955 to 2,958 flops with 360 lockup latches; every chain passes the shift simulation (3,214 shifts, 45,551 output bits compared) | `make checks` on `trim`, `make checks-eco` on `eco_fix`, `runs/scan_shift.rst` |
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0.01% (the clock trim's 6 SLVT pads; every other cell LVT or RVT) | `make checks` on `trim` |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,478 logic cells (47,702 with buffers and ties) | sign-off run `psc_cluster_trim` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (output setup +27.7 ps at SS on the result outputs; sign-off run `psc_cluster_trim`) | `constraints/`, `runs/held_write.rst` |
