@@ -9,8 +9,9 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 ![psc_tile after routing, variant fix](runs/psc_tile_final.png)
 
 The design is **not signed off**. The tile is signed off. The cluster's base revision passes every sign-off check but
-rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check. The ECO revision misses the result outputs' budget, has shorts on its timing round's new nets, and fails the
-own clock-tree check at FF by 0.2 ps.
+rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check. The ECO
+revision misses the result outputs' budget, has shorts on its timing round's new nets, and fails the own clock-tree
+check at FF by 0.2 ps.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup +11.0 ps at
