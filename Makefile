@@ -117,7 +117,7 @@ pictures:
 		runs/psc_cluster_cts.png 600
 	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_BASE_VARIANT)/6_final.odb \
 		runs/psc_cluster_route.png 600
-	openroad -python -exit flow/place_map.py $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/eco_swap/6_final.odb \
+	openroad -python -exit flow/place_map.py $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_final.odb \
 		runs/psc_cluster_eco_route.png 600
 
 include flow/checks/scan.mk

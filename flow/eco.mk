@@ -88,24 +88,52 @@ cluster-eco-fix:
 		DETAILED_ROUTE_END_ITERATION=$(PSC_ECO_FIX_ROUTE_PASSES) PSC_FIX_ROUTE_FROM=6_0_setup \
 		PSC_FIX_SUPPLY_KEEPOUTS=1 PSC_FIX_MARKED_ROUTE=1 PSC_FIX_MARKED_KEEP='res_*'
 	$(MAKE) --no-print-directory cluster-eco-swap
+	$(MAKE) --no-print-directory cluster-eco-clear
 
 # threshold-voltage swaps on the result outputs' paths, on the timing round's routed extraction (variant eco_swap,
-# the ECO revision's final database; flow/psc_cluster/output_swap.tcl)
-PSC_CLUSTER_ECO_FINAL_VARIANT = eco_swap
-PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FINAL_VARIANT)
+# flow/psc_cluster/output_swap.tcl)
+PSC_CLUSTER_ECO_SWAP_VARIANT = eco_swap
+PSC_CLUSTER_ECO_SWAP_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_SWAP_VARIANT)
 PSC_SWAP_PORTS ?= res_*
 PSC_SWAP_MARGIN_PS ?= 10
 PSC_SWAP_HOLD_MARGIN_PS ?= 20
 cluster-eco-swap:
-	mkdir -p $(PSC_CLUSTER_ECO_FINAL_RESULTS) && for kind in odb sdc spef; do \
-		cmp -s $(PSC_CLUSTER_ECO_FIX_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_0_source.$$kind || \
-		cp $(PSC_CLUSTER_ECO_FIX_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_0_source.$$kind || exit 1; \
+	mkdir -p $(PSC_CLUSTER_ECO_SWAP_RESULTS) && for kind in odb sdc spef; do \
+		cmp -s $(PSC_CLUSTER_ECO_FIX_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_0_source.$$kind || \
+		cp $(PSC_CLUSTER_ECO_FIX_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_0_source.$$kind || exit 1; \
 	done
-	rm -f $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_1_fill.odb
-	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_FINAL_VARIANT) \
+	rm -f $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_1_fill.odb
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_SWAP_VARIANT) \
 		RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/output_swap.tcl PSC_SWAP_PORTS='$(PSC_SWAP_PORTS)' \
 		PSC_SWAP_MARGIN_PS=$(PSC_SWAP_MARGIN_PS) PSC_SWAP_HOLD_MARGIN_PS=$(PSC_SWAP_HOLD_MARGIN_PS) \
 		RUN_LOG_NAME_STEM=6_0_swap run
+	test -s $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_1_fill.odb
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_SWAP_VARIANT) do-6_report do-gds
+
+# second route of the nets that the timing round's last route left with violations, with strips along the notch's
+# edges blocked for the route, and wires drawn for the nets of PSC_CLEAR_WIRES (variant eco_clear, the ECO revision's
+# final database; flow/psc_cluster/clear_route.tcl). The report is the newest of the timing round's route reports.
+PSC_CLUSTER_ECO_FINAL_VARIANT = eco_clear
+PSC_CLUSTER_ECO_FINAL_RESULTS = $(PSC_BUILD)/psc_cluster/results/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FINAL_VARIANT)
+PSC_CLUSTER_ECO_FIX_REPORTS = $(PSC_BUILD)/psc_cluster/reports/asap7/psc_cluster/$(PSC_CLUSTER_ECO_FIX_VARIANT)
+PSC_CLEAR_WIRES ?= $(PSC_ROOT)/flow/psc_cluster/eco_wires.tcl
+PSC_CLEAR_TRACK_LAYER ?= M6
+PSC_CLEAR_SIDE_LAYERS ?= M2 M3
+PSC_CLEAR_SIDE_UM ?= 0.03
+PSC_CLEAR_ROUTE_PASSES ?= 2
+cluster-eco-clear:
+	mkdir -p $(PSC_CLUSTER_ECO_FINAL_RESULTS) && for kind in odb sdc spef; do \
+		cmp -s $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_0_source.$$kind || \
+		cp $(PSC_CLUSTER_ECO_SWAP_RESULTS)/6_final.$$kind $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_0_source.$$kind || exit 1; \
+	done
+	rm -f $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_1_fill.odb
+	report=$$(ls -t $(PSC_CLUSTER_ECO_FIX_REPORTS)/6_0_fix_drc.rpt $(PSC_CLUSTER_ECO_FIX_REPORTS)/6_0_fix_drc_marked_[0-9].rpt \
+		2>/dev/null | head -1) && test -n "$$report" && \
+	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_FINAL_VARIANT) \
+		RUN_SCRIPT=$(PSC_ROOT)/flow/psc_cluster/clear_route.tcl PSC_CLEAR_REPORT=$$report \
+		PSC_CLEAR_WIRES=$(PSC_CLEAR_WIRES) PSC_CLEAR_TRACK_LAYER=$(PSC_CLEAR_TRACK_LAYER) \
+		PSC_CLEAR_SIDE_LAYERS='$(PSC_CLEAR_SIDE_LAYERS)' PSC_CLEAR_SIDE_UM=$(PSC_CLEAR_SIDE_UM) \
+		DETAILED_ROUTE_END_ITERATION=$(PSC_CLEAR_ROUTE_PASSES) RUN_LOG_NAME_STEM=6_0_clear run
 	test -s $(PSC_CLUSTER_ECO_FINAL_RESULTS)/6_1_fill.odb
 	$(call psc_orfs,psc_cluster) FLOW_VARIANT=$(PSC_CLUSTER_ECO_FINAL_VARIANT) do-6_report do-gds
 

@@ -2,11 +2,11 @@ include = ["signoff/psc_cluster.limits.toml", "signoff/psc_cluster.power.toml"]
 design = "designs/psc_cluster.json"
 patience = 4
 
-# the eco revision: the routed base after the late change, its timing round and the result paths' swaps (make
-# cluster-eco cluster-eco-fix), timed with the re-plan's constraints that make eco-constraints patches from eco/.
+# the eco revision: the routed base after the late change, its timing round, the result paths' swaps and the last
+# route of the nets that the round left with violations (make cluster-eco cluster-eco-fix), timed with the re-plan's constraints that make eco-constraints patches from eco/.
 # -D constraints=constraints times it with the base's.
 [vars]
-variant = "eco_swap"
+variant = "eco_clear"
 stage = "6_final"
 constraints = "build/eco/constraints"
 start = "build/psc_cluster/results/asap7/psc_cluster/trim/6_final.odb"

@@ -19,7 +19,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 # the clock trim makes a few pads in front of the tiles' clock pins SLVT (flow/psc_cluster/clock_trim.tcl), so the
 # trim and the ECO stages built on its database read the SLVT cells too; every stage before it keeps LVT and RVT
-ifneq ($(filter trim eco eco_fix eco_swap,$(FLOW_VARIANT)),)
+ifneq ($(filter trim eco eco_fix eco_swap eco_clear,$(FLOW_VARIANT)),)
 export ASAP7_USE_VT = LVT RVT SLVT
 endif
 export ADDER_MAP_FILE =

@@ -337,51 +337,7 @@ if {$step == "route"} {
   }
 }
 
-proc psc_fix_detailed_route {{report drc}} {
-  set block [ord::get_db_block]
-  set reports $::psc_reports
-  set reroute_file $::env(RESULTS_DIR)/6_0_reroute.txt
-  # the clock roots' rule of double spacing is lifted for the route and put back after it, as in the late change
-  set rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule != "NULL"} {
-      lappend rules $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  # on DRT-1231 the net is written down (on DRT-0206 make does it from the log), and make starts the step again in
-  # a new session
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc ${reports}_$report.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
-  } message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $output all inst_name pin_name]} {
-      set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-      set handle [open $reroute_file a]
-      puts $handle [$net getName]
-      close $handle
-      utl::warn FLW 983 "[$net getName] added to $reroute_file"
-    }
-    # DRT-0206 (a net whose route the repair left open) names its net outside the logger; make reads it from the log
-    error $message
-  }
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
-  }
-}
+source $::env(PSC_FLOW)/psc_cluster/detailed_route.tcl
 
 # the detailed router ended with no violation and one net left without wires in cluster_fixc (_2192_, beside the
 # net of a DRT-0206 stop); a second call routes what the first left. The finish step makes that second call on the
@@ -411,37 +367,12 @@ if {$marked_route && $step in {route finish}} {
   set ::psc_block_clearance [expr {round($::env(PSC_FIX_BLOCK_CLEARANCE_UM) * $dbu)}]
   set clearance $::psc_block_clearance
 
-  # the notch, outside the die, between its inner corner and the corner of the die's box that the outline lacks
-  set die [$block getDieArea]
-  set outline {}
-  set points [[$block getDieAreaPolygon] getPoints]
-  for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    lappend outline [list [$point getX] [$point getY]]
-  }
-  set inner [lmap point $outline {
-    lassign $point x y
-    if {$x in [list [$die xMin] [$die xMax]] || $y in [list [$die yMin] [$die yMax]]} continue
-    set point
-  }]
-  set missing [lmap corner [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
-    [list [$die xMin] [$die yMax]] [list [$die xMax] [$die yMax]]] {
-    if {$corner in $outline} continue
-    set corner
-  }]
-  if {[llength [lsort -unique $inner]] != 1 || [llength $missing] != 1} {
-    utl::error FLW 1039 "expected a die outline with one notch, found inner corners {$inner}"
-  }
-  lassign [lindex $inner 0] inner_x inner_y
-  lassign [lindex $missing 0] corner_x corner_y
-  set notch [list [expr {min($inner_x, $corner_x)}] [expr {min($inner_y, $corner_y)}] \
-    [expr {max($inner_x, $corner_x)}] [expr {max($inner_y, $corner_y)}]]
+  lassign [psc_notch] n1 m1 n2 m2
 
   # keep-outs: the blocks, and the notch widened by the clearance. The ECO's route ran res_tdata[102] on M6 and
   # res_tdata[78] on M5 80 nm above the notch's edge, and res_tdata[108] on M2 10 nm beside it, closer than the
   # layers' spacing to its obstructions, and a second route on guides that reached the edge kept them there.
   set keepouts [psc_block_keepouts $dbu 1 1]
-  lassign $notch n1 m1 n2 m2
   lappend keepouts [list [expr {$n1 - $clearance}] [expr {$m1 - $clearance}] [expr {$n2 + $clearance}] \
     [expr {$m2 + $clearance}] $top_level]
 
@@ -455,22 +386,7 @@ if {$marked_route && $step in {route finish}} {
   set keep [expr {[info exists ::env(PSC_FIX_MARKED_KEEP)] && $::env(PSC_FIX_MARKED_KEEP) != "" ? $::env(PSC_FIX_MARKED_KEEP) : "\0"}]
   for {set round $first} {$round <= $::env(PSC_FIX_MARKED_ROUNDS)} {incr round} {
     set report [expr {$round == 1 ? "${reports}_drc.rpt" : "${reports}_drc_marked_[expr {$round - 1}].rpt"}]
-    set marked {}
-    set handle [open $report]
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-      set net [$block findNet $name]
-      if {$net == "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net == "NULL"} {
-        utl::error FLW 1037 "net $name of $report not found"
-      }
-      if {[$net getSigType] in {SIGNAL CLOCK} && ![string match $keep [$net getName]]} {
-        lappend marked $net
-      }
-    }
-    close $handle
-    set marked [lsort -unique $marked]
+    set marked [lmap net [psc_report_nets $report] {expr {[string match $keep [$net getName]] ? [continue] : $net}}]
     if {![llength $marked]} {
       break
     }
@@ -479,7 +395,8 @@ if {$marked_route && $step in {route finish}} {
     # a net with a pin on a block gets FastRoute's guides instead, as in the route step: on box guides
     # path_x_fine[87] came down from M7 over u_tile2 onto its M4 pin, through the tile's M5 and M6 obstructions.
     # It did so on FastRoute's guides as well, and with top-level obstructions over the pin's covered end it came
-    # down just beside them (runs/held_write.rst, section Layout), so that short stays open.
+    # down just beside them (runs/held_write.rst, section Layout); the late change's last stage draws its wire
+    # (flow/psc_cluster/clear_route.tcl).
     set pinned {}
     set boxed {}
     foreach net $marked {

@@ -286,3 +286,54 @@ proc psc_short_guides {nets {forced {}} {keepouts {}}} {
   }
   return [lmap net $unguided {$net getName}]
 }
+
+# the notch {x1 y1 x2 y2}, outside the die, between the outline's inner corner and the corner of the die's box that
+# the outline lacks
+proc psc_notch {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outline {}
+  set points [[$block getDieAreaPolygon] getPoints]
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend outline [list [$point getX] [$point getY]]
+  }
+  set inner [lmap point $outline {
+    lassign $point x y
+    if {$x in [list [$die xMin] [$die xMax]] || $y in [list [$die yMin] [$die yMax]]} continue
+    set point
+  }]
+  set missing [lmap corner [list [list [$die xMin] [$die yMin]] [list [$die xMax] [$die yMin]] \
+    [list [$die xMin] [$die yMax]] [list [$die xMax] [$die yMax]]] {
+    if {$corner in $outline} continue
+    set corner
+  }]
+  if {[llength [lsort -unique $inner]] != 1 || [llength $missing] != 1} {
+    utl::error FLW 1039 "expected a die outline with one notch, found inner corners {$inner}"
+  }
+  lassign [lindex $inner 0] inner_x inner_y
+  lassign [lindex $missing 0] corner_x corner_y
+  return [list [expr {min($inner_x, $corner_x)}] [expr {min($inner_y, $corner_y)}] \
+    [expr {max($inner_x, $corner_x)}] [expr {max($inner_y, $corner_y)}]]
+}
+
+# signal and clock nets that a route report names, each once
+proc psc_report_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set handle [open $report]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net == "NULL"} {
+      utl::error FLW 1037 "net $name of $report not found"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
+}

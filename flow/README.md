@@ -26,8 +26,9 @@ ORFS results of a level are in `build/<design>/results/asap7/<design>/base/`.
 | `tile-fix` | the post-route fix `flow/post_route_fix.tcl` on the routed tile, written as the variant `fix` (`results/.../fix/`) |
 | `cluster-fix` | the post-route fix `flow/psc_cluster/post_route_fix.tcl` on the routed cluster: a round in sessions (setup, hold at FF, recovery, hold at FF again, route) as the variant `fix`, a second round from its extraction as `fix2`, the closing step (`cluster-fix-close`, `flow/psc_cluster/close.tcl`: hold buffers stepped down on paths that miss setup, nets over the slew limit routed again over the tiles) as `fix3`, a slew round (`cluster-fix-slew`: slew, load and setup alone, and the route) as `fix4`, and the clock trim (`cluster-clock-trim`, `flow/psc_cluster/clock_trim.tcl`: pads in front of the tiles' clock pins swapped to the regular or super-low threshold voltage, no placement or route changed) as `trim`, the base revision's final database |
 | `cluster-fix-round` | one round; `PSC_CLUSTER_FIX_VARIANT`, `PSC_CLUSTER_FIX_SOURCE` and `PSC_CLUSTER_FIX_STEPS` choose its variant, source and sessions |
-| `cluster-eco-fix` | the ECO's timing round on the ECO's final database with the re-plan's constraints (the post-route fix's `eco_setup` step and its route, `PSC_CLUSTER_ECO_FIX_STEPS`, with up to three second routes of the nets that a route's report names, `PSC_FIX_MARKED_ROUTE`), as the variant `eco_fix`, then `cluster-eco-swap` |
-| `cluster-eco-swap` | cells on the result outputs' missing paths swapped to their SLVT twins on the timing round's extraction (`flow/psc_cluster/output_swap.tcl`, no placement or route changed), as the variant `eco_swap`, the ECO revision's final database |
+| `cluster-eco-fix` | the ECO's timing round on the ECO's final database with the re-plan's constraints (the post-route fix's `eco_setup` step and its route, `PSC_CLUSTER_ECO_FIX_STEPS`, with up to three second routes of the nets that a route's report names, `PSC_FIX_MARKED_ROUTE`), as the variant `eco_fix`, then `cluster-eco-swap` and `cluster-eco-clear` |
+| `cluster-eco-swap` | cells on the result outputs' missing paths swapped to their SLVT twins on the timing round's extraction (`flow/psc_cluster/output_swap.tcl`, no placement or route changed), as the variant `eco_swap` |
+| `cluster-eco-clear` | the nets that the timing round's last route report names routed again on FastRoute's guides, with the blocks' obstructions around their block pins and strips along the notch's edges blocked for that route alone (`flow/psc_cluster/clear_route.tcl`), as the variant `eco_clear`, the ECO revision's final database |
 | `cluster-fix-finish` | the route step's end (second routes, fill, report and GDS) on a round's routed database, for a round whose route step stopped |
 | `tile-views` | the tile's LEF and Liberty views from the final database of the variant `fix`, one corner a session |
 | `eco-constraints` | the late change's mode and flow SDCs in `build/eco/constraints/`, patched from `eco/` |
@@ -289,6 +290,22 @@ works as follows.
 | `PSC_ECO_ROUTE_PASSES` | 2 | last detailed-route pass, counted from 0 (`PSC_ECO_TRIAL_PASSES`, 8, in the trial) |
 | `PSC_ECO_FULL_ROUTE`, `PSC_ECO_KEEP_GUIDES` | 0, 1 | route the whole design again (1) or the touched nets alone (0); whether the other nets keep their guides |
 | `PSC_ECO_MARKED_GUIDES` | `own` | guides of the second route of the nets left with violations: `own` or `box` |
+
+The timing round (`make cluster-eco-fix`, variant `eco_fix`) and the result paths' swaps (`eco_swap`) follow the
+stage. `make cluster-eco-clear` (`flow/psc_cluster/clear_route.tcl`, variant `eco_clear`) then routes once more the
+nets that the newest route report of the timing round names, each on FastRoute's guides. For that route alone the
+obstructions of a block within `PSC_CLEAR_PIN_WINDOW_UM` of such a net's block pin are copied to the top, on the
+pin's layer and the two above it, since the router reaches a block pin through the block's own obstructions but keeps
+off the top's. The first `PSC_CLEAR_TRACK_LAYER` track with room from the notch's horizontal edge and a strip of
+`PSC_CLEAR_SIDE_UM` on `PSC_CLEAR_SIDE_LAYER` along its vertical edge are blocked too. The route ends after pass
+`PSC_CLEAR_ROUTE_PASSES`, the copies and strips are taken out, and every pin must be reached.
+
+| Setting | Default | Meaning |
+|---|---|---|
+| `PSC_CLEAR_PIN_WINDOW_UM` | 0.3 | reach of the copied block obstructions around a block pin |
+| `PSC_CLEAR_TRACK_LAYER` | M6 | layer of the blocked track along the notch's horizontal edge |
+| `PSC_CLEAR_SIDE_LAYER`, `PSC_CLEAR_SIDE_UM` | M2, 0.03 | layer and width of the blocked strip along its vertical edge |
+| `PSC_CLEAR_ROUTE_PASSES` | 2 | last detailed-route pass, counted from 0 |
 
 `make tile-xor` compares every tile instance in the ECO's GDS with the tile's own GDS (the variant `fix`) layer by
 layer with KLayout, and fails on any difference, a missing file, a missing cell or a wrong instance count. The runs
