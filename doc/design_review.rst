@@ -59,7 +59,7 @@ as stated, and each is covered by the test or run named in the last column, or m
        at FF; ``shift`` hold +42 ps at SS and +9 ps at FF; ``make checks`` on ``trim``), and sign-off of the
        same database, which times all paths with the tiles by their views, passes its slack check (setup +13.7 ps,
        hold +9.7 ps at SS; run ``psc_cluster_trim``). The margin of the clock term at FF is 1.1 ps. On the ECO
-       revision's final database (``eco_swap``) the term at FF reaches 100.1 ps on ``u_tile4`` (``make checks-eco``,
+       revision's final database (``eco_clear``) the term at FF reaches 100.1 ps on ``u_tile4`` (``make checks-eco``,
        ``runs/held_write.rst``, section Layout), a miss listed in ``signoff/pending``.
    * - R4
      - medium

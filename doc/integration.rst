@@ -45,8 +45,8 @@ revision's folder is replaced only once every view of it has been written.
 
 The variants come from make variables. The tile's views are written from its post-route fix stage
 (``PSC_TILE_FINAL_VARIANT``, default ``fix``), the base revision from the clock trim that ends the cluster's
-post-route fix (``PSC_CLUSTER_BASE_VARIANT``, default ``trim``) and the eco revision from the result paths' swaps that end
-the ECO (variant ``eco_swap``), with its mode SDCs from ``make eco-constraints``. The cluster's
+post-route fix (``PSC_CLUSTER_BASE_VARIANT``, default ``trim``) and the eco revision from the last route that ends
+the ECO (variant ``eco_clear``), with its mode SDCs from ``make eco-constraints``. The cluster's
 Liberty views read the tile's views of the same corner from ``build/views/psc_tile/base/``.
 
 Outline and placement
@@ -358,7 +358,7 @@ The eco revision differs from the base as follows.
   of the top's cells may be added or moved, and the ECO changes |eco-changed|. The tiles' layout in the eco GDS is
   compared with the base tile GDS (|eco-xor|).
 
-The eco revision's views come from the ECO's final database (``eco_swap``) and its own mode SDCs. Its Liberty views are written
+The eco revision's views come from the ECO's final database (``eco_clear``) and its own mode SDCs. Its Liberty views are written
 from the same flow SDC as the base's, because ``write_timing_model`` sets the port budgets aside.
 
 Open points
@@ -367,10 +367,10 @@ Open points
 - The design is not signed off. The items that are still open at each level are listed in ``signoff/pending``, and
   the README's table gives the measured results against the targets.
 - The figures of this document come from the final databases: the tile's variant ``fix``, the base revision's
-  ``trim`` and the eco revision's ``eco_swap`` (ECO stage, timing round with its second routes and the result
-  paths' swaps of this build, sign-off run ``psc_cluster_eco_1226``). ``make views PSC_CORES=2`` wrote the views of
-  both levels and both revisions (10 minutes), and ``make views-cluster-eco PSC_CORES=2`` wrote the eco
-  revision's again from ``eco_swap`` (6 minutes); no chip flow has read them.
+  ``trim`` and the eco revision's ``eco_clear`` (ECO stage, timing round with its second routes, the result paths'
+  swaps and the last route of this build, sign-off run ``psc_cluster_eco_clear``). ``make views PSC_CORES=2`` wrote
+  the views of both levels and both revisions (10 minutes), and ``make views-cluster-eco PSC_CORES=1`` wrote the eco
+  revision's again from ``eco_clear``; no chip flow has read them.
 - The AXI4-Lite arcs of the cluster's views need the multicycle described above at the chip. A view with
   ``axil_clk`` as a clock of its own would need a characterizer that keeps clocks generated inside a block.
 
@@ -381,17 +381,17 @@ Open points
 .. |latency-cluster| replace:: 637.9 ps (mean of the top's registers, 604.2 to 671.5 ps; ``make clock-tree`` on the base's final database, variant ``trim``)
 .. |drop-tile| replace:: 0.445% on VDD and 0.398% on VSS (tile sign-off, run ``tile_rebuild_fix2``)
 .. |drop-top| replace:: 1.762% on VDD and 1.873% on VSS (``make checks`` on the base's final database, ``trim``)
-.. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_trim``)
+.. |drop-total| replace:: 1.94% on VDD and 2.05% on VSS (cluster sign-off of the base, run ``psc_cluster_trim2``)
 .. |slack-tile| replace:: +11.0 ps setup at SS and +13.1 ps hold at FF (tile sign-off, run ``tile_rebuild_fix2``)
-.. |slack-base| replace:: +13.7 ps setup at SS, +9.7 ps hold at SS and +13.7 ps at FF (cluster sign-off of the base's final database, run ``psc_cluster_trim``)
-.. |slack-eco| replace:: ECO revision's final database: +10.5 ps setup at SS, result outputs included, and +9.9 ps hold (run ``psc_cluster_eco_1226``)
+.. |slack-base| replace:: +13.7 ps setup at SS, +9.7 ps hold at SS and +13.7 ps at FF (cluster sign-off of the base's final database, run ``psc_cluster_trim2``)
+.. |slack-eco| replace:: ECO revision's final database: +10.5 ps setup at SS, result outputs included, and +9.9 ps hold (run ``psc_cluster_eco_clear``)
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
-.. |signoff-base| replace:: SIGNOFF FAIL in run ``psc_cluster_trim`` on one error alone: its routing check was ended by a kill for memory, and routing passes in a run of its own on the same database (``routing_trim``); 27 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
-.. |signoff-eco| replace:: SIGNOFF FAIL, not signed off (run ``psc_cluster_eco_1226``): 26 checks passed; drc and lvs passed every item and failed only on stale rows of ``signoff/pending``, since removed; routing is open on 8 violations (3 shorts of ``path_x_fine[87]`` with ``u_tile2`` at the tile's pin, 5 spacings of result nets to the notch's obstructions) and rtl as a ``tool:`` row
+.. |signoff-base| replace:: SIGNOFF OPEN, not signed off (run ``psc_cluster_trim2``): 28 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
+.. |signoff-eco| replace:: SIGNOFF FAIL, not signed off (run ``psc_cluster_eco_clear``): 28 checks passed; routing passed every item and failed only on a stale row of ``signoff/pending``, since removed, and passes in a run of its own (``routing_eco_clear``); rtl is open as a ``tool:`` row
 .. |scan-inversion| replace:: one of each tile's four chains inverts and one of the top's four, 9 of the cluster's 36; chain count of ``make checks`` on the final databases
 .. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
 .. |scan-top| replace:: 2,955 to 2,958 (11,829 in the top's four chains, with 360 lockup latches; chain count of ``make checks`` on ``trim``)
-.. |eco-job| replace:: not read out for the job inputs alone; the setup check inside the block, which holds those paths, passes at SS (run ``psc_cluster_eco_1226``)
-.. |eco-res| replace:: met: the result outputs are among the endpoints of the +10.5 ps setup at SS (run ``psc_cluster_eco_1226``), after the swaps of ``eco_swap`` on their paths
-.. |eco-changed| replace:: 177 cells added, 507 removed and 47 moved by the ECO stage, 731 of the base's 63,296 top cells (1.15%, the stage's own count), then 88 added, 63 resized and 18 moved by its timing round and 17 swapped to SLVT on the result paths; 330 cells added or moved in all (0.52%) (``runs/held_write.rst``, section Layout)
-.. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the ECO revision's final GDS (variant ``eco_swap``)
+.. |eco-job| replace:: not read out for the job inputs alone; the setup check inside the block, which holds those paths, passes at SS (run ``psc_cluster_eco_clear``)
+.. |eco-res| replace:: met: the result outputs are among the endpoints of the +10.5 ps setup at SS (run ``psc_cluster_eco_clear``), after the swaps of ``eco_swap`` on their paths
+.. |eco-changed| replace:: 177 cells added, 507 removed and 47 moved by the ECO stage, 731 of the base's 63,296 top cells (1.15%, the stage's own count), then 88 added, 63 resized and 18 moved by its timing round and 17 swapped to SLVT on the result paths, and the wires of four nets changed by its last route; 330 cells added or moved in all (0.52%) (``runs/held_write.rst``, section Layout)
+.. |eco-xor| replace:: every one of the eight tiles is equal on all 45 layers, ``make tile-xor`` on the ECO revision's final GDS (variant ``eco_clear``)

@@ -135,8 +135,19 @@ Sign-off of the base revision's final database (``trim``): ``signoff run signoff
 The routing check's session for one window was ended by hand (SIGTERM) when the machine's free memory had fallen
 to about 0.6 GB, with the ECO's router beside it. ``signoff run signoff/psc_cluster.toml --only routing -j 3 --out
 build/signoff/routing_trim`` on the same database then passed (6 of 6 items, 12 minutes). So every check of the
-base revision passes but rtl, whose row in ``signoff/pending`` is a ``tool:`` row; no whole run without the error
-was made, for lack of time (a whole run takes nearly two hours here, most of it drc).
+base revision passes but rtl, whose row in ``signoff/pending`` is a ``tool:`` row. A whole run on the same database
+followed in a later session (``signoff run signoff/psc_cluster.toml -j 6 --record --out
+build/signoff/psc_cluster_trim2``, 83 minutes, most of it drc, with the ECO's last route beside the drc alone):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 216 s
+   OPEN  rtl          4 of 6 items passed, 1245 s
+   PASS  routing      6 of 6 items passed, 1322 s
+   PASS  drc          3 of 3 items passed, 4938 s
+   SIGNOFF OPEN psc_cluster (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same setup, hold, slew, drop and cell figures as run ``psc_cluster_trim``.
 
 The late change was then run again as an ECO on that base (``make cluster-eco PSC_CORES=8``, variant ``eco``, 72
 minutes; an earlier start on the closing step's database, before the slew round and the trim, was killed for
@@ -287,6 +298,82 @@ them (not traced net by net). The base leaves ``u_tile4`` 1.1 ps at FF, and the 
 margin would have to come from the base: a pad of ``u_tile4``'s chain swapped to SLVT takes 0.9 ps off at FF but 3.0
 ps at SS (``runs/cluster_clock.rst``, section Clock trim), where the tile's term, 97.0 ps on the base, would then
 pass 100 ps, so the threshold-voltage trim alone cannot give both corners room.
+
+Last route. The 8 violations were cleared by a last stage on that database (``make cluster-eco-clear``, variant
+``eco_clear``, the ECO revision's final database, ``flow/psc_cluster/clear_route.tcl``), which takes the nets of the
+timing round's newest route report. What each net showed:
+
+- ``res_tdata[102]`` and ``[78]`` ran on the first M6 track above the notch (y = 304.656 um) and dropped to M5 there.
+  A VIA56 on that track ends its M5 0.069 um from the notch's obstructions, which the router's rules flag, while no
+  M6 wire alone on that track was flagged. Their box guides held them to one gcell (0.57 um) along the notch's
+  edge, for 17 um, where that track was the only free one.
+- ``res_tdata[108]`` climbed on the last M3 track before the notch's west edge (x = 277.209 um) and was joined to it
+  by an M2 stub that ended 0.018 um from the edge.
+- ``path_x_fine[87]``: the router takes ``u_tile2``'s pin at its covered end (x = 261.9 um), under the tile's M4 to M6
+  obstructions, and reaches it by a via stack from M7 over the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it changed
+     - Violations after passes 0, 1, 2
+     - Left
+   * - 1 (8 threads)
+     - the four nets on FastRoute's guides; for the route alone the first M6 track above the notch and a 0.03 um M2
+       strip along its west edge blocked, and ``u_tile2``'s obstructions within 0.3 um of the pin copied to the top
+     - 264, 15, 9
+     - ``res_tdata[102]`` and ``[78]`` clean; ``path_x_fine[87]`` by the same via stack, now through the copies as
+       well, so the router's choice of the pin's access point does not heed the top's obstructions;
+       ``res_tdata[108]`` joined to the same M3 track by an M4 stub 0.007 um from the edge
+   * - 2
+     - the M3 strip added
+     - stopped in pass 0 for run 3
+     -
+   * - 3 (8 threads)
+     - copies dropped; ``path_x_fine[87]`` drawn instead of routed after the route, on M5 up the strip that the tile's
+       abstract leaves free along its east edge onto the pin's open end, as the base's route does
+       (``flow/psc_cluster/eco_wires.tcl``)
+     - 70, 14, 3
+     - the three result nets clean; the check of the drawn wire (the router's check over its box, run after the
+       route) named the old wire's three shorts (FLW-1054), although the same check had passed the drawn wire on run
+       1's database, so it is taken to have read the router's state from before the drawing (not traced); the stage
+       stopped before writing its database
+   * - 4 (14 threads), final
+     - the wire drawn before the route, so that the route's report covers it; FLW-1054 reads that report
+     - 67, 11, 0
+     - none; every pin reached
+
+The drawn wire was first tried on run 1's database with the router's check over its box: an M7 descent east of the
+tile at x = 263.184 um gave an M6 spacing of 0.069 um to the tile's M6 obstruction and shapes that are not
+rectangles, and the wire on M5 at x = 262.812 um gave no violation. Its check fails on a bad input: given run 1's
+report, which names ``path_x_fine[87]``, FLW-1054 lists its 6 violations. No cell changed, and the stage changes the
+wires of four nets.
+
+Sign-off of the ECO revision's final database (``eco_clear``): ``signoff run signoff/psc_cluster_eco.toml -j 8
+--record --out build/signoff/psc_cluster_eco_clear``, with the own checks beside it. Its lines:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 266 s    (setup +10.5 ps, hold +9.9 ps)
+   PASS  frozen       7 of 7 items passed, 271 s
+   PASS  lvs          7 of 7 items passed, 1083 s
+   PASS  ir           2 of 2 items passed, 1127 s
+   FAIL  routing      6 of 7 items passed, 1256 s
+         fail pending/*: nothing fails under the pending row psc_cluster_eco:routing: remove the row
+   OPEN  rtl          4 of 6 items passed, 1382 s   (276 of 12,269 registers, 87 of 432 tile inputs; tool: row)
+   PASS  drc          3 of 3 items passed, 4103 s
+   SIGNOFF FAIL psc_cluster_eco (not signed off): 28 passed; failed: routing; open: rtl; not applicable: antenna, rebuilt, faults, record
+
+Every item of the routing check passed; the run failed because ``signoff/pending`` still held the row of the 8
+routing violations, which was then removed, and ``signoff run signoff/psc_cluster_eco.toml --only routing -j 3 --out
+build/signoff/routing_eco_clear`` passed (6 of 6 items, 14 minutes). The own checks (``make checks-eco PSC_CORES=3``
+without the scan shift, which ran by itself with the same variables) on it: port budgets, floorplan and pin sides,
+SLVT share (0.09% of the top's cells), flat timing (``func`` setup +58 ps and hold +9 ps at SS, setup +357 ps and
+hold +16 ps at FF; ``shift`` hold +51 ps at SS and +16 ps at FF), static drop (2.213% and 2.359% in total), the tile
+XOR (all eight tiles equal on 45 layers) and the scan shift (36 chains, 3,214 shifts, 45,551 output bits compared)
+pass. The clock-tree check gives the same terms as on ``eco_swap``, 94.4 to 96.5 ps at SS and 79.4 to 100.1 ps at FF,
+and fails on ``u_tile4``.
 
 Own checks on the base revision's final database (``make checks PSC_CORES=3``, 88 minutes beside the ECO's runs):
 all pass. SLVT share 0.01% of the top's cells (the trim's six pads) and 26.76% of the tile's; floorplan and pin

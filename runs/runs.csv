@@ -91,3 +91,4 @@ held_eco_fix,psc_cluster,6_final,-0.0344,,0.0099,,226,,,runs/held_write.rst
 held_eco_fix_round1,psc_cluster,6_0_routed,,,,,10,,,runs/held_write.rst
 held_eco_fix_round2,psc_cluster,6_0_routed,,,,,8,,,runs/held_write.rst
 held_eco_swap,psc_cluster,6_final,0.0105,,0.0099,,8,,,runs/held_write.rst
+held_eco_clear,psc_cluster,6_final,0.0105,,0.0099,,0,,,runs/held_write.rst

@@ -30,7 +30,7 @@ psc_cluster_eco,power_mw,485.424
 psc_cluster_eco,setup_slack_ns,0.010487
 psc_cluster_eco,synth_cells,47702
 psc_cluster_eco,timed_endpoints,49570
-psc_cluster_eco,wire_length_um,538759
+psc_cluster_eco,wire_length_um,538763
 psc_tile,bench_fine_steps_per_kcycle,2103
 psc_tile,bench_issue_interval,3
 psc_tile,cell_area_um2,8444.02

@@ -8,11 +8,9 @@ two exponential pipelines and fixed-point level sums, and the 128-bit job and re
 
 ![psc_tile after routing, variant fix](runs/psc_tile_final.png)
 
-The design is **not signed off**. The tile is signed off. The cluster's base revision passes every sign-off check but
-rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`), and every own check. The ECO
-revision passes sign-off's timing, drc, lvs and the other checks but routing, with 3 shorts of one tile input's wire
-with `u_tile2` at the tile's pin and 5 spacings of result nets to the notch, and rtl as on the base, and fails the own
-clock-tree check at FF by 0.1 ps.
+The design is **not signed off**. The tile is signed off. Both revisions of the cluster pass every sign-off check but
+rtl, which misjudges the scan lockup latches (a `tool:` row of `signoff/pending`). The base revision passes every own
+check, and the ECO revision fails the own clock-tree check at FF by 0.1 ps.
 
 - The tile (`psc_tile`) is signed off: SIGNOFF PASS with 28 checks passed (29 with `--release`) on the database of
   its post-route fix, on the outline sized for 53% utilization (23,671 um2, 52.8% measured), with setup +11.0 ps at
@@ -23,31 +21,29 @@ clock-tree check at FF by 0.1 ps.
   rounds of slew, setup and hold repair on the extraction with the tiles' clock pads balanced again (variants `fix`
   and `fix2`), the closing step (`fix3`), a slew round (`fix4`) and a trim of ten clock pads by threshold voltage
   (`trim`, the final database) (`runs/held_write.rst`, section Layout; `runs/cluster_clock.rst`, section Clock
-  trim). Sign-off of that database (run `psc_cluster_trim`, `signoff run signoff/psc_cluster.toml -j 4 --record`):
-  27 checks passed, with setup +13.7 ps and hold +9.7 ps at SS (hold +13.7 ps at FF), no slew or load over its
-  limit, static drop 1.94% (VDD) and 2.05% (VSS), and drc, lvs, equiv, gatesim, bench, mutants and coverage
-  passing; its routing check was ended by a kill for memory during the run (ERROR in that run) and passes in a run
-  of its own on the same database (run `routing_trim`); rtl is open as a `tool:` row of `signoff/pending`, since it
+  trim). Sign-off of that database (run `psc_cluster_trim2`, `signoff run signoff/psc_cluster.toml -j 6 --record`,
+  83 minutes): SIGNOFF OPEN, 28 checks passed, with setup +13.7 ps and hold +9.7 ps at SS (hold +13.7 ps at FF), no
+  slew or load over its limit, static drop 1.94% (VDD) and 2.05% (VSS), and routing, drc, lvs, equiv, gatesim, bench,
+  mutants and coverage passing; rtl is open as a `tool:` row of `signoff/pending`, since it
   misjudges the scan lockup latches (`runs/cluster_names.rst`). Every own check passes on it (`make checks`, 88
   minutes): SLVT share, floorplan and pin sides, static drop, flat timing across the levels, the clock tree, the scan
   shift through all 36 chains of the final netlists and the four-state run.
-- The late change runs as an ECO on that base (`make cluster-eco cluster-eco-fix`, variants `eco`, `eco_fix` and
-  `eco_swap`). The stage changed 731 of 63,296 top cells (1.15%, its own count) and its timing round 169 more; 330
-  cells were added or moved in all (0.52%). The timing round's route left 226 violations at `u_tile2`'s south-east
-  corner on its own new nets; second routes of the named nets on guides clear of the blocks took them to 8. The
-  result outputs, which missed their 0.55 ns budget by 34.4 ps on the routed extraction, were brought to +10.9 ps by
-  17 swaps to SLVT twins on their paths, with no placement or route changed (`runs/held_write.rst`, section Layout).
-  Sign-off of the ECO revision's final database (run `psc_cluster_eco_1226`): setup +10.5 ps and hold +9.9 ps, result
-  outputs included; drc, lvs, frozen, ir, equiv, gatesim, electrical, bench and mutants pass; routing is open on 8
-  violations, 3 shorts of `path_x_fine[87]` with `u_tile2` on M4 to M6, where the router reaches the tile's pin by
-  vias under the tile's own obstructions, and 5 spacings of `res_tdata[78]`, `[102]` and `[108]` to the notch's
-  obstructions, which the ECO stage left; rtl is open as on the base. The run ended SIGNOFF FAIL on two stale rows of
-  `signoff/pending` (drc and lvs passed every item under them), which were then removed. The own checks on it (`make
-  checks-eco`): port budgets, floorplan and pin sides, SLVT share, flat timing, static drop, the scan shift through
-  all 36 chains and the XOR of the eight tiles in its final GDS against the tile's GDS pass; clock-tree fails at FF
-  by 0.1 ps (`u_tile4` at 100.1 ps), since the top's registers come 1.1 ps earlier there than on the base with the
-  tree unchanged: the extraction gives the payoff unit's clock nets 12.6 fF less, the ECO having taken wires away
-  from around them. The ECO revision is not signed off.
+- The late change runs as an ECO on that base (`make cluster-eco cluster-eco-fix`, variants `eco`, `eco_fix`,
+  `eco_swap` and `eco_clear`). The stage changed 731 of 63,296 top cells (1.15%, its own count) and its timing round
+  169 more; 330 cells were added or moved in all (0.52%). The timing round's route left 226 violations at `u_tile2`'s
+  south-east corner on its own new nets, and second routes of the named nets on guides clear of the blocks took them
+  to 8. The result outputs, which missed their 0.55 ns budget by 34.4 ps on the routed extraction, were brought to
+  +10.9 ps by 17 swaps to SLVT twins on their paths. A last route (`eco_clear`, the final database) took three result
+  nets away from the notch's edge on FastRoute's guides and drew the wire of `path_x_fine[87]` onto the open end of
+  `u_tile2`'s pin, with no violation left (`runs/held_write.rst`, section Layout). Sign-off of that database (run
+  `psc_cluster_eco_clear`): setup +10.5 ps and hold +9.9 ps, result outputs included; routing, drc, lvs, frozen, ir, equiv, gatesim, electrical, bench and mutants
+  pass, and rtl is open as on the base. That run ended SIGNOFF FAIL on the pending row of the routing violations,
+  under which every routing item passed; the row was removed, and routing run by itself afterwards passes (run
+  `routing_eco_clear`). The own checks on it (`make checks-eco`): port budgets, floorplan and pin sides, SLVT share,
+  flat timing, static drop, the scan shift through all 36 chains and the XOR of the eight tiles in its final GDS
+  against the tile's GDS pass; clock-tree fails at FF by 0.1 ps (`u_tile4` at 100.1 ps), since the top's registers
+  come 1.1 ps earlier there than on the base with the tree unchanged: the extraction gives the payoff unit's clock
+  nets 12.6 fF less, the ECO having taken wires away from around them. The ECO revision is not signed off.
 
 The RTL is frozen at commit `1a6071b` (Hyssop-PSC specification, section RTL freeze). Two changes followed: the
 unit-scale flags of `heston_step` are cleared by reset, so that the RTL check can pair them (`runs/tile_names.rst`),
@@ -74,14 +70,14 @@ against the locked limits by sign-off.
 | Throughput | at least 95% of 6,400 / `STEP_II` and at least 2,027 fine steps per 1,000 cycles | 2,103 (98.6%) | testbench `test=workload`, `1a6071b` |
 | Static IR drop | 3% per rail, tile 0.6%, top 2.4% | tile: sign-off's `ir` passes on the rebuilt tile (`tile_rebuild_fix2`); cluster with the tiles: sign-off's `ir` passes on the base's final database, 1.94% (VDD) and 2.05% (VSS) (run `psc_cluster_trim`); own check top 1.762% (VDD) and 1.873% (VSS), tile 0.451% and 0.486%, total 2.213% and 2.359% (`make checks` on `trim`) | `runs/tile_route.rst`, `runs/cluster_ir.rst`, `runs/held_write.rst` |
 | Flat timing across levels | met at SS and FF | base's final database: `func` setup +56 ps and hold +9 ps at SS, setup +360 ps and hold +9 ps at FF; `shift` hold +42 ps at SS and +9 ps at FF (paths between the top and the tiles) | `make checks` on `trim` (`runs/held_write.rst`) |
-| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at FF, passes (1.1 ps of margin at FF on `u_tile4`); ECO revision's: 94.4 to 96.5 ps at SS, 79.4 to 100.1 ps at FF, fails on `u_tile4` by 0.1 ps | `runs/cluster_clock.rst`, section Clock trim (`make clock-tree` on `trim`, folder `clk_trim`); `make checks-eco` on `eco_swap` (`runs/held_write.rst`) |
+| Clock balance across levels | 100 ps clock term | base's final database: crossing terms 94.0 to 97.4 ps at SS and 77.4 to 98.9 ps at FF, passes (1.1 ps of margin at FF on `u_tile4`); ECO revision's: 94.4 to 96.5 ps at SS, 79.4 to 100.1 ps at FF, fails on `u_tile4` by 0.1 ps | `runs/cluster_clock.rst`, section Clock trim (`make clock-tree` on `trim`, folder `clk_trim`); `make checks-eco` on `eco_clear` (`runs/held_write.rst`) |
 | Coverage | 90% of lines and branches | cluster 99.7% and 99.7%; tile 100% and 100% | `runs/mutants_coverage.rst` |
 | Mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 18 of 20; tile draw 30 of 30 and 18 of 20 | `runs/mutants_coverage.rst` |
-| Scan chains | every chain shifts | final databases of both revisions: tile 4 chains of 1,823 to 1,824 flops; cluster 36 chains, the top's four of 2,955 to 2,958 flops with 360 lockup latches; every chain passes the shift simulation (3,214 shifts, 45,551 output bits compared) | `make checks` on `trim`, `make checks-eco` on `eco_swap` (scan shift passes), `runs/scan_shift.rst` |
+| Scan chains | every chain shifts | final databases of both revisions: tile 4 chains of 1,823 to 1,824 flops; cluster 36 chains, the top's four of 2,955 to 2,958 flops with 360 lockup latches; every chain passes the shift simulation (3,214 shifts, 45,551 output bits compared) | `make checks` on `trim`, `make checks-eco` on `eco_clear` (scan shift passes), `runs/scan_shift.rst` |
 | SLVT share | at most 35% of cells | tile 26.8% of cells (23.2% of area) on its final database; top 0.01% (the clock trim's 6 SLVT pads; every other cell LVT or RVT) | `make checks` on `trim` |
 | Top cells | 46,000 planned, at most 69,000 in synthesis | 44,478 logic cells (47,702 with buffers and ties) | sign-off run `psc_cluster_trim` (size check) |
 | Job / result / AXI4-Lite budgets | 0.40 / 0.45 / 0.90 ns | met at SS and FF in both modes on the base's final database (output setup +27.7 ps at SS on the result outputs; sign-off run `psc_cluster_trim`) | `constraints/`, `runs/held_write.rst` |
-| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells added or moved | ECO revision (stage `eco`, timing round `eco_fix` with its second routes, swaps `eco_swap`): 330 of 63,296 top cells added or moved (0.52%), 917 changed in all; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; result outputs and every other endpoint meet setup and hold (+10.5 ps and +9.9 ps); drc and lvs pass; not signed off: routing 8 violations (3 shorts of one tile input with `u_tile2`, 5 spacings to the notch) (run `psc_cluster_eco_1226`); own clock-tree check fails at FF by 0.1 ps; tile XOR of its final GDS: all eight tiles equal on 45 layers | `runs/held_write.rst`, section Layout |
+| Late change | result pins on the notch's south-facing edge, 0.50 ns job inputs and 0.55 ns result outputs, clock tree and tiles frozen, at most 5% of the top's cells added or moved | ECO revision (stage `eco`, timing round `eco_fix` with its second routes, swaps `eco_swap`, last route `eco_clear`): 330 of 63,296 top cells added or moved (0.52%), 917 changed in all; pins on the new edge in the base's order (own floorplan check passes); frozen check passes; result outputs and every other endpoint meet setup and hold (+10.5 ps and +9.9 ps); routing, drc and lvs pass (run `psc_cluster_eco_clear`; routing also run `routing_eco_clear`); not signed off: rtl as on the base, own clock-tree check fails at FF by 0.1 ps; tile XOR of its final GDS: all eight tiles equal on 45 layers | `runs/held_write.rst`, section Layout |
 
 Each figure names the run that made it. Figures of the SRAMs rest on the kit's typical-only models, so paths through
 them are estimates.
@@ -112,11 +108,11 @@ the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock check, pytest, testbench, bench coverage, mutants, tile flow through placement, floorplan check, early sign-off of both levels |
-| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged and its post-route fix (`make cluster-fix`: two rounds, the closing step, the slew round and the clock trim, variant `trim`), and the late change as an ECO on the routed cluster with its timing round and the result paths' swaps (`make cluster-eco`, `make cluster-eco-fix`, variants `eco`, `eco_fix` and `eco_swap`) |
+| `make layout` | the whole build from the committed files into `build/`: tile to GDS, its post-route fix (`make tile-fix`) and the views written from it, then the cluster to GDS with the fix's GDS merged and its post-route fix (`make cluster-fix`: two rounds, the closing step, the slew round and the clock trim, variant `trim`), and the late change as an ECO on the routed cluster with its timing round and the result paths' swaps (`make cluster-eco`, `make cluster-eco-fix`, variants `eco`, `eco_fix`, `eco_swap` and `eco_clear`) |
 | `make signoff` | sign-off from a clean checkout: `make layout`, then `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco`, `make checks` and `make checks-eco`, each run even when another fails; fails if any of them fails |
 | `make signoff-tile`, `make signoff-cluster`, `make signoff-cluster-eco` | sign-off of one level on its built databases, the tile on its variant `fix`, the cluster's eco revision with the late change's constraints (`signoff/psc_cluster_eco.toml`) |
 | `make checks` | the own checks on the base revision's final databases (the tile's variant `fix`, the cluster's `trim`): scan shift, four-state reset run, flat timing, floorplan, static drop, SLVT share and clock tree; a missing database, SPEF, plan or view fails it before the first check |
-| `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_swap`): the re-plan's port budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs, which sign-off's configuration holds only in `shift`; `make port-budgets`), floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
+| `make checks-eco` | the own checks on the ECO revision's final database (variant `eco_clear`): the re-plan's port budgets in its SDC files (0.50 ns job inputs, 0.55 ns result outputs, which sign-off's configuration holds only in `shift`; `make port-budgets`), floorplan and pin sides with the result ports on the notch's south-facing edge, flat timing and static drop with the re-plan's constraints, scan shift, and the XOR of the ECO GDS's tiles against the tile's GDS |
 | `make tile-place`, `make cluster-place` | flow of one level through global placement |
 | `make views` | the hand-off views of both levels and both revisions, into `build/views/` (see below) |
 | `make coverage`, `make four-state`, `make scan-shift`, `make scan-hops` | bench coverage, the four-state reset run, the scan shift simulation, the hop lengths and lockup latches of the top's chains |
@@ -134,7 +130,7 @@ under `build/views/`. The tile has one revision, which both revisions of the clu
 |---|---|---|
 | `build/views/psc_tile/base/` | `make views-tile` | the tile's post-route fix stage (`PSC_TILE_FINAL_VARIANT`, default `fix`) |
 | `build/views/psc_cluster/base/` | `make views-cluster-base` | the base revision's final database, the clock trim that ends the post-route fix (`PSC_CLUSTER_BASE_VARIANT`, default `trim`) |
-| `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the ECO revision's final database, the result paths' swaps that end the ECO (variant `eco_swap`), with the re-plan's mode SDCs from `make eco-constraints` |
+| `build/views/psc_cluster/eco/` | `make views-cluster-eco` | the ECO revision's final database, the last route that ends the ECO (variant `eco_clear`), with the re-plan's mode SDCs from `make eco-constraints` |
 
 | View | File in each folder |
 |---|---|
