@@ -348,7 +348,9 @@ The drawn wire was first tried on run 1's database with the router's check over 
 tile at x = 263.184 um gave an M6 spacing of 0.069 um to the tile's M6 obstruction and shapes that are not
 rectangles, and the wire on M5 at x = 262.812 um gave no violation. Its check fails on a bad input: given run 1's
 report, which names ``path_x_fine[87]``, FLW-1054 lists its 6 violations. No cell changed, and the stage changes the
-wires of four nets.
+wires of four nets. The final database came from ``make cluster-eco-clear PSC_CORES=14`` (about 25 minutes to the
+routed database, 8 more for the report and the GDS); the router repeats exactly only at a fixed thread count, so a
+rebuild at another count can route these nets differently.
 
 Sign-off of the ECO revision's final database (``eco_clear``): ``signoff run signoff/psc_cluster_eco.toml -j 8
 --record --out build/signoff/psc_cluster_eco_clear``, with the own checks beside it. Its lines:
