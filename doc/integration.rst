@@ -387,7 +387,7 @@ Open points
 .. |slack-eco| replace:: ECO revision's final database: +10.5 ps setup at SS, result outputs included, and +9.9 ps hold (run ``psc_cluster_eco_clear``)
 .. |signoff-tile| replace:: SIGNOFF PASS, 28 checks passed, and 29 with ``--release`` (run ``tile_rebuild_fix2``)
 .. |signoff-base| replace:: SIGNOFF OPEN, not signed off (run ``psc_cluster_trim2``): 28 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
-.. |signoff-eco| replace:: SIGNOFF FAIL, not signed off (run ``psc_cluster_eco_clear``): 28 checks passed; routing passed every item and failed only on a stale row of ``signoff/pending``, since removed, and passes in a run of its own (``routing_eco_clear``); rtl is open as a ``tool:`` row
+.. |signoff-eco| replace:: SIGNOFF OPEN, not signed off (run ``psc_cluster_eco_final``): 29 checks passed and rtl is open as a ``tool:`` row (``signoff/pending``)
 .. |scan-inversion| replace:: one of each tile's four chains inverts and one of the top's four, 9 of the cluster's 36; chain count of ``make checks`` on the final databases
 .. |scan-tile| replace:: 1,823 to 1,824 (7,295 in the tile's four chains; ``make checks`` on the tile's final database)
 .. |scan-top| replace:: 2,955 to 2,958 (11,829 in the top's four chains, with 360 lockup latches; chain count of ``make checks`` on ``trim``)

@@ -369,7 +369,9 @@ Sign-off of the ECO revision's final database (``eco_clear``): ``signoff run sig
 
 Every item of the routing check passed; the run failed because ``signoff/pending`` still held the row of the 8
 routing violations, which was then removed, and ``signoff run signoff/psc_cluster_eco.toml --only routing -j 3 --out
-build/signoff/routing_eco_clear`` passed (6 of 6 items, 14 minutes). The own checks (``make checks-eco PSC_CORES=3``
+build/signoff/routing_eco_clear`` passed (6 of 6 items, 14 minutes). A whole run followed (``--out
+build/signoff/psc_cluster_eco_final``, 76 minutes at ``-j 8``): ``SIGNOFF OPEN psc_cluster_eco (not signed off): 29
+passed; open: rtl``, with the same setup and hold. The own checks (``make checks-eco PSC_CORES=3``
 without the scan shift, which ran by itself with the same variables) on it: port budgets, floorplan and pin sides,
 SLVT share (0.09% of the top's cells), flat timing (``func`` setup +58 ps and hold +9 ps at SS, setup +357 ps and
 hold +16 ps at FF; ``shift`` hold +51 ps at SS and +16 ps at FF), static drop (2.213% and 2.359% in total), the tile

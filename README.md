@@ -38,8 +38,8 @@ check, and the ECO revision fails the own clock-tree check at FF by 0.1 ps.
   `u_tile2`'s pin, with no violation left (`runs/held_write.rst`, section Layout). Sign-off of that database (run
   `psc_cluster_eco_clear`): setup +10.5 ps and hold +9.9 ps, result outputs included; routing, drc, lvs, frozen, ir, equiv, gatesim, electrical, bench and mutants
   pass, and rtl is open as on the base. That run ended SIGNOFF FAIL on the pending row of the routing violations,
-  under which every routing item passed; the row was removed, and routing run by itself afterwards passes (run
-  `routing_eco_clear`). The own checks on it (`make checks-eco`): port budgets, floorplan and pin sides, SLVT share,
+  under which every routing item passed; the row was removed, and a whole run of the same database afterwards ends
+  SIGNOFF OPEN with 29 checks passed and rtl open alone (run `psc_cluster_eco_final`). The own checks on it (`make checks-eco`): port budgets, floorplan and pin sides, SLVT share,
   flat timing, static drop, the scan shift through all 36 chains and the XOR of the eight tiles in its final GDS
   against the tile's GDS pass; clock-tree fails at FF by 0.1 ps (`u_tile4` at 100.1 ps), since the top's registers
   come 1.1 ps earlier there than on the base with the tree unchanged: the extraction gives the payoff unit's clock
